@@ -1,0 +1,153 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work started, by
+working concrete cases through it. A later reading of the plan gave three
+more cases (S1 to S3). Each finding below names the failing case, its
+severity, the change made to the specification and the bench run, assertion
+or flow run that covers it. Bench runs are named by their ``+test=`` value.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 15
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Reset is released in the middle of a long frame. The decoder starts
+       outside a frame and reads the rest of the frame's lines as register
+       writes, and a host packet is absorbed as a short line, so the
+       configuration can never be changed.
+     - serious
+     - A packet is recognized by a reserved key in its first beat, has at most
+       16 beats and ends with TLAST. Writes are staged and committed only at
+       TLAST. Other beats between frames, and lines beyond FRAME_LINES, are
+       dropped with a frame error.
+     - ``config``, ``resets``
+   * - R2
+     - Line 100 ends with TLAST at beat 1,000. The infill pushes 2,000 pan
+       pixels where the sharpener pops 2,048, so every later pixel of every
+       later frame sits 48 columns off its coefficients.
+     - serious
+     - The pipeline is timed from line starts alone. Each line is a window of
+       exactly 1,024 clocks that is filled, cut or dropped as needed, and
+       the pan read address is re-based at each output row.
+     - ``lines``
+   * - R3
+     - A start of frame 13 line periods after the last line lands before the
+       last output row ends, and with no blanking the new statistics of tile
+       row 0 overwrite row 3 before the solver has read it.
+     - serious
+     - The minimum vertical blanking is 12 line periods plus K after the last
+       input window. An earlier start of frame is flagged and its frame is
+       dropped, so the running frame completes with its own configuration.
+     - ``blanking``
+   * - R4
+     - At a line period of 1,025, the sharpener's reads of a row spill into
+       the next line on the other clock parity and meet the solver's accesses
+       on the same macro. No fixed slot table works for every period.
+     - serious
+     - Statistics writes and sharpener reads take priority on each tile
+       macro and never share one; a solver access waits at most one clock in
+       a holding register. The pan delay gives writes priority and fetches
+       reads one group ahead.
+     - ``periods``; tile memory collision assertions
+   * - R5
+     - Output rows 0 and 1 take both coefficient rows from tile row 0, so
+       both reads go to one macro at a full access a clock, plus the
+       solver's share. The last two rows and the solver's replicated
+       statistics rows do the same.
+     - serious
+     - Where both rows are the same, the word is read once and used twice.
+     - ``edges``, ``workload``; tile memory collision assertions
+   * - R6
+     - The SRAM inputs' hold time is 1.05 ns at the slow corner. Against
+       registers clocked with the macro, hold misses by about 0.7 ns on some
+       960 pins, and the repair would take over 1,000 delay cells.
+     - serious
+     - Each SRAM clock is taken from the tree ahead of its driving registers,
+       by at least 0.8 ns at the slow corner and 0.35 ns at the fast one,
+       which also gives the read path that margin.
+     - hold at both corners after the clock tree (not run yet; see the open
+       items in the README)
+   * - R7
+     - Tile 0 of a row needs two new columns of products plus the window
+       work, 38 multiplies against 32 lane slots with four lanes, and a
+       bubble makes tile 511 late for the sharpener.
+     - serious
+     - The solver's schedule absorbs the row boundary: the last tile of a row
+       needs no new column, and its spare slots (or an idle prologue slot at
+       longer line periods) compute the next row's first column.
+     - ``workload`` at SOLVER_LANES 4, 5 and 6 (``make bench-lanes``);
+       coefficient ordering assertion
+   * - R8
+     - Both reset registers are scan flops. After a shift leaves them at 1,
+       scan_mode falls with rst_n low and the bypass selects a released
+       reset for one clock. Reset also needed a clock edge to assert.
+     - minor
+     - rst_n clears the reset registers asynchronously and they release
+       through the clock. rst_n must be low across every change of
+       scan_mode.
+     - ``resets`` (clock stopped during reset, scan_mode toggled in reset)
+   * - R9
+     - At tile 0 the left neighbour word wraps to word 511 and reads the
+       other edge of the stripe, and unreset window registers carry X into
+       the solver's running sums.
+     - minor
+     - Edge replication by explicit selects at tiles 0 and 511 and at the
+       frame's first and last rows; running sums are loaded at tile 0.
+     - ``edges``; four-state simulation from X
+   * - R10
+     - The plan filled each block from its tile's four rows alone, so no site
+       used a five-row window.
+     - minor
+     - Every colour site is filled from the 5x5 window centred on it. The
+       statistics, written before the row below the tile exists, use their
+       own four-row estimate of the lower sites, stated in the specification.
+     - ``workload``, ``edges`` (bit-exact against the model)
+   * - R11
+     - Three slopes and three offsets at the widths implied by the plan need
+       87 bits, and a second word per tile does not fit the slot.
+     - minor
+     - A 64-bit format of 11-bit slopes and 10-bit offsets, with its error
+       stated in the specification.
+     - every bench run (bit-exact against the model)
+   * - R12
+     - Every IHP flop has a reset pin and the macros have static pins, so over
+       4,000 tie cells come on top of the logic estimate, before tree and hold
+       buffers.
+     - minor
+     - Cells are counted apart from ties and buffers, and the outline is
+       sized from the measured area at RTL freeze.
+     - synthesis cell count (runs table)
+   * - S1
+     - All 24 data bits carry pixels, so a pixel pair can equal the packet
+       key. Recognized inside a frame, a line would be taken as a packet and
+       lost, or the tail of a line would write the shadow registers.
+     - serious
+     - A packet starts only between frames, on a beat after an idle clock, a
+       TLAST beat or the end of reset. Inside a frame every beat is pixel
+       data, and a TUSER beat is never part of a packet.
+     - ``config`` (key as the first beat of a line and at beat 1,010)
+   * - S2
+     - FRAME_LINES is 2,000 but only 1,999 lines arrive. The sequencer waits
+       for the last line forever, every later start of frame is too early,
+       and only reset recovers.
+     - serious
+     - A LINE_PERIOD register. From each accepted start of frame the
+       sequencer makes all FRAME_LINES + 12 line starts itself, and lines
+       that do not arrive are filled and flagged.
+     - ``blanking`` (a frame with one line missing, then a good frame),
+       ``config`` (FRAME_LINES larger than the sensor frame)
+   * - S3
+     - With no line-start marker, extra beats of a long line cannot be told
+       from the next line. Either reading shifts later lines after one
+       error.
+     - serious
+     - A line after the first starts only at its expected clock, one line
+       period after the previous one. Beats outside the 1,024-clock windows
+       are dropped and flagged, whatever TLAST says.
+     - ``lines`` (a 1,027-beat line at a period of 1,040)

@@ -1,0 +1,68 @@
+# DMSC block on IHP SG13G2: the specification's limits.
+kind = "block"
+kit = "ihp-sg13g2"
+# The plan is about 31,000 cells. This ceiling is twice that.
+cells = 62000
+
+[limits]
+ir_drop_pct = 3
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal1"
+
+# Clocks
+[[timing.clock]]
+name = "clk_pix"
+modes = ["func"]
+period_ns = 9.8
+uncertainty_ns = [0.05, 0.30]
+
+[[timing.clock]]
+name = "clk_scan"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.30]
+
+# Port delays
+[[timing.port]]
+name = "s_axis_*"
+modes = ["func", "shift"]
+input_ns = [0.0, 3.9]
+
+[[timing.port]]
+name = ["m_axis_*", "stat_*"]
+modes = ["func", "shift"]
+output_ns = [0.0, 4.9]
+
+[[timing.port]]
+name = ["rst_n", "scan_*"]
+modes = ["func", "shift"]
+input_ns = [0.0, 4.9]
+output_ns = [0.0, 4.9]
+
+# Drivers and loads
+[[timing.port]]
+name = "clk_*"
+modes = ["func", "shift"]
+driver = "sg13g2_buf_8"
+
+[[timing.port]]
+name = "m_axis_*"
+modes = ["func", "shift"]
+load_ff = 30
+
+[[timing.port]]
+name = "*"
+modes = ["func", "shift"]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# Throughput and latency from the testbench's workload run
+[[goal]]
+figure = "bench_pixels_per_clock"
+min = 2.0
+
+[[goal]]
+figure = "bench_latency_extra_clocks"
+max = 64
