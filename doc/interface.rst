@@ -5,7 +5,8 @@ The DMSC block takes one 2,048-column stripe of the sparse-CFA sensor as an
 AXI4-Stream of raw pixels and returns the same stripe as a stream of full
 pixels (pan, R, G and B). This page specifies everything that can be seen at
 the ports, fully enough to verify the block from. The arithmetic behind each
-output pixel is in the specification (sections "Function" and "Arithmetic").
+output pixel is in the specification (*DMSC specification*, sections
+"Directional infill" to "Pan-sharpening").
 
 Clocks are counted as rising edges of ``clk_pix``. An input is *at clock t*
 when it is sampled by edge t. An output *at clock t* is the value that edge t
@@ -86,7 +87,9 @@ That bound places it after the previous frame's last output beat. An accepted
 start of frame copies the shadow registers to the active set, and the frame
 runs with the active set to its end. A TUSER beat that is not accepted is
 flagged as a frame error. Inside a frame it is otherwise treated as any other
-beat (taken as pixels if it falls in a window); between frames it is dropped.
+beat: taken as pixels if it falls in a window, or dropped with a line error as
+well if it falls outside every window or after an early TLAST. Between frames
+it is dropped.
 So an early frame is dropped until the next start of frame, and the frame
 before it completes with its own configuration.
 
@@ -106,10 +109,11 @@ gives FRAME_LINES rows. The block makes the 12 line starts after the last
 input line itself, at the frame's line period, so a frame always completes,
 whatever arrives after its last line.
 
-Minimum vertical blanking: the next start of frame must come at least
-12 x LINE_PERIOD + K clocks after the end of the last input window, that is
-(FRAME_LINES + 11) x LINE_PERIOD + 1024 + K clocks after the frame's start.
-One clock earlier it is not accepted.
+Minimum vertical blanking: the next start of frame is accepted from
+(FRAME_LINES + 11) x LINE_PERIOD + 1024 + K clocks after the frame's start,
+the clock after its last output beat. That is 12 x LINE_PERIOD + K + 1 clocks
+after the last clock of the last input window. One clock earlier it is not
+accepted.
 
 Throughput is two pixels a clock within a row; a frame streamed with no gap
 between lines gives 2.0 pixels a clock from its first to its last output beat
@@ -125,7 +129,8 @@ value[15:0]}``.
 
 A packet starts only between frames, on a valid beat with TUSER low that
 carries the key and follows an idle clock (``s_axis_tvalid`` low), a beat with
-TLAST, or the end of reset. Inside a frame every beat is pixel data, whatever
+TLAST, or the end of reset. The clock before it counts even when it was the last
+clock of a frame's last window. Inside a frame every beat is pixel data, whatever
 it carries.
 
 The writes are staged and reach the shadow registers only when the packet
@@ -180,6 +185,9 @@ bit  name            pulses for
                      that is not accepted
 2    config error    each rejected packet, at its rejecting clock
 ===  ==============  ==========================================================
+
+A pulse is lost when ``rst_n`` is low on any clock from the one after its
+cause to the one of the pulse.
 
 A line error belongs to the frame whose span holds the clock that caused it,
 and so to the output frame that leaves 12 line periods plus K later. Frame and

@@ -116,8 +116,8 @@ CV / (V + VAR_EPSILON), from a normalized reciprocal:
 3. The seed is S0 = floor(2^23 / (129 + 2i)) with i = M[14:9], a 64-entry
    table.
 4. One Newton step: ERR = 2^31 - M x S0, S1 = min(S0 + ((S0 x (ERR >> 10)) >> 21),
-   65535). S1 is 2^31 / M to within 8e-5 (checked over every M by the
-   reference model). ERR >> 10 lies within 16 signed bits.
+   65535). S1 is 2^31 / M to within 8e-5 and ERR >> 10 lies within 16 signed
+   bits (see "Coefficient word" for the measured figures).
 5. CN = sat(CV >> (e - 13), -32768, 32767) for e >= 13, and
    CN = sat(CV << (13 - e), -32768, 32767) otherwise.
 6. The slope is SL = sat((CN x S1 + 2^19) >> 20, -1024, 1023), a signed
@@ -147,8 +147,17 @@ What the format costs, against the same fit in real numbers: the slope is
 rounded to 2^-9 (0.5 step), which moves a colour by at most 4 codes at a pan
 distance of 4,095 from the window mean; the offset is rounded to 8 codes
 (4 codes at most); slopes beyond [-2, 2) and offsets beyond [-4,096, 4,088]
-saturate. The reference model measures the resulting error on the test
-images (section "Reference model").
+saturate. So a flat area at full scale comes out at 4,088, because its slope
+is 0 and its offset saturates at 4,088.
+
+On the test scenes, wherever the real-number fit lies within the word's
+range, the reference model measures a colour error of at most 6.2 codes
+(mean 1.3) at VAR_EPSILON 64, and a slope error of at most 0.57 of its step.
+On scenes with sharp colour edges 18% to 30% of the pixels have a fit out of
+range, mostly where slope and offset both saturate, and there the colour
+departs from the unclamped fit by 110 to 310 codes on average. The reciprocal
+S1 is within 7.4e-5 of 2^31 / M over every mantissa, and ERR >> 10 lies within
+-16,162 and 16,288.
 
 Statistics word
 ---------------
