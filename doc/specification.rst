@@ -286,6 +286,327 @@ asynchronous resets of the control registers, so reset asserts at once, even
 with the clock stopped, and releases synchronously. Datapath registers have no
 reset. All registers are scan flops in eight chains.
 
+Floorplan
+---------
+
+The ten memories take two fifths of the core, so the floorplan is built
+around them. Both sizes are strips 784.48 um wide. All their signal pins
+(data, mask, address, controls, clock and the unused BIST pins, on Metal2)
+lie on the bottom edge, and their supply pins are vertical Metal4 stripes over
+the full height.
+
+=====================  ==========  ===========  ============  =====  ===========
+macro                  width (um)  height (um)  area (mm2)    count  total (mm2)
+=====================  ==========  ===========  ============  =====  ===========
+RM_IHPSG13_1P_512x64   784.48      191.34       0.1501        3      0.4503
+RM_IHPSG13_1P_1024x64  784.48      336.46       0.2639        7      1.8476
+all                                                           10     2.2979
+=====================  ==========  ===========  ============  =====  ===========
+
+Since the pins are on one long edge, each macro must turn that edge to a
+band of logic. We place the macros in four rows, A to D from north to south,
+and three columns, W, M and E. Rows A and B face each other across logic
+band N, and rows C and D across band S. Rows B and C stand back to back, 40
+um apart, where no pin faces and no logic is placed.
+
+===============  ===========  ================  ========  ========  ========
+row              orientation  pins face         W         M         E
+===============  ===========  ================  ========  ========  ========
+A (north edge)   R0 (N)       south, band N     pan0      pan1      free
+B                MX (FS)      north, band N     pan2      pan3      free
+C                R0 (N)       south, band S     line0     tile0     tile1
+D (south edge)   MX (FS)      north, band S     line1     line2     tile2
+===============  ===========  ================  ========  ========  ========
+
+The line macros are the three 512x64, the others 1024x64. Band S holds the
+decoder and the infill in the west, between the line macros, and the
+statistics, the tile memory's control and the solver further east. Band N
+holds the pan delay's control and, at its east end, the sharpener and the
+output registers. Pan words go north through the channel between columns W
+and M, and coefficient reads through the channel between M and E. The free
+slots of rows A and B in column E give the sharpener and the 96-bit output
+bus room next to the east pins.
+
+==============================  =====  ===================  ====
+ports                           edge   position             pins
+==============================  =====  ===================  ====
+``s_axis_*``                    west   band S               27
+``m_axis_*``, ``stat_err``      east   band N               102
+clocks, ``rst_n``, ``scan_*``   south  between D_M and D_E  21
+==============================  =====  ===================  ====
+
+At two tracks apart the 102 east pins take 86 um of Metal3 edge, well within
+band N.
+
+Outline
+~~~~~~~
+
+The core is a 1.6:1 rectangle at 53% starting utilization, counting standard
+cells and macros over the core area. The macros take 2.298 mm2. With scan
+flops, ties and the clock tree we expect 0.58 to 0.66 mm2 of cells, so the
+core is (2.298 + cells) / 0.53:
+
+==========  ==========  ===============  ================
+cells       core        core width (um)  core height (um)
+==========  ==========  ===============  ================
+0.58 mm2    5.430 mm2   2,948            1,842
+0.66 mm2    5.581 mm2   2,988            1,868
+==========  ==========  ===============  ================
+
+The die adds a margin of about 10 um on each side. The outline is fixed from
+the measured cell area at RTL freeze and then joins the specification's
+limits.
+
+Across, the three macros of a row take 2,353.4 um, and two channels of 80 um
+with a 40 um halo on each side add 320 um, so the core must be at least
+2,673.4 um wide. The core has 274 to 315 um more. Columns W and E sit on the
+core's west and east edges and column M halfway, so each channel is 297 to
+317 um between macros, or 217 to 237 um clear of the halos.
+
+Down, the four rows take 336.46 um each (rows C and D have a 1024x64 macro in
+column E) and the gap between B and C 40 um, 1,385.8 um in all. The rest,
+456 to 482 um, goes half to each band, which is 228 to 241 um between macro
+edges, or 148 to 161 um of rows (39 to 42 rows of 3.78 um) between the halos.
+
+A band needs at least 40 um of rows between its halos, because each macro
+that faces it brings up to about 200 pin registers (64 read data captures,
+64 data and 64 mask drivers, the address and the controls). At 63.5 um2 a
+scan flop, the macros on both sides fill 32 um of band at full density. So a
+band must be at least 120 um between macro edges, and it gets about 100 um
+more than that. The macro rows and channels fit the core at 53%.
+
+The load on the two bands is uneven. By the unit estimates band S carries
+about 17,000 of the 27,000 logic cells, that is 0.37 to 0.42 mm2. Its rows
+cover 0.66 to 0.71 mm2, counting the 145 um that the shorter line macros
+leave above D_W and D_M, so band S starts near 60% local density. The solver
+can spread into the channel between M and E, next to its tile macros. Band N
+carries about a third of the cells and has the free slots in column E as
+well.
+
+Power grid
+----------
+
+The block has one supply, VDD and VSS at 1.2 V, and the memories'
+VDDARRAY! joins VDD inside the block.
+
+==========  ============================  ==========  ==========  ==========
+layer       use                           direction   width (um)  pitch (um)
+==========  ============================  ==========  ==========  ==========
+Metal1      cell rails, every row         horizontal  0.44        3.78
+Metal5      straps over each memory       horizontal  2.0         20
+TopMetal1   straps over the core, and     vertical    4.0         100
+            the block's supply pins
+TopMetal2   none, left to the chip
+==========  ============================  ==========  ==========  ==========
+
+In the logic, each Metal1 rail is tied by a via stack to every TopMetal1
+strap that crosses it. The memories' supply pins are Metal4 stripes 2.81 um
+wide at an 11.24 um pitch, VDD!, VSS! and VDDARRAY! in turn (VDDARRAY! from
+45.47 um above the pin edge up). The Metal5 straps cross them at right angles,
+so each strap meets every stripe of its net, and the TopMetal1 straps cross
+the Metal5 straps, seven or eight of each net over a macro. Metal5 is also
+the only layer on which signals can cross a memory, whose obstructions cover
+Metal1 to Metal4, and the straps take about a quarter of its tracks there.
+
+The block's supply pins are its TopMetal1 straps. The chip's TopMetal2 rails
+run west to east over the block and feed it where they cross the straps, which
+we take as at least every 200 um along each strap.
+
+Static IR drop may be 3% on each rail, 36 mV at 1.2 V typical, from the
+TopMetal2 crossing to the cell. This is the block's share only. The chip's
+drop down to the crossings comes on top and is budgeted by the chip.
+
+A rail or strap fed at both ends and loaded evenly drops I R / 8 at its
+middle. A Metal1 rail carries the current of one row 100 um long (378 um2),
+a TopMetal1 strap that of 100 um by 200 um (0.02 mm2):
+
+===========================  ======  ======  =========  ==========  ============
+segment                      length  width   ohm / sq   resistance  drop at
+                             (um)    (um)                           1 A/mm2
+===========================  ======  ======  =========  ==========  ============
+Metal1 rail, strap to strap  100     0.44    0.135      30.7 ohm    1.5 mV
+TopMetal1, feed to feed      200     4.0     0.021      1.05 ohm    2.6 mV
+===========================  ======  ======  =========  ==========  ============
+
+The wires would use the whole 36 mV only at about 9 A/mm2. The densest load is
+a line macro, which is read and written on alternate clocks. At the kit's
+typical figures (69 pJ a read, 80 pJ a write) it draws 7.6 mW, or 0.04 A/mm2
+over its area, and all ten memories draw about 55 mW (our estimate from the
+accesses a clock that each memory makes). So the drop is set by the via stacks
+and by the currents that the sign-off analysis finds with the workload's
+activity, and the strap sizes have a wide margin.
+
+Timing budgets
+--------------
+
+``clk_pix`` is 9.8 ns with 0.30 ns setup and 0.05 ns hold uncertainty, and
+every cell and wire delay is derated by 5% (1.05 late, 0.95 early). Setup is
+at the slow corner (1.08 V, 125 C) and hold at slow and fast (1.32 V, -40 C
+for the cells and -55 C for the memories, the nearest view of the kit).
+Register figures are for the scan flop sg13g2_sdfrbpq_1 at 0.1 ns clock slew:
+clock to Q 0.35 ns at slow and 0.16 ns at fast, setup 0.33 ns at slow.
+
+=============================================  =========
+register to register, slow                     ns
+=============================================  =========
+period                                         9.80
+setup uncertainty                              -0.30
+register setup                                 -0.33
+clock to Q, derated                            -0.37
+left for logic and wire, derated               8.80
+logic and wire at library delay                8.38
+=============================================  =========
+
+So a path between registers has about 8.4 ns of logic and wire at slow.
+
+Memory read
+~~~~~~~~~~~
+
+The memory figures below are read from the kit's Liberty views at 0.107 ns
+clock slew, 0.062 ns input slew and 10 fF on ``A_DOUT`` (one flop and a
+short wire). Both sizes have the same input constraints.
+
+=========================================  =======  ======
+read path (ns)                             1024x64  512x64
+=========================================  =======  ======
+``A_CLK`` to ``A_DOUT``, slow              7.35     6.48
+the same, derated                          7.72     6.81
+setup uncertainty                          0.30     0.30
+capture register setup                     0.33     0.33
+left for wire and logic                    1.45     2.36
+``A_CLK`` to ``A_DOUT``, fast              2.71     2.39
+=========================================  =======  ======
+
+A 1024x64 read leaves 1.45 ns. The 64 ``A_DOUT`` pins are spread over 763 um
+of the edge, so a wire to a common point and one level of selection would use
+most of it. Every read data bit is therefore captured in a register placed at
+its pin, with no logic ahead of it, and the selection and unpacking of the
+word take the next period. The 512x64 macros follow the same rule. The
+memory clock's lead (below) adds 0.8 ns to the read path, which we keep as
+margin and do not budget.
+
+=====================  =========  =========  =========  =========
+input pin (ns)         setup      hold       setup      hold
+                       slow       slow       fast       fast
+=====================  =========  =========  =========  =========
+``A_ADDR``             -0.64      0.89       -0.22      0.38
+``A_DIN``, ``A_BM``    -0.81      1.03       -0.24      0.38
+``A_MEN``              0.41       0.42       0.17       0.22
+``A_WEN``              0.40       0.42       0.17       0.21
+``A_REN``              0.08       0.45       0.05       0.22
+=====================  =========  =========  =========  =========
+
+The hold times are long against a flop's clock to Q. With the memory clocked
+together with its driving registers, ``A_DIN`` and ``A_BM`` would miss hold by
+0.76 ns at slow and 0.28 ns at fast, on some 960 data, mask and address pins,
+and the repair would take over a thousand delay cells in the bands. Instead,
+each memory's clock is taken from the tree ahead of the leaves of its
+registers, so that it arrives at least 0.8 ns (slow) and 0.35 ns (fast)
+before the clock of the registers that drive it.
+
+==============================================  ======  ======
+memory clock lead (ns)                          slow    fast
+==============================================  ======  ======
+hold of ``A_DIN`` and ``A_BM``                  1.03    0.38
+hold uncertainty                                0.05    0.05
+clock to Q, early derated                       -0.32   -0.15
+lead needed                                     0.76    0.28
+lead required                                   0.80    0.35
+hold slack on ``A_DIN``, ``A_BM``, before wire  0.04    0.07
+hold slack on ``A_ADDR``, before wire           0.18    0.07
+==============================================  ======  ======
+
+The lead is a minimum, and the hold repair adds a delay cell only where the
+tree comes out short of it. It must also stay under about 2 ns, where the
+fast read would race its capture register. The input side pays the lead. A
+path into ``A_MEN`` still has 9.8 - 0.30 - 0.80 - 0.37 - 0.41 = 7.92 ns for
+logic and wire, so the address selection and the write priority can sit
+ahead of the memory pins.
+
+Multipliers
+~~~~~~~~~~~
+
+A solver lane multiplies 17-bit signed operands (16-bit values of either
+sign) in two stages. The first stage forms the products of a with the low
+nine and with the high eight bits of b, and the second adds them. We
+budget a 16x16 multiply at 6.8 ns at slow. In one stage that would leave
+1.6 ns of the 8.4 ns for the operand selection ahead of the lane. In two
+stages each half has the whole period.
+
+============================================  ======  ==================
+solver lane (ns, slow)                        period  shortest period
+                                                      met in synthesis
+============================================  ======  ==================
+16x16 in one stage (for comparison)           9.8     4.0
+stage 1, products of a with b[8:0], b[16:9]   9.8     2.9
+stage 2, shifted 34-bit sum                   9.8     under 2.9
+============================================  ======  ==================
+
+The synthesis figures come from trial runs of the lane alone, built for
+speed, and are estimates before layout. They show that the 6.8 ns budget is
+conservative, and that each stage keeps over 5 ns for operand selection and
+wiring, so synthesis can build the lanes for area. The sharpener's six
+12x16 products a clock use the same two stages.
+
+Ports
+~~~~~
+
+Port budgets are counted from the mean clock arrival at the block's
+registers. Every input is sampled in a register at its pin and every output
+leaves from a register at its pin, with no logic between.
+
+====================================  ================  ====================
+port budget (ns, slow)                ``s_axis_*`` in   ``m_axis_*``,
+                                                        ``stat_err`` out
+====================================  ================  ====================
+period                                9.80              9.80
+outside the block                     -3.90             -4.90
+setup uncertainty                     -0.30             -0.30
+register setup                        -0.33
+clock to Q into 30 fF, derated                          -0.49
+left for the wire to the pin          5.27              4.11
+====================================  ================  ====================
+
+``rst_n`` and the ``scan_*`` inputs have 4.9 ns outside, which leaves 4.6 ns
+less the recovery or setup of their first register. In shift mode the period
+is 40 ns, so ``scan_in`` and ``scan_out`` have over 30 ns.
+
+The minimum external delay is 0, so the hold at an input register holds only
+while its clock arrives no more than about 0.05 ns after the mean arrival,
+plus the wire from its pin (the flop's hold at fast is about -0.10 ns,
+against the 0.05 ns uncertainty). The clock tree must keep the port registers
+close to its mean.
+
+Scan
+----
+
+Every register is a scan flop, so the scan is full. The flops form eight
+chains of equal length, ``scan_in[i]`` to ``scan_out[i]``, stitched in
+placement order after the first global placement, so that each chain covers
+one region of the block and its links are short. In shift all flops take the
+same clock root on the same edge, so the chains need no lockup latch.
+
+In shift (``scan_mode`` and ``scan_en`` high) the clock multiplexer passes
+``clk_scan`` at 25 MHz (40 ns). The clock gates' test enable is ``scan_en``,
+so every gated clock runs while shifting. The memories are disabled
+(``A_MEN`` low) while ``scan_en`` is high, so shifting writes nothing into
+them. A load of the chains takes one period per flop of a chain, 40 us for
+each thousand flops.
+
+``scan_en`` reaches every flop and clock gate, so it gets a buffer tree of its
+own. Both timing modes hold ``scan_en`` constant, so neither times its tree.
+The tree must reach its farthest pin within the 34.8 ns that a ``clk_scan``
+period leaves after the 4.9 ns input budget and the uncertainty, which a tree
+of a few levels meets with a wide margin. Shift paths run from a flop's Q to
+the next flop's scan input. At 40 ns their setup is free, and their hold at
+fast rests on the link's wire and the skew between neighbours, which
+stitching by location keeps small.
+
+In ``scan_mode`` the reset registers are bypassed and ``rst_n`` drives the
+asynchronous resets directly, so ``rst_n`` must be high while shifting and
+capturing. It must be low across every change of ``scan_mode``, because the
+bypass switches then.
+
 Reference model
 ---------------
 
