@@ -232,3 +232,5 @@ Scan
 In shift mode (``scan_mode`` and ``scan_en`` high) ``clk_scan`` shifts eight
 chains, ``scan_in[i]`` to ``scan_out[i]``. The SRAMs are disabled while
 ``scan_en`` is high. Capture uses ``clk_scan`` with ``scan_en`` low.
+In test mode ``rst_n`` drives the control registers' resets directly, so it
+must stay high while a pattern is shifted and captured.
