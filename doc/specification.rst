@@ -256,10 +256,12 @@ it replaces, so a single port serves.
 Pan delay
 ~~~~~~~~~
 
-Pan is packed 16 pixels to three words, so the 4,096 words hold 21,845
-pixels, against 10 x 2,048 + 2K = 20,596 needed. Writes take priority, reads
-are fetched one group ahead, and the read address is re-based at each output
-row from the recorded start of that row.
+Pan is packed 16 pixels to three words, and words are taken in blocks of 12
+so that they rotate over the four macros. A row starts on a block, so the 341
+blocks (4,092 words) hold 21,824 pixels, against 10 x 2,048 + 2K = 20,596
+needed. Writes take priority, reads are fetched one group ahead, and the
+read address is re-based at each output row from the recorded start of that
+row.
 
 Tile memory
 ~~~~~~~~~~~
