@@ -205,7 +205,11 @@ sharpening       y+12                    output row y, starting K clocks after
 ===============  ======================  ======================================
 
 Rows beyond the frame in the infill window come from the edge rule by
-explicit selects, never from buffer contents. The solver starts tile row T a
+explicit selects, never from buffer contents. Selects are needed only where a
+colour site can see such a row: at line time 3 (row -1 takes row 0) and line
+time H (row H takes row H-1), and at tiles 0 and 511. At line times 2 and H+1
+the rows produced are all pan, so stale buffer words may enter the window
+registers there but never reach an output. The solver starts tile row T a
 fixed number of clocks after line time 4T+7 begins, as stats(T+1) arrive, and
 replicates stats rows at the top and bottom of the frame.
 

@@ -1,0 +1,147 @@
+// Unit testbench for the infill and the tile statistics
+//
+// Each line of the drive file sets the sequencer's outputs for one clock, as
+// its registers would hold them after that edge. Every clock the bench logs
+// the dense pan beats, the statistics strobes and the statistics writes, with
+// the clock number, for the runner to compare against the reference model.
+
+module tb_infill;
+
+  logic        clk = 1'b0;
+  logic        rst_n_int;
+  logic [13:0] frame_lines;
+  logic        line_start;
+  logic [13:0] line_index;
+  logic        pix_valid;
+  logic [23:0] pix_data;
+
+  logic        pan_valid;
+  logic        pan_first;
+  logic [13:0] pan_row;
+  logic [23:0] pan_data;
+  logic        tile_valid;
+  logic [11:0] tile_row;
+  logic [8:0]  tile_col;
+  logic [11:0] tile_r;
+  logic [11:0] tile_g1;
+  logic [11:0] tile_g2;
+  logic [11:0] tile_b;
+  logic [11:0] tile_pan_upper0;
+  logic [11:0] tile_pan_upper1;
+  logic [11:0] tile_pan_lower0;
+  logic [11:0] tile_pan_lower1;
+  logic        st_write;
+  logic [1:0]  st_macro;
+  logic [8:0]  st_address;
+  logic [63:0] st_data;
+
+  always #5 clk = ~clk;
+
+  dmsc_infill u_infill (
+    .clk             (clk),
+    .rst_n_int       (rst_n_int),
+    .scan_en         (1'b0),
+    .frame_lines     (frame_lines),
+    .line_start      (line_start),
+    .line_index      (line_index),
+    .pix_valid       (pix_valid),
+    .pix_data        (pix_data),
+    .pan_valid       (pan_valid),
+    .pan_first       (pan_first),
+    .pan_row         (pan_row),
+    .pan_data        (pan_data),
+    .tile_valid      (tile_valid),
+    .tile_row        (tile_row),
+    .tile_col        (tile_col),
+    .tile_r          (tile_r),
+    .tile_g1         (tile_g1),
+    .tile_g2         (tile_g2),
+    .tile_b          (tile_b),
+    .tile_pan_upper0 (tile_pan_upper0),
+    .tile_pan_upper1 (tile_pan_upper1),
+    .tile_pan_lower0 (tile_pan_lower0),
+    .tile_pan_lower1 (tile_pan_lower1)
+  );
+
+  dmsc_stats u_stats (
+    .clk             (clk),
+    .rst_n_int       (rst_n_int),
+    .scan_en         (1'b0),
+    .tile_valid      (tile_valid),
+    .tile_row        (tile_row),
+    .tile_col        (tile_col),
+    .tile_r          (tile_r),
+    .tile_g1         (tile_g1),
+    .tile_g2         (tile_g2),
+    .tile_b          (tile_b),
+    .tile_pan_upper0 (tile_pan_upper0),
+    .tile_pan_upper1 (tile_pan_upper1),
+    .tile_pan_lower0 (tile_pan_lower0),
+    .tile_pan_lower1 (tile_pan_lower1),
+    .st_write        (st_write),
+    .st_macro        (st_macro),
+    .st_address      (st_address),
+    .st_data         (st_data)
+  );
+
+  // Drive
+  int          drive_file;
+  int          log_file;
+  int          fields;
+  longint      cycle = -1;
+  logic        next_reset;
+  logic        next_start;
+  logic [13:0] next_index;
+  logic        next_valid;
+  logic [23:0] next_data;
+  logic [13:0] next_lines;
+  string       drive_name;
+  string       log_name;
+
+  initial begin
+    rst_n_int = 1'b0;
+    line_start = 1'b0;
+    line_index = '0;
+    pix_valid = 1'b0;
+    pix_data = '0;
+    frame_lines = 14'd16;
+    if (!$value$plusargs("drive=%s", drive_name) || !$value$plusargs("log=%s", log_name)) begin
+      $fatal(1, "usage: +drive=FILE +log=FILE");
+    end
+    drive_file = $fopen(drive_name, "r");
+    log_file = $fopen(log_name, "w");
+    if (drive_file == 0 || log_file == 0) begin
+      $fatal(1, "cannot open %s or %s", drive_name, log_name);
+    end
+  end
+
+  always @(posedge clk) begin
+    fields = $fscanf(drive_file, "%h %h %h %h %h %h\n", next_reset, next_start, next_index, next_valid, next_data, next_lines);
+    if (fields != 6) begin
+      $fdisplay(log_file, "END %0d", cycle);
+      $fclose(log_file);
+      $finish;
+    end
+    cycle <= cycle + 1;
+    rst_n_int <= next_reset;
+    line_start <= next_start;
+    line_index <= next_index;
+    pix_valid <= next_valid;
+    pix_data <= next_data;
+    frame_lines <= next_lines;
+  end
+
+  // Record
+  always @(negedge clk) begin
+    if (pan_valid) begin
+      $fdisplay(log_file, "P %0d %0d %0d %06h", cycle, pan_first, pan_row, pan_data);
+    end
+    if (tile_valid) begin
+      $fdisplay(log_file, "T %0d %0d %0d", cycle, tile_row, tile_col);
+    end
+    if (st_write) begin
+      $fdisplay(log_file, "S %0d %0d %0d %016h", cycle, st_macro, st_address, st_data);
+    end
+  end
+
+endmodule
