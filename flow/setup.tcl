@@ -1,0 +1,78 @@
+# Technology set-up from the installed kit, sourced by every stage
+
+set flow_dir [file dirname [file normalize [info script]]]
+set results $::env(PNR_RESULTS)
+set kit $::env(PDK_ROOT)/ihp-sg13g2
+set cell_dir $kit/libs.ref/sg13g2_stdcell
+set sram_dir $kit/libs.ref/sg13g2_sram
+set kit_pnr $kit/libs.tech/librelane
+set sram_masters {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist}
+
+set_thread_count $::env(PNR_THREADS)
+
+# Corners
+define_corners slow fast
+read_liberty -corner slow $cell_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner fast $cell_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+foreach master $sram_masters {
+    read_liberty -corner slow $sram_dir/lib/${master}_slow_1p08V_125C.lib
+    read_liberty -corner fast $sram_dir/lib/${master}_fast_1p32V_m55C.lib
+}
+
+# Abstracts, for the first stage only; later stages read them from the database
+proc read_abstracts {} {
+    global cell_dir sram_dir sram_masters
+    read_lef $cell_dir/lef/sg13g2_tech.lef
+    read_lef $cell_dir/lef/sg13g2_stdcell.lef
+    foreach master $sram_masters {
+        read_lef $sram_dir/lef/$master.lef
+    }
+}
+
+# Wire parasitics, once a database is loaded. The kit's flow set-up holds
+# values fitted to extraction for each layer, so we take them from there
+# rather than the sheet values of the LEF.
+proc set_layer_parasitics {} {
+    global kit_pnr
+    set handle [open $kit_pnr/config.tcl]
+    set text [read $handle]
+    close $handle
+    set layers {}
+    foreach {line layer kind value} [regexp -all -inline -line \
+            {^dict set ::env\(LAYERS_RC\) "\*" (\S+) (res|cap) (\S+)} $text] {
+        dict set layers $layer $kind $value
+    }
+    foreach {line via value} [regexp -all -inline -line \
+            {^dict set ::env\(VIAS_R\) "\*" (\S+) res (\S+)} $text] {
+        if {[string match Via* $via]} {
+            set_layer_rc -via $via -resistance $value
+        }
+    }
+    foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+        if {![dict exists $layers $layer res] || ![dict exists $layers $layer cap]} {
+            error "kit set-up gives no wire values for $layer"
+        }
+        set_layer_rc -layer $layer \
+            -resistance [dict get $layers $layer res] \
+            -capacitance [dict get $layers $layer cap]
+    }
+
+    # Estimates: horizontal runs on Metal3, vertical on Metal2
+    foreach kind {-signal -clock} {
+        set_wire_rc $kind \
+            -h_resistance [dict get $layers Metal3 res] -h_capacitance [dict get $layers Metal3 cap] \
+            -v_resistance [dict get $layers Metal2 res] -v_capacitance [dict get $layers Metal2 cap]
+    }
+}
+
+# Routing layers and barred cells, once the tracks exist
+proc set_flow_limits {} {
+    global kit_pnr
+    # TopMetal2 is left to the chip, TopMetal1 carries only the grid
+    set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+
+    set handle [open $kit_pnr/sg13g2_stdcell/pnr_exclude.cells]
+    set barred [split [string trim [read $handle]]]
+    close $handle
+    set_dont_use $barred
+}
