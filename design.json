@@ -30,7 +30,7 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=config", "+test=lines", "+test=blanking", "+test=periods", "+test=edges", "+test=resets"]
+    "plusargs": ["+test=workload", "+test=config", "+test=lines", "+test=blanking", "+test=periods", "+test=edges", "+test=resets", "+test=tall"]
   },
   "spec": "doc/specification.rst",
   "model": "model/dmsc_model.py",

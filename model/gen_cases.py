@@ -305,7 +305,38 @@ def resets():
                   "clock taken after reset")
 
 
-RUNS = (workload, config, lines, blanking, periods, edges, resets)
+def tall():
+    stim = Stimulus()
+    stim.reset(4)
+    stim.idle(10)
+
+    # Range limits. Each write has a packet of its own, because one illegal
+    # write rejects the whole packet.
+    for address, value in ((model.FRAME_LINES, 12), (model.FRAME_LINES, 16),
+                           (model.FRAME_LINES, 8192), (model.FRAME_LINES, 8196),
+                           (model.FRAME_LINES, 0x4010), (model.FRAME_LINES, 0x8010),
+                           (model.FRAME_LINES, 0), (model.LINE_PERIOD, 1023),
+                           (model.LINE_PERIOD, 1024), (model.LINE_PERIOD, 65535),
+                           (model.LINE_PERIOD, 0), (model.BLACK_LEVEL, 4095),
+                           (model.BLACK_LEVEL, 4096), (model.BLACK_LEVEL, 0x8000),
+                           (model.VAR_EPSILON, 0), (0x00, 1), (0x05, 1), (0x81, 40),
+                           (0xFF, 0xFFFF)):
+        stim.packet([(address, value)])
+        stim.idle(2)
+    stim.packet([(model.FRAME_LINES, 260), (model.LINE_PERIOD, 1024),
+                 (model.BLACK_LEVEL, 30), (model.VAR_EPSILON, 16)])
+    stim.idle(10)
+
+    # Tall frame. Its last tile row, 64, is the first with bit 6 set.
+    start = stim.clock
+    raw = scenes.scene("texture", 260, 800, black_level=30)
+    sensor_frame(stim, start, raw, 1024)
+    finish(stim, last_output(start, 260, 1024))
+    return stim, ("register range limits, and a frame of 260 lines whose tile rows "
+                  "reach 64")
+
+
+RUNS = (workload, config, lines, blanking, periods, edges, resets, tall)
 
 
 # Files
