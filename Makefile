@@ -1,0 +1,99 @@
+# DMSC block build
+
+include tools/tools.mk
+
+BUILD = build
+DESIGN_JSON = design.json
+
+# Synthesis
+synth: $(BUILD)/synth/dmsc.v
+
+.PHONY: synth synth-sky130 equiv FORCE
+.DELETE_ON_ERROR:
+
+# Design sources, read from design.json once
+design_field = $(shell python3 -c 'import json, sys; value = json.load(open(sys.argv[1])).get(sys.argv[2]) or []; value = [f"{key}={item}" for key, item in value.items()] if isinstance(value, dict) else value; print(value if isinstance(value, str) else " ".join(value))' $(DESIGN_JSON) $(1))
+DESIGN_TOP = $(eval DESIGN_TOP := $(call design_field,top))$(DESIGN_TOP)
+DESIGN_FILES = $(eval DESIGN_FILES := $(call design_field,files))$(DESIGN_FILES)
+DESIGN_INC = $(eval DESIGN_INC := $(call design_field,inc))$(DESIGN_INC)
+DESIGN_DEFINES = $(eval DESIGN_DEFINES := $(call design_field,defines))$(DESIGN_DEFINES)
+
+# The sky130 reference takes the wrappers of rtl/sky130 in place of those of rtl/ihp
+IHP_WRAPPERS = rtl/ihp
+SKY130_WRAPPERS = rtl/sky130
+SKY130_FILES = $(eval SKY130_FILES := $(shell python3 -c 'import glob, sys; ihp, sky130 = sys.argv[1] + "/", sys.argv[2]; files = sys.argv[3:]; first = min([i for i, name in enumerate(files) if name.startswith(ihp)], default=len(files)); print(" ".join(files[:first] + sorted(glob.glob(sky130 + "/*.sv")) + [name for name in files[first:] if not name.startswith(ihp)]))' $(IHP_WRAPPERS) $(SKY130_WRAPPERS) $(DESIGN_FILES)))$(SKY130_FILES)
+
+# Kit views
+IHP_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+IHP_MACROS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist
+IHP_SLOW_LIBS = $(IHP_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(foreach macro,$(IHP_MACROS),$(IHP_KIT)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+SKY130_KIT = $(PDK_ROOT)/sky130A/libs.ref
+SKY130_LIBS = $(SKY130_KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+	$(SKY130_KIT)/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+
+# Content stamps
+# A stamp is rewritten only when the sha256 of its inputs or its settings
+# change, so a stage reruns on new content and never on a new date alone.
+define content_stamp
+	@mkdir -p $(@D)
+	@test -n "$(DESIGN_FILES)" || { echo "no RTL files listed in $(DESIGN_JSON)"; exit 1; }
+	@sha256sum $(1) > $@.new
+	@echo '$(2)' >> $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+FUNC_SDC = constraints/dmsc_func.sdc
+
+# IHP netlist
+SYNTH_DIR = $(BUILD)/synth
+
+$(SYNTH_DIR)/inputs.stamp: FORCE
+	$(call content_stamp,$(DESIGN_FILES) $(FUNC_SDC) $(SYNTH_SCRIPTS) $(IHP_SLOW_LIBS),$(SYNTH_RUN) $(DESIGN_TOP) $(DESIGN_INC) $(DESIGN_DEFINES) $(SYNTH_VERSION))
+
+$(SYNTH_DIR)/dmsc.v: $(SYNTH_DIR)/inputs.stamp
+	rm -rf $@ $(SYNTH_DIR)/stages
+	$(SYNTH_RUN) out $(SYNTH_DIR) netlist $@ top $(DESIGN_TOP) sdc $(FUNC_SDC) \
+		files "$(DESIGN_FILES)" include "$(DESIGN_INC)" define "$(DESIGN_DEFINES)" \
+		> $(SYNTH_DIR)/synth.log 2>&1 || { tail -40 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep -h "FLOW-040" $(SYNTH_DIR)/synth.log
+	@cat $(SYNTH_DIR)/cell_kinds.rpt
+
+# sky130 reference netlist
+SKY130_DIR = $(BUILD)/synth_sky130
+
+synth-sky130: $(SKY130_DIR)/dmsc.v
+
+$(SKY130_DIR)/inputs.stamp: FORCE
+	$(call content_stamp,$(SKY130_FILES) $(FUNC_SDC) $(SYNTH_SKY130_SCRIPTS) $(SKY130_LIBS),$(SYNTH_SKY130_RUN) $(DESIGN_TOP) $(DESIGN_INC) $(DESIGN_DEFINES) $(SYNTH_VERSION))
+
+$(SKY130_DIR)/dmsc.v: $(SKY130_DIR)/inputs.stamp
+	rm -rf $@
+	$(SYNTH_SKY130_RUN) out $(SKY130_DIR) netlist $@ top $(DESIGN_TOP) sdc $(FUNC_SDC) \
+		files "$(SKY130_FILES)" include "$(DESIGN_INC)" define "$(DESIGN_DEFINES)" \
+		> $(SKY130_DIR)/synth.log 2>&1 || { tail -40 $(SKY130_DIR)/synth.log; exit 1; }
+	@grep -h "FLOW-040" $(SKY130_DIR)/synth.log
+	@cat $(SKY130_DIR)/cell_kinds.rpt
+
+# Equivalence of a netlist with the RTL in functional mode
+# The newest netlist of the flow is checked unless EQUIV_NETLIST names one.
+# Scan is held off and scan_out, which only the stitched netlist drives, is
+# left out of both designs. The inner stages of the last synthesis guide the
+# proof, which rarely closes without them.
+EQUIV_DIR = $(BUILD)/equiv
+FLOW_NETLISTS += $(SYNTH_DIR)/dmsc.v
+EQUIV_NETLIST ?= $(firstword $(shell ls -t $(FLOW_NETLISTS) 2>/dev/null))
+
+equiv:
+	@test -n "$(EQUIV_NETLIST)" || { echo "no netlist to prove; run make synth or give EQUIV_NETLIST=FILE"; exit 1; }
+	$(EQUIV_RUN) --netlist $(EQUIV_NETLIST) --top $(DESIGN_TOP) \
+		--sources "$(DESIGN_FILES)" --include "$(DESIGN_INC)" --define "$(DESIGN_DEFINES)" \
+		$(foreach lib,$(IHP_SLOW_LIBS),--lib $(lib)) \
+		--clock clk_pix --clock clk_scan --hold scan_en=0 --remove-port scan_out \
+		--stages $(SYNTH_DIR)/stages \
+		--work $(EQUIV_DIR)
+
+FORCE:
+
+-include flow/pnr.mk
+-include tb/bench.mk
