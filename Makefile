@@ -97,3 +97,23 @@ FORCE:
 
 -include flow/pnr.mk
 -include tb/bench.mk
+
+# Landing checks
+# Function and layout run side by side; each takes four cores.
+SIGNOFF = signoff
+SIGNOFF_CONFIG = signoff/dmsc.toml
+SIGNOFF_CORES = 4
+
+.PHONY: ci ci-function ci-layout
+
+ci:
+	$(MAKE) -j 2 ci-function ci-layout
+
+ci-function:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage \
+		-j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-function
+
+ci-layout: ci-place
+	$(MAKE) equiv EQUIV_NETLIST=$(PNR_RESULTS)/3_1_global.v
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PNR_RESULTS)/3_1_global.def \
+		-j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-early
