@@ -129,6 +129,14 @@ The offset is the colour mean minus slope times pan mean, so the fit is exact
 at the window's mean pan up to the offset's step. Where pan is flat (V = 0),
 CV is 0 and the slope is 0, so the colour is its window mean.
 
+The solver does this work for one tile every 8 clocks on SOLVER_LANES
+multipliers of 17x17 bits in two stages. A tile needs 24 products (12 for the
+new column, SP^2, three SC x SP, two for the Newton step, three slopes and
+three offset products), so four lanes hold the throughput and any count from
+4 to 6 gives the same results at the same clocks. The block is built with
+five: the specification sizes the block at about 31,000 logic cells, and the
+synthesis count (runs, record 1) comes nearest with five lanes.
+
 Coefficient word
 ----------------
 

@@ -4,7 +4,7 @@ module dmsc #(
 `ifdef DMSC_SOLVER_LANES
   parameter int SOLVER_LANES = `DMSC_SOLVER_LANES
 `else
-  parameter int SOLVER_LANES = 4
+  parameter int SOLVER_LANES = 5
 `endif
 ) (
   input  logic        clk_pix,
