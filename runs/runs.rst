@@ -14,7 +14,11 @@ run    commit   stage reached        WNS (ns)   TNS (ns)  hold  overflow  DRC   
 2      d094218  detailed placement   +1.177     0         --    --        --     54.2% of the core
                                      (ideal
                                      clocks)
+3      79c02cf  detailed placement   +1.063     0         --    --        --     54.2% of the core
+                                     (ideal
+                                     clocks)
 =====  =======  ===================  =========  ========  ====  ========  =====  ==========================
 
 Records: ``001_synthesis.rst`` (cell count and the solver's lane count),
-``002_placement.rst`` (floorplan, channel width and placed timing).
+``002_placement.rst`` (floorplan, channel width and placed timing, four
+lanes), ``003_placement_five_lanes.rst`` (the same with five lanes).
