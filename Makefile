@@ -97,6 +97,7 @@ FORCE:
 
 -include flow/pnr.mk
 -include tb/bench.mk
+include scripts/checks.mk
 
 # Landing checks
 # Function and layout run side by side; each takes four cores.

@@ -298,7 +298,9 @@ selected by ``scan_mode``, so each mode has one clock. Clock gates
 clock. A ``scan_mode`` bypass follows them, and its output drives the
 asynchronous resets of the control registers, so reset asserts at once, even
 with the clock stopped, and releases synchronously. Datapath registers have no
-reset. All registers are scan flops in eight chains.
+reset. Every register but the first reset register is a scan flop in one of
+eight chains; that one stays out so that no chain runs through the reset
+synchronizer.
 
 Floorplan
 ---------
