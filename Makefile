@@ -97,6 +97,7 @@ FORCE:
 
 -include flow/pnr.mk
 -include tb/bench.mk
+-include tb/sky130.mk
 include scripts/checks.mk
 
 # Landing checks

@@ -1,0 +1,126 @@
+DMSC sky130 port record
+=======================
+
+The DMSC block is built from one RTL on both kits. Only the wrappers of the
+memories, the clock gate and the clock multiplexer differ, and on sky130 every
+memory is made of sky130_sram_2kbyte_1rw1r_32x512_8 macros. The figures below
+come from commit 8fb95ba.
+
+Memories
+--------
+
+Each IHP single-port memory is replaced by sky130 macros of 512 words of 32
+bits. A 512x64 memory takes two of them side by side, one for each half of the
+word. A 1024x64 memory takes two banks of two, and address bit 9 selects the
+bank through the chip selects. The second port of every sky130 macro (read
+only) is tied off.
+
+======================================  =====  =========================  ================
+IHP macro                               count  sky130 macros              sky130 instances
+======================================  =====  =========================  ================
+RM_IHPSG13_1P_512x64_c2_bm_bist         3      2 (one per 32-bit half)    6
+RM_IHPSG13_1P_1024x64_c2_bm_bist        7      4 (two banks of two)       28
+total                                   10                                34
+======================================  =====  =========================  ================
+
+The sizes are those of the kits' LEF views:
+
+==================================  ===================  ==========  =====================
+macro                               size (um)            area (um2)  area per IHP memory
+==================================  ===================  ==========  =====================
+RM_IHPSG13_1P_512x64_c2_bm_bist     784.48 x 191.34      150,102     150,102
+RM_IHPSG13_1P_1024x64_c2_bm_bist    784.48 x 336.46      263,946     263,946
+sky130_sram_2kbyte_1rw1r_32x512_8   683.10 x 416.54      284,539     569,077 (512x64),
+                                                                     1,138,154 (1024x64)
+==================================  ===================  ==========  =====================
+
+So the memories take 3.8 times the IHP area for a 512x64 and 4.3 times for a
+1024x64.
+
+Read timing
+-----------
+
+The IHP macro reads at the rising edge. Its output changes at that edge and
+holds until the next read, so the wrapper registers it on every edge and the
+data is valid after the edge that follows the access.
+
+The sky130 macro registers its inputs at the rising edge but reads after the
+falling edge, and its output is not held past the next rising edge (the kit's
+functional model drives it unknown 1 ns after every rising edge). The wrapper
+therefore registers a read flag with the access, and loads its output register
+only at the next rising edge when that flag is set. The 1024x64 wrapper also
+registers address bit 9 and picks the bank in front of that register, in the
+half cycle that the early read data leaves. Read data is then valid after the
+same edge as on IHP, so the common RTL sees the same one-cycle read and the
+block keeps its latency.
+
+Note that the sky130 capture path has about half a period, less the macro's
+read time, where the IHP one has a full period less the access time. The
+sky130 memory model has a typical Liberty view only, so the sky130 timing
+(met with 0.001 ns to spare at 9.8 ns, by synthesis' own estimate of the
+layout) is an estimate.
+
+Write masks
+-----------
+
+The IHP macro has a bit mask (64 bits). The sky130 macro has a byte mask (4
+bits for 32). The block writes either whole words or 16-bit quarters (the
+infill line buffers), so every mask is uniform within a byte, and the sky130
+wrapper passes bit 0 of each byte as the byte's enable.
+
+Size on each kit
+----------------
+
+Both netlists were synthesized from the same sources at the slow corner, with
+the same settings (registers kept, scan cells and delay cells left out).
+
+=============  ===============  ===============  ================  ================
+kind           IHP instances    IHP area (um2)   sky130 instances  sky130 area (um2)
+=============  ===============  ===============  ================  ================
+macros         10               2,297,930.3      34                9,674,307.9
+flops          5,031            246,508.0        5,048             114,823.9
+clock gates    49               1,511.4          49                919.6
+ties           2                14.5             2                 7.5
+buffers        4,071            25,265.5         2,429             10,770.3
+logic          26,335           263,180.9        24,731            170,770.0
+total          35,498           2,834,410.7      32,293            9,971,599.3
+cells only     35,488           536,480.4        32,259            297,291.4
+=============  ===============  ===============  ================  ================
+
+The sky130 netlist has 17 more flops: the read flag of each of the ten
+wrappers and the bank select of each of the seven 1024x64 wrappers. Neither
+netlist has unmapped cells. The cell area is smaller on sky130 because its
+cells are smaller (a flop takes about 23 um2 here against 49 um2 on IHP).
+
+Netlist simulation
+------------------
+
+``make bench-sky130`` runs the testbench on the sky130 netlist with the kit's
+cell and memory models, with every register starting from a random value. It
+checks every output beat against the same expected files as the RTL, on the
+same clocks.
+
+==========  ======  ==========================================
+run         result  figures
+==========  ======  ==========================================
+workload    pass    2.0 pixels a clock, K = 58 for every pixel
+config      pass
+lines       pass
+blanking    pass
+periods     pass
+edges       pass
+resets      pass
+tall        pass
+==========  ======  ==========================================
+
+The eight runs take about a minute, after a build of about two minutes.
+
+The simulation has zero delay, so it checks the sequence of every register and
+macro access but not the timing of the half-cycle read. The cells' flops and
+latches are modelled by the testbench's own primitives, because the simulator
+reads the kit's sequential primitives as blocking assignments, under which a
+flop placed after another takes the new value on the same edge. With the
+kit's primitives the workload run gave no output beat at all. To see that a
+late read is caught, the model's read delay after the falling edge was raised
+from 3 ns to 6 ns, past the next rising edge, and the workload run then failed
+on its first output beat.
