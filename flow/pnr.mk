@@ -49,3 +49,47 @@ $(PNR_RESULTS)/3_3_place.odb: $(PNR_RESULTS)/3_1_global.odb $(PNR_COMMON) flow/p
 $(PNR_RESULTS)/dmsc_placed.png: $(PNR_RESULTS)/3_3_place.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen $(PNR_PICTURE_RUN) flow/picture.tcl > $(PNR_RESULTS)/picture.log 2>&1 \
 		|| { tail -20 $(PNR_RESULTS)/picture.log; exit 1; }
+
+# Clock tree, routing and the final layout
+
+FLOW_NETLISTS += $(PNR_RESULTS)/4_2_cts.v $(PNR_RESULTS)/final.v
+
+.PHONY: cts route final gds clock-report
+
+cts: $(PNR_RESULTS)/4_2_cts.odb
+
+route: $(PNR_RESULTS)/5_3_route_hold.odb
+
+final: $(PNR_RESULTS)/final.odb $(PNR_RESULTS)/dmsc_routed.png
+
+gds: $(PNR_RESULTS)/final.gds
+
+$(PNR_RESULTS)/4_2_cts.odb: $(PNR_RESULTS)/3_3_place.odb $(PNR_COMMON) flow/cts.tcl
+	$(call pnr_stage,cts,4_cts)
+
+$(PNR_RESULTS)/5_2_route.odb: $(PNR_RESULTS)/4_2_cts.odb $(PNR_COMMON) flow/route.tcl
+	$(call pnr_stage,route,5_route)
+
+$(PNR_RESULTS)/5_3_route_hold.odb: $(PNR_RESULTS)/5_2_route.odb $(PNR_COMMON) flow/route_hold.tcl
+	$(call pnr_stage,route_hold,5_3_route_hold)
+
+$(PNR_RESULTS)/final.odb: $(PNR_RESULTS)/5_3_route_hold.odb $(PNR_COMMON) flow/finish.tcl
+	$(call pnr_stage,finish,6_final)
+
+$(PNR_RESULTS)/dmsc_routed.png: $(PNR_RESULTS)/final.odb flow/routed_picture.tcl
+	QT_QPA_PLATFORM=offscreen $(PNR_PICTURE_RUN) flow/routed_picture.tcl > $(PNR_RESULTS)/routed_picture.log 2>&1 \
+		|| { tail -20 $(PNR_RESULTS)/routed_picture.log; exit 1; }
+
+$(PNR_RESULTS)/final.gds: $(PNR_RESULTS)/final.odb flow/gds.py
+	$(PYTHON_EXE) flow/gds.py --def $(PNR_RESULTS)/final.def --out $@ --macros $(IHP_MACROS) \
+		> $(PNR_RESULTS)/gds.log 2>&1 || { tail -20 $(PNR_RESULTS)/gds.log; exit 1; }
+
+# Clock insertion delay, skew and memory clock leads of the final layout
+clock-report: $(PNR_RESULTS)/final.odb
+	python3 scripts/clock_report.py --netlist $(PNR_RESULTS)/final.v --spef $(PNR_RESULTS)/final.spef \
+		--macros $(IHP_MACROS) --mode func=constraints/dmsc_func.sdc --mode shift=constraints/dmsc_shift.sdc
+
+# The README's picture, reduced from the layout's
+.PHONY: doc-picture
+doc-picture: $(PNR_RESULTS)/dmsc_placed.png
+	convert $< -resize 800x -colors 64 doc/dmsc_placed.png

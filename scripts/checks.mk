@@ -41,3 +41,8 @@ four-state:
 	if [ $$code -ne 0 ] || ! grep -qx 'FOUR-STATE PASS' $(FOUR_STATE_WORK)/run.log; then \
 	  echo "four-state: FAIL: exit $$code, see $(FOUR_STATE_WORK)/run.log"; exit 1; \
 	fi
+
+# Supply feed points of the sign-off, from the floorplan's TopMetal1 straps
+.PHONY: power-sources
+power-sources: $(or $(PNR_RESULTS),build/pnr)/2_floorplan.def
+	python3 scripts/power_sources.py $< -o signoff/dmsc_power.toml
