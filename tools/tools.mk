@@ -12,7 +12,7 @@ SYNTH_SKY130_SCRIPTS = tools/synth_sky130.tcl tools/cell_kinds.tcl
 
 # Place and route, with OpenROAD's command line and Tcl
 PNR = laypnr
-PNR_THREADS = 4
+PNR_THREADS = 8
 PNR_RUN = $(PNR) -exit -no_init -no_splash -threads $(PNR_THREADS)
 PNR_EXE = $(shell command -v $(PNR))
 
