@@ -119,3 +119,24 @@ ci-layout: ci-place
 	$(MAKE) equiv EQUIV_NETLIST=$(PNR_RESULTS)/3_1_global.v
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PNR_RESULTS)/3_1_global.def \
 		-j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-early
+
+# Whole sign-off
+# From a clean checkout: the layout to GDS, the project's own checks, then
+# every check of the sign-off command in both modes at every corner. The feed
+# points must still match the committed ones.
+.PHONY: signoff own-checks power-sources-check
+
+SIGNOFF_FULL_CORES = 8
+
+signoff: own-checks
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_FULL_CORES) --out $(BUILD)/signoff/dmsc
+
+own-checks: gds check-floorplan power-sources-check
+	$(MAKE) clock-report
+	$(MAKE) scan-shift SCAN_NETLIST=$(PNR_RESULTS)/final.v
+	$(MAKE) four-state
+	$(MAKE) bench-sky130
+
+power-sources-check: $(PNR_RESULTS)/2_floorplan.def
+	python3 scripts/power_sources.py $< -o $(BUILD)/dmsc_power.toml
+	cmp signoff/dmsc_power.toml $(BUILD)/dmsc_power.toml

@@ -6,7 +6,9 @@ PNR_SDC ?= constraints/dmsc_func.sdc
 PNR_RESULTS ?= $(BUILD)/pnr
 PNR_UTILIZATION ?= 0.53
 PNR_ASPECT ?= 1.6
-PNR_CORE_SIZE ?=
+# The core frozen with the RTL: 1.6:1 and 53% of the frozen netlist's cells,
+# as scan flops, and macros (609,655 and 2,297,930 um2)
+PNR_CORE_SIZE ?= 2962.56 1852.20
 
 export PNR_THREADS PNR_NETLIST PNR_SDC PNR_RESULTS PNR_UTILIZATION PNR_ASPECT PNR_CORE_SIZE
 

@@ -1,4 +1,4 @@
-include = "signoff/dmsc.limits.toml"
+include = ["signoff/dmsc.limits.toml", "signoff/dmsc_power.toml"]
 design = "design.json"
 
 [files]
