@@ -151,17 +151,15 @@ dropped with a frame error until an idle clock or TLAST allows a new packet.
 Registers
 ---------
 
-=======  ============  =====  ===========  ================================
-address  name          reset  legal range  meaning
-=======  ============  =====  ===========  ================================
-0x01     FRAME_LINES   16     16 to 8,192, lines (and output rows) per frame
-                              multiple of 4
-0x02     LINE_PERIOD   1,024  1,024 to     clocks from one line start to
-                              65,535       the next
-0x03     BLACK_LEVEL   0      0 to 4,095   subtracted from every raw pixel
-0x04     VAR_EPSILON   64     0 to 65,535  added to the scaled pan variance
-                                           before its reciprocal
-=======  ============  =====  ===========  ================================
+=======  ===========  =====  ==========================  ==========================================
+address  name         reset  legal range                 meaning
+=======  ===========  =====  ==========================  ==========================================
+0x01     FRAME_LINES  16     16 to 8,192, multiple of 4  lines (and output rows) per frame
+0x02     LINE_PERIOD  1,024  1,024 to 65,535             clocks from one line start to the next
+0x03     BLACK_LEVEL  0      0 to 4,095                  subtracted from every raw pixel
+0x04     VAR_EPSILON  64     0 to 65,535                 added to the scaled pan variance before
+                                                         its reciprocal
+=======  ===========  =====  ==========================  ==========================================
 
 Each register has a shadow copy, written by packets, and an active copy, which
 the frame uses. Both are set to the reset values by reset. The active copy is
