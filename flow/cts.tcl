@@ -174,7 +174,7 @@ foreach memory $memories {
     if {![dict exists $trunks $trunk_name]} {
         set trunk [place_cell $lead_buffer clock_lead_trunk_$trunk_name $root_x $root_y]
         [$trunk findITerm A] connect $root_buffer_net
-        [$trunk findITerm X] connect [odb::dbNet_create $block clock_lead_trunk_$trunk_name]
+        [$trunk findITerm X] connect [odb::dbNet_create $block clock_lead_trunk_${trunk_name}_net]
         dict set trunks $trunk_name $trunk
     }
     set trunk [dict get $trunks $trunk_name]
@@ -244,7 +244,7 @@ foreach memory $memories {
     while {$latest - [arrival $memory A_CLK max] > $lead_spread} {
         incr pads
         insert_buffer -buffer_cell $lead_buffer -load_pins [list [$memory getName]/A_CLK] \
-            -buffer_name ${prefix}clock_lead_pad_$pads -net_name ${prefix}clock_lead_pad_$pads
+            -buffer_name ${prefix}clock_lead_pad_$pads -net_name ${prefix}clock_lead_pad_net_$pads
         estimate_parasitics -placement
     }
     puts [format "%s: clock at %.3f ns after %d more buffers" [$memory getName] \
@@ -292,7 +292,7 @@ while {1} {
     }
     incr delay_stages
     insert_buffer -buffer_cell $tree_root_buffer -load_pins $tree_loads \
-        -buffer_name clock_register_delay_$delay_stages -net_name clock_register_delay_$delay_stages
+        -buffer_name clock_register_delay_$delay_stages -net_name clock_register_delay_net_$delay_stages
     detailed_placement
     estimate_parasitics -placement
 }
