@@ -56,7 +56,8 @@ foreach bterm [$block getBTerms] {
     }
     if {!$needs_buffer} continue
     # The port keeps its net, and the cells on it move to a new one
-    set name [$bterm getName]
+    # Bus brackets stay out of the new names, which would read as bits of a bus
+    set name [string map {[ _ ] ""} [$bterm getName]]
     set core_net [odb::dbNet_create $block core_$name]
     foreach iterm [$net getITerms] {
         $iterm disconnect
