@@ -131,7 +131,7 @@ SIGNOFF_FULL_CORES = 8
 signoff: own-checks
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_FULL_CORES) --out $(BUILD)/signoff/dmsc
 
-own-checks: gds check-floorplan power-sources-check
+own-checks: final gds check-floorplan power-sources-check
 	$(MAKE) clock-report
 	$(MAKE) scan-shift SCAN_NETLIST=$(PNR_RESULTS)/final.v
 	$(MAKE) four-state

@@ -91,7 +91,8 @@ clock-report: $(PNR_RESULTS)/final.odb
 	python3 scripts/clock_report.py --netlist $(PNR_RESULTS)/final.v --spef $(PNR_RESULTS)/final.spef \
 		--macros $(IHP_MACROS) --mode func=constraints/dmsc_func.sdc --mode shift=constraints/dmsc_shift.sdc
 
-# The README's picture, reduced from the layout's
-.PHONY: doc-picture
-doc-picture: $(PNR_RESULTS)/dmsc_placed.png
-	convert $< -resize 800x -colors 64 doc/dmsc_placed.png
+# The README's pictures, reduced from the layout's
+.PHONY: doc-pictures
+doc-pictures: $(PNR_RESULTS)/dmsc_placed.png $(PNR_RESULTS)/dmsc_routed.png
+	convert $(PNR_RESULTS)/dmsc_placed.png -resize 800x -colors 64 doc/dmsc_placed.png
+	convert $(PNR_RESULTS)/dmsc_routed.png -resize 800x -colors 64 doc/dmsc_routed.png

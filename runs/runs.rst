@@ -5,18 +5,23 @@ One row a run that decided something. WNS and TNS are setup slack at the slow
 corner in functional mode, hold the worst hold slack at the fast corner.
 Overflow is global-route overflow, DRC the router's violation count.
 
-===  =======  ==================  =================  ========  =========  ========  ===  ===========================
-run  commit   stage reached       WNS (ns)           TNS (ns)  hold (ns)  overflow  DRC  area
-===  =======  ==================  =================  ========  =========  ========  ===  ===========================
-1    d094218  synthesis           +0.006 (estimate)  0         --         --        --   520,134 um2 of cells
-2    d094218  detailed placement  +1.177 (ideal)     0         --         --        --   54.2% of the core
-3    79c02cf  detailed placement  +1.063 (ideal)     0         --         --        --   54.2% of the core
-4    8740372  clock tree          --                 --        --         --        --   memory leads 0.979/0.424 ns
-5G   8740372  back-end sign-off   +0.707             0         +0.049     none      0    681,210 um2 of cells
-===  =======  ==================  =================  ========  =========  ========  ===  ===========================
+===  =======  ====================  =================  ========  =========  ========  ===  ============================
+run  commit   stage reached         WNS (ns)           TNS (ns)  hold (ns)  overflow  DRC  area
+===  =======  ====================  =================  ========  =========  ========  ===  ============================
+1    d094218  synthesis             +0.006 (estimate)  0         --         --        --   520,134 um2 of cells
+2    d094218  detailed placement    +1.177 (ideal)     0         --         --        --   54.2% of the core
+3    79c02cf  detailed placement    +1.063 (ideal)     0         --         --        --   54.2% of the core
+4    8740372  clock tree            --                 --        --         --        --   memory leads 0.979/0.424 ns
+5G   8740372  back-end sign-off     +0.707             0         +0.049     none      0    681,210 um2 of cells
+6    3e51519  whole sign-off        +0.707             0         +0.049     none      0    681,209 um2; parasitics open
+7    6d7800d  whole sign-off, PASS  +0.707             0         +0.111     none      0    681,209 um2 of cells, 54.3%
+===  =======  ====================  =================  ========  =========  ========  ===  ============================
 
 Records: ``001_synthesis.rst`` (cell count and the solver's lane count),
 ``002_placement.rst`` (floorplan, channel width and placed timing, four
 lanes), ``003_placement_five_lanes.rst`` (the same with five lanes),
 ``004_clock_tree.rst`` (the memory clock lead), ``005_routing.rst`` (runs B
-to G, routing to a clean back-end sign-off).
+to G, routing to a clean back-end sign-off), ``006_first_signoff.rst`` (the
+first whole sign-off and its naming faults), ``007_signoff_pass.rst`` (the
+whole sign-off passing). ``signoff.csv`` holds run 7's main figures, which
+the sign-off's record check compares later runs with.
