@@ -12,20 +12,34 @@ fixed from the measured cell area at RTL freeze (*DMSC specification*, section
 Views
 -----
 
-==========  ================================================================
-view        content
-==========  ================================================================
-GDS         the block's layout merged with the layouts of its ten memories
-LEF         outline, signal pins, supply pins on TopMetal1, obstructions
-            from Metal1 to TopMetal1, nothing on TopMetal2
-Liberty     one view per sign-off corner, slow (1.08 V, 125 C) and fast
-            (1.32 V, -40 C)
-netlist     Verilog of the routed block, with the scan chains and the memory
-            instances
-SPEF        parasitics of the routed block
-SDC         one file per mode, functional (``clk_pix``) and scan shift
-            (``clk_scan``)
-==========  ================================================================
+``make views`` writes the hand-off views of the routed block into
+``build/views/`` and checks that each Liberty view reads and has every signal
+port of the block, and that the LEF outline equals the die.
+
+=====================  ===================================================
+view                   content
+=====================  ===================================================
+``dmsc.gds``           the block's layout merged with the layouts of its ten
+                       memories
+``dmsc.lef``           outline, signal pins on Metal2 and Metal3, supply
+                       pins on TopMetal1, obstructions from Metal1 to
+                       Metal5, nothing on TopMetal2
+``dmsc_CORNER.lib``    one timing view per corner, slow_1p08V_125C,
+                       typ_1p20V_25C and fast_1p32V_m40C
+``dmsc.v``             Verilog of the routed block, with the scan chains and
+                       the memory instances
+``dmsc.spef``          parasitics of the routed block, nominal extraction
+``dmsc_func.sdc``      constraints of the functional mode (``clk_pix``)
+``dmsc_shift.sdc``     constraints of the scan shift mode (``clk_scan``)
+=====================  ===================================================
+
+Each timing view comes from the functional constraints without the port
+drivers, with the corner's cell and memory libraries and the nominal
+parasitics, since the kit's minimum and maximum extraction rules do not
+agree with its nominal ones. The kit has no fast memory view at -40 C, so the
+fast view takes the memories' at -55 C. The setup and hold checks of the views
+include the block's 5% on-chip variation, but the clock-to-output arcs carry
+the plain delays of the corner.
 
 Pins
 ----
