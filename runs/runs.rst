@@ -15,6 +15,7 @@ run  commit   stage reached         WNS (ns)           TNS (ns)  hold (ns)  over
 5G   8740372  back-end sign-off     +0.707             0         +0.049     none      0    681,210 um2 of cells
 6    3e51519  whole sign-off        +0.707             0         +0.049     none      0    681,209 um2; parasitics open
 7    6d7800d  whole sign-off, PASS  +0.707             0         +0.111     none      0    681,209 um2 of cells, 54.3%
+8    10856e5  whole sign-off, PASS  +0.707             0         +0.111     none      0    681,209 um2 of cells, 54.3%
 ===  =======  ====================  =================  ========  =========  ========  ===  ============================
 
 Records: ``001_synthesis.rst`` (cell count and the solver's lane count),
@@ -23,5 +24,6 @@ lanes), ``003_placement_five_lanes.rst`` (the same with five lanes),
 ``004_clock_tree.rst`` (the memory clock lead), ``005_routing.rst`` (runs B
 to G, routing to a clean back-end sign-off), ``006_first_signoff.rst`` (the
 first whole sign-off and its naming faults), ``007_signoff_pass.rst`` (the
-whole sign-off passing). ``signoff.csv`` holds run 7's main figures, which
+whole sign-off passing), ``008_signoff_release_check.rst`` (the same with
+the lock compared). ``signoff.csv`` holds run 7's main figures, which
 the sign-off's record check compares later runs with.
