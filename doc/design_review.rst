@@ -71,8 +71,8 @@ or flow run that covers it. Bench runs are named by their ``+test=`` value.
      - Each SRAM clock is taken from the tree ahead of its driving registers,
        by at least 0.8 ns at the slow corner and 0.35 ns at the fast one,
        which also gives the read path that margin.
-     - hold at both corners after the clock tree (not run yet; see the open
-       items in the README)
+     - ``make clock-report`` (leads of at least 0.979 ns slow and 0.424 ns
+       fast) and hold at both corners in the whole sign-off (runs 4 and 8)
    * - R7
      - Tile 0 of a row needs two new columns of products plus the window
        work, 38 multiplies against 32 lane slots with four lanes, and a
