@@ -66,3 +66,9 @@ min = 2.0
 [[goal]]
 figure = "bench_latency_extra_clocks"
 max = 64
+
+# Outline fixed at RTL freeze: 1.6:1 at 53% starting utilization of the
+# frozen netlist's cells and macros, die 2,982.72 x 1,874.88 um
+[[goal]]
+figure = "die_area_um2"
+max = 5592300
