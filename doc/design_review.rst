@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed against the requirements before design work started, by
 working concrete cases through it. A later reading of the plan gave three
-more cases (S1 to S3). Each finding below names the failing case, its
+more cases (S1 to S3), and a review of the signed-off block a fourth (S4),
+which changed the RTL after its freeze. Each finding below names the failing case, its
 severity, the change made to the specification and the bench run, assertion
 or flow run that covers it. Bench runs are named by their ``+test=`` value.
 
@@ -128,9 +129,9 @@ or flow run that covers it. Bench runs are named by their ``+test=`` value.
        key. Recognized inside a frame, a line would be taken as a packet and
        lost, or the tail of a line would write the shadow registers.
      - serious
-     - A packet starts only between frames, on a beat after an idle clock, a
-       TLAST beat or the end of reset. Inside a frame every beat is pixel
-       data, and a TUSER beat is never part of a packet.
+     - A packet starts only between frames, on a beat after an idle clock or
+       a TLAST beat. Inside a frame every beat is pixel data, and a TUSER
+       beat is never part of a packet.
      - ``config`` (key as the first beat of a line and at beat 1,010)
    * - S2
      - FRAME_LINES is 2,000 but only 1,999 lines arrive. The sequencer waits
@@ -151,3 +152,15 @@ or flow run that covers it. Bench runs are named by their ``+test=`` value.
        period after the previous one. Beats outside the 1,024-clock windows
        are dropped and flagged, whatever TLAST says.
      - ``lines`` (a 1,027-beat line at a period of 1,040)
+   * - S4
+     - Reset ends in the middle of a line, and the first beat taken is a
+       pixel pair equal to the key, with the line's TLAST 5 beats later. The
+       end of reset counted as a packet boundary, so the tail of the line
+       wrote FRAME_LINES, LINE_PERIOD, BLACK_LEVEL and VAR_EPSILON.
+     - serious
+     - The end of reset is no packet boundary. The first beat taken after
+       reset never starts a packet, and a sender leaves one idle clock
+       before a key that follows reset.
+     - ``resets`` (reset released mid-line with the key as the first beat
+       taken; a packet on the first beat after a reset in blanking,
+       refused, then taken after an idle clock)

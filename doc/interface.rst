@@ -128,10 +128,18 @@ clocks, TUSER low on each, TLAST on the last. Its first beat carries the key
 value[15:0]}``.
 
 A packet starts only between frames, on a valid beat with TUSER low that
-carries the key and follows an idle clock (``s_axis_tvalid`` low), a beat with
-TLAST, or the end of reset. The clock before it counts even when it was the last
-clock of a frame's last window. Inside a frame every beat is pixel data, whatever
-it carries.
+carries the key and follows a taken clock that was idle (``s_axis_tvalid``
+low) or carried TLAST. The clock before it counts even when it was the last
+clock of a frame's last window. Inside a frame every beat is pixel data,
+whatever it carries.
+
+The end of reset is not a packet boundary. Reset may end anywhere in a line,
+and the block can't tell a pixel pair equal to the key from a key, so the
+first beat taken after reset never starts a packet. A sender that configures
+the block right after reset leaves one idle clock before the key. For
+example, with reset released in mid-line and the key as the first beat taken,
+that beat and the rest of the line are ordinary beats between frames, each
+dropped with a frame error, and no register changes.
 
 The writes are staged and reach the shadow registers only when the packet
 ends correctly with TLAST, all at once; a later write to the same address in
@@ -199,8 +207,9 @@ Reset
 packet and line state is cleared; ``m_axis_tdata`` is 0 from the first clock
 edge with ``rst_n`` low. Release is synchronous. Let t be the first clock at
 which ``rst_n`` is sampled high. Inputs at t and t+1 are ignored, and the
-first beat taken is the one at clock t+2 (which may start a packet or a
-frame). The minimum reset is ``rst_n`` low at two consecutive clock edges.
+first beat taken is the one at clock t+2, which may start a frame but never
+a packet (see Configuration packets). The minimum reset is ``rst_n`` low at
+two consecutive clock edges.
 
 Reset returns both register sets to their reset values and drops any frame in
 progress; its remaining rows never leave. The memories keep their contents,

@@ -409,11 +409,13 @@ def run_stream(records):
             packet_allowed = False
             settle = RESET_SETTLE + 1
             continue
+        # The ignored clocks leave packet_allowed low, so the first beat taken
+        # never starts a packet. Reset may end in mid-line, where a pixel pair
+        # can equal the key.
         if settle:
             settle -= 1
             if settle:
                 continue
-            packet_allowed = True
 
         if frame is not None and t > frame.end:
             finish(frame, None)

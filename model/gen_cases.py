@@ -299,10 +299,50 @@ def resets():
     start = stim.clock
     raw = scenes.scene("rectangles", 16, 702)
     sensor_frame(stim, start, raw, 1024)
-    finish(stim, last_output(start, 16, 1024))
+
+    # Reset released in line 11, with the key pair as the first beat taken and
+    # legal writes up to TLAST. All of it is pixel data between frames.
+    writes = [(model.FRAME_LINES, 20), (model.LINE_PERIOD, 1030),
+              (model.BLACK_LEVEL, 100), (model.VAR_EPSILON, 0)]
+    words = [model.KEY] + [address << 16 | value for address, value in writes]
+    first = 1024 - len(words)
+    start = blanking_end(start, 16, 1024)
+    raw = scenes.scene("gradient", 16, 703)
+    for j, word in enumerate(words, first):
+        raw[11, 2 * j], raw[11, 2 * j + 1] = word & 0xFFF, word >> 12
+    sensor_frame(stim, start, raw[:11], 1024)
+    stim.wait_until(start + 11 * 1024)
+    for j in range(first - 4):
+        stim.beat(pixels(raw, 11, j))
+    stim.reset(2)
+    for j in range(first - 2, 1024):
+        stim.beat(pixels(raw, 11, j), last=int(j == 1023))
+    for y in range(12, 16):
+        sensor_line(stim, raw, y, start + y * 1024)
+
+    # still at the reset values
+    start = blanking_end(start, 16, 1024)
+    raw = scenes.scene("texture", 16, 704)
+    sensor_frame(stim, start, raw, 1024)
+
+    # Reset in blanking, the same writes as a packet on the first beat taken
+    # (refused) and again after one idle clock
+    stim.wait_until(last_output(start, 16, 1024))
+    stim.reset(2)
+    stim.idle(2)
+    stim.packet(writes)
+    stim.idle(1)
+    stim.packet(writes)
+    stim.idle(10)
+
+    start = stim.clock
+    raw = scenes.scene("mixed", 20, 705, black_level=100)
+    sensor_frame(stim, start, raw, 1030)
+    finish(stim, last_output(start, 20, 1030))
     return stim, ("reset while idle, in mid-frame, in mid-packet and in the flush "
-                  "lines, all of the minimum length, and a frame at the first "
-                  "clock taken after reset")
+                  "lines, all of the minimum length, a frame at the first clock "
+                  "taken after reset, and the key as the first beat taken after "
+                  "reset, in mid-line and in blanking, which never starts a packet")
 
 
 def tall():

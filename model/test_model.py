@@ -163,6 +163,13 @@ class Stream(unittest.TestCase):
         self.assertEqual(result["errors"][:2],
                          [(8, model.FRAME_ERROR), (9, model.LINE_ERROR)])
 
+    def test_key_first_after_reset_is_pixel_data(self):
+        packet = [("B", 0, 0, model.KEY), ("B", 0, 1, 0x010012)]
+        records = [("R", 2), ("I", 2)] + packet + [("I", 1)] + packet + [("I", 4)]
+        result = model.run_stream(records)
+        self.assertEqual(result["errors"], [(7, model.FRAME_ERROR), (8, model.FRAME_ERROR),
+                                            (11, model.CONFIG_ERROR)])
+
     def test_short_line_errors(self):
         records = frame_records(flat_frame())
         index = records.index(("B", 0, 1, 2000 | 2000 << 12))
@@ -172,9 +179,9 @@ class Stream(unittest.TestCase):
         self.assertEqual(result["errors"][0][0] - result["frames"][0][0], 1001 + 3)
 
     def test_rejected_packet(self):
-        records = [("R", 4), ("I", 2), ("B", 0, 0, model.KEY), ("B", 0, 1, 0x010012), ("I", 4)]
+        records = [("R", 4), ("I", 3), ("B", 0, 0, model.KEY), ("B", 0, 1, 0x010012), ("I", 4)]
         result = model.run_stream(records)
-        self.assertEqual(result["errors"], [(6 + 1 + 3, model.CONFIG_ERROR)])
+        self.assertEqual(result["errors"], [(7 + 1 + 3, model.CONFIG_ERROR)])
 
 
 if __name__ == "__main__":

@@ -51,16 +51,19 @@ module dmsc_seq (
   logic        pin_user;
   logic        pin_last;
   logic [23:0] pin_data;
+  logic        pin_taken;
 
   always_ff @(posedge clk or negedge rst_n_int) begin
     if (!rst_n_int) begin
       pin_valid <= 1'b0;
       pin_user <= 1'b0;
       pin_last <= 1'b0;
+      pin_taken <= 1'b0;
     end else begin
       pin_valid <= s_axis_tvalid;
       pin_user <= s_axis_tuser;
       pin_last <= s_axis_tlast;
+      pin_taken <= 1'b1;
     end
   end
 
@@ -220,9 +223,11 @@ module dmsc_seq (
       packet_bad <= 1'b0;
       packet_count <= '0;
       staged_written <= '0;
-      follows_boundary <= 1'b1;
+      follows_boundary <= 1'b0;
     end else begin
-      follows_boundary <= ~pin_valid | pin_last;
+      // The input registers' reset values are no idle clock, because reset
+      // may end in mid-line, so the first beat taken never opens a packet
+      follows_boundary <= pin_taken & (~pin_valid | pin_last);
       if (packet_open) begin
         packet_active <= ~pin_last;
         packet_bad <= 1'b0;
