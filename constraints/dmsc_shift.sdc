@@ -17,9 +17,12 @@ if {$::clock_tree_built} {
 # Shift mode runs with scan_mode high, so the clock mux passes clk_scan
 # and rst_n drives the asynchronous resets directly.
 set_case_analysis 1 [get_ports scan_mode]
-# Shift mode runs with scan_en high, so every scan flop takes its scan input,
-# the clock gates stay open and the memories are disabled.
-set_case_analysis 1 [get_ports scan_en]
+
+# scan_en is left free and timed as an input below, so that shift, capture
+# and the enable's own buffer tree to the scan flops, clock gates and memory
+# disables are all timed at clk_scan. Held at 1, it would also stop every
+# clock edge at the clock gates' test enables and leave their registers
+# untimed.
 
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay

@@ -4,7 +4,7 @@ source [file join [file dirname [file normalize [info script]]] setup.tcl]
 read_db $results/3_3_place.odb
 set_layer_parasitics
 set_flow_limits
-read_sdc $::env(PNR_SDC)
+read_flow_constraints
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -87,8 +87,10 @@ foreach memory $memories {
     [$memory findITerm A_CLK] disconnect
 }
 
-# Register tree. IHP's fanout limit of 8 binds the leaves too.
-clock_tree_synthesis -root_buf $tree_root_buffer -buf_list $tree_buffers \
+# Register tree. IHP's fanout limit of 8 binds the leaves too. The clock
+# multiplexer must not be copied, because the memory chains and the register
+# delay below hang on the one root buffer behind it.
+clock_tree_synthesis -root_buf $tree_root_buffer -buf_list $tree_buffers -no_gate_clones \
     -sink_clustering_size 8
 
 estimate_parasitics -placement
@@ -261,28 +263,31 @@ estimate_parasitics -placement
 set lead_aim 1.05
 set fast_lead_aim 0.45
 proc worst_leads {} {
-    global memories driving_registers
+    global memories driving_registers worst_lead_pin
     set worst_slow 1e30
     set worst_fast 1e30
     foreach memory $memories {
-        set earliest_slow 1e30
-        set earliest_fast 1e30
+        set memory_slow [arrival $memory A_CLK max]
+        set memory_fast [arrival $memory A_CLK min]
         foreach pin [dict get $driving_registers [$memory getName]] {
-            set earliest_slow [expr {min($earliest_slow, [get_property $pin arrival_max_rise])}]
-            set earliest_fast [expr {min($earliest_fast, [get_property $pin arrival_min_rise])}]
+            set lead [expr {[get_property $pin arrival_max_rise] - $memory_slow}]
+            if {$lead < $worst_slow} {
+                set worst_slow $lead
+                set worst_lead_pin "[get_full_name $pin] before [$memory getName]"
+            }
+            set worst_fast [expr {min($worst_fast, [get_property $pin arrival_min_rise] - $memory_fast)}]
         }
-        set worst_slow [expr {min($worst_slow, $earliest_slow - [arrival $memory A_CLK max])}]
-        set worst_fast [expr {min($worst_fast, $earliest_fast - [arrival $memory A_CLK min])}]
     }
     return [list $worst_slow $worst_fast]
 }
 set delay_stages 0
 while {1} {
     lassign [worst_leads] worst_slow worst_fast
-    puts [format "register delay of %d buffers: worst lead %.3f ns at slow, %.3f ns at fast" \
-        $delay_stages $worst_slow $worst_fast]
+    puts [format "register delay of %d buffers: worst lead %.3f ns at slow, %.3f ns at fast, %s" \
+        $delay_stages $worst_slow $worst_fast $worst_lead_pin]
     if {$worst_slow >= $lead_aim && $worst_fast >= $fast_lead_aim} break
     if {$delay_stages >= 24} {
+        write_db $results/4_1_tree_failed.odb
         error "memory clock lead not reached with $delay_stages delay buffers"
     }
     set tree_loads {}
@@ -307,7 +312,7 @@ foreach inst [$block getInsts] {
 
 # Port budgets and the memory leads now follow the built tree
 set ::clock_tree_built 1
-read_sdc $::env(PNR_SDC)
+read_flow_constraints
 estimate_parasitics -placement
 
 # Leads at each corner from the hold paths into each memory

@@ -5,7 +5,7 @@ read_db $results/5_3_route_hold.odb
 set_layer_parasitics
 set_flow_limits
 set ::clock_tree_built 1
-read_sdc $::env(PNR_SDC)
+read_flow_constraints
 
 # Plain fill cells only, because the kit's decap cells break rule M1.b
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

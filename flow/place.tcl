@@ -4,7 +4,7 @@ source [file join [file dirname [file normalize [info script]]] setup.tcl]
 read_db $results/3_1_global.odb
 set_layer_parasitics
 set_flow_limits
-read_sdc $::env(PNR_SDC)
+read_flow_constraints
 
 # Ties next to their loads
 repair_tie_fanout sg13g2_tiehi/L_HI

@@ -5,7 +5,7 @@ read_db $results/4_2_cts.odb
 set_layer_parasitics
 set_flow_limits
 set ::clock_tree_built 1
-read_sdc $::env(PNR_SDC)
+read_flow_constraints
 
 # Diodes at the memories' inputs. The router's own antenna check passes
 # some long nets into a memory that the sign-off check fails, so every memory
@@ -40,12 +40,9 @@ global_connect
 detailed_placement
 check_placement
 
-# Global route. Metal2 is kept light, since crowding it slows the detailed
-# route most, and the memories close Metal1 to Metal4 over two fifths of the core.
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
-global_route -congestion_iterations 100 \
+# Global route
+set_routing_adjustments
+global_route -congestion_iterations 100 -verbose \
     -congestion_report_file $results/5_1_congestion.rpt
 
 # Timing on global-route parasitics, both corners, repaired in place

@@ -5,7 +5,7 @@ read_db $results/5_2_route.odb
 set_layer_parasitics
 set_flow_limits
 set ::clock_tree_built 1
-read_sdc $::env(PNR_SDC)
+read_flow_constraints
 foreach corner {slow fast} {
     read_spef -corner $corner $results/5_2_route.spef
 }
@@ -29,7 +29,7 @@ check_placement
 global_route -end_incremental
 detailed_route -output_drc $results/5_3_route_hold_drc.rpt -verbose 1
 check_antennas
-read_sdc $::env(PNR_SDC)
+read_flow_constraints
 
 report_design_area
 write_db $results/5_3_route_hold.odb

@@ -76,3 +76,21 @@ proc set_flow_limits {} {
     close $handle
     set_dont_use $barred
 }
+
+# Constraints of the layout. The functional SDC holds scan_en low, but the
+# layout leaves it free, timed as an input at the pixel clock, so that its
+# buffer tree and the hold of the shift paths are built and repaired here.
+proc read_flow_constraints {} {
+    read_sdc $::env(PNR_SDC)
+    unset_case_analysis [get_ports scan_en]
+}
+
+# Global-route capacity, set before global placement as well, so that the
+# placer sees the room for wires that the router will have. Metal2 is kept
+# light, since crowding it slows the detailed route most, and the memories
+# close Metal1 to Metal4 over two fifths of the core.
+proc set_routing_adjustments {} {
+    set_global_routing_layer_adjustment Metal2 0.65
+    set_global_routing_layer_adjustment Metal3 0.5
+    set_global_routing_layer_adjustment Metal4-Metal5 0.15
+}
