@@ -3,7 +3,6 @@
 include tools/tools.mk
 
 BUILD = build
-DESIGN_JSON = design.json
 
 # Synthesis
 synth: $(BUILD)/synth/dmsc.v
@@ -11,17 +10,16 @@ synth: $(BUILD)/synth/dmsc.v
 .PHONY: synth synth-sky130 equiv FORCE
 .DELETE_ON_ERROR:
 
-# Design sources, read from design.json once
-design_field = $(shell python3 -c 'import json, sys; value = json.load(open(sys.argv[1])).get(sys.argv[2]) or []; value = [f"{key}={item}" for key, item in value.items()] if isinstance(value, dict) else value; print(value if isinstance(value, str) else " ".join(value))' $(DESIGN_JSON) $(1))
-DESIGN_TOP = $(eval DESIGN_TOP := $(call design_field,top))$(DESIGN_TOP)
-DESIGN_FILES = $(eval DESIGN_FILES := $(call design_field,files))$(DESIGN_FILES)
-DESIGN_INC = $(eval DESIGN_INC := $(call design_field,inc))$(DESIGN_INC)
-DESIGN_DEFINES = $(eval DESIGN_DEFINES := $(call design_field,defines))$(DESIGN_DEFINES)
+# Design sources
+DESIGN_JSON = design.json
+design_field = $(shell python3 scripts/design_files.py --design $(DESIGN_JSON) $(1))
+DESIGN_TOP := $(call design_field,top)
+DESIGN_FILES := $(call design_field,files)
+DESIGN_INC := $(call design_field,inc)
+DESIGN_DEFINES := $(call design_field,defines)
 
-# The sky130 reference takes the wrappers of rtl/sky130 in place of those of rtl/ihp
-IHP_WRAPPERS = rtl/ihp
-SKY130_WRAPPERS = rtl/sky130
-SKY130_FILES = $(eval SKY130_FILES := $(shell python3 -c 'import glob, sys; ihp, sky130 = sys.argv[1] + "/", sys.argv[2]; files = sys.argv[3:]; first = min([i for i, name in enumerate(files) if name.startswith(ihp)], default=len(files)); print(" ".join(files[:first] + sorted(glob.glob(sky130 + "/*.sv")) + [name for name in files[first:] if not name.startswith(ihp)]))' $(IHP_WRAPPERS) $(SKY130_WRAPPERS) $(DESIGN_FILES)))$(SKY130_FILES)
+# The sky130 reference reads the wrappers of rtl/sky130 in place of those of rtl/ihp
+SKY130_FILES := $(call design_field,files --kit sky130)
 
 # Kit views
 IHP_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -96,6 +94,7 @@ equiv:
 FORCE:
 
 -include flow/pnr.mk
+-include flow/views.mk
 -include tb/bench.mk
 -include tb/sky130.mk
 include scripts/checks.mk

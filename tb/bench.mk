@@ -5,11 +5,11 @@ BENCH_JOBS ?= 2
 BENCH_LANES ?= 4 5 6
 
 # design.json holds the one list of RTL files, bench files and runs
-bench_design = $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join($(1)))')
-BENCH_RTL := $(call bench_design,d["files"])
-BENCH_FILES := $(call bench_design,d["bench"]["files"])
-BENCH_TOP := $(call bench_design,[d["bench"]["top"]])
-BENCH_PERIOD := $(call bench_design,[str(d["clocks"][0]["period_ns"])])
+bench_design = $(shell python3 scripts/design_files.py $(1))
+BENCH_RTL := $(call bench_design,files)
+BENCH_FILES := $(call bench_design,bench.files)
+BENCH_TOP := $(call bench_design,bench.top)
+BENCH_PERIOD := $(call bench_design,clocks.0.period_ns)
 
 # Kit SRAM models, read in place at build time
 BENCH_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
@@ -38,8 +38,8 @@ endef
 # Run every run of design.json with one program: $(1) folder
 define bench_runs
 	@rm -f $(1)/failed
-	@python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' \
-	| while read -r arguments; do \
+	@python3 scripts/design_files.py --runs all > $(1)/runs.txt
+	@while read -r arguments; do \
 	    name=$$(echo "$$arguments" | sed 's/^+//; s/ +/,/g'); \
 	    log=$(1)/run.$$name.log; \
 	    begin=$$(date +%s.%N); \
@@ -54,7 +54,7 @@ define bench_runs
 	      touch $(1)/failed; \
 	    fi; \
 	    grep '^FIGURE ' $$log | sed 's/^/    /'; \
-	  done
+	  done < $(1)/runs.txt
 	@if [ -e $(1)/failed ]; then rm -f $(1)/failed; echo "bench: some runs failed"; exit 1; fi
 endef
 
@@ -75,3 +75,12 @@ bench-lanes: $(addprefix bench-lanes-,$(BENCH_LANES))
 bench-lanes-%: $(BENCH_BUILD)/lanes%/obj/bench
 	@echo "SOLVER_LANES $*"
 	$(call bench_runs,$(BENCH_BUILD)/lanes$*)
+
+# Sequencer unit bench
+UNIT_BUILD ?= $(or $(BUILD),build)/unit
+UNIT_JOBS ?= 2
+
+.PHONY: unit-seq
+
+unit-seq:
+	python3 tests/unit/seq/run_seq.py --verilator '$(SIM_VERILATE)' --jobs $(UNIT_JOBS) --work $(UNIT_BUILD)/seq

@@ -570,7 +570,7 @@ module dmsc_tb;
     if (output_row != RESET_FRAME_LINES - 1 || output_row_open)
       fail("the frame after the reset did not complete");
 
-    // A key starts a packet only after an idle clock, a TLAST beat or reset
+    // A key starts a packet only after a taken idle clock or TLAST beat
     packet_clock(k, 0, 0, '0, 3'b000);
     packet_clock(k, 1, 0, 24'h123456, 3'b010);
     packet_clock(k, 1, 0, PACKET_KEY, 3'b010);

@@ -46,8 +46,7 @@ $(BENCH_SKY130_BUILD)/obj/bench: $(BENCH_SKY130_BUILD)/dmsc.v $(BENCH_FILES) tb/
 
 bench-sky130: $(BENCH_SKY130_BUILD)/obj/bench
 	@rm -f $(BENCH_SKY130_BUILD)/failed
-	@python3 -c 'import json, sys; runs = json.load(open("design.json"))["bench"]["plusargs"]; picked = sys.argv[1].split(","); runs = runs if picked == ["all"] else [run for run in runs if run.split("=", 1)[1] in picked]; print("\n".join(runs)) if runs else sys.exit("bench-sky130: no run named " + sys.argv[1])' '$(BENCH_SKY130_RUNS)' \
-	  > $(BENCH_SKY130_BUILD)/runs.txt
+	@python3 scripts/design_files.py --runs '$(BENCH_SKY130_RUNS)' > $(BENCH_SKY130_BUILD)/runs.txt
 	@while read -r arguments; do \
 	    name=$$(echo "$$arguments" | sed 's/^+//; s/ +/,/g'); \
 	    log=$(BENCH_SKY130_BUILD)/run.$$name.log; \

@@ -4,6 +4,7 @@
 import argparse
 import os
 import random
+import shlex
 import subprocess
 import sys
 
@@ -25,6 +26,11 @@ class Stimulus:
     def __init__(self):
         self.records = []
         self.clock = 0
+        self.geometry = None
+
+    def expect_frames(self, *geometry):
+        """(FRAME_LINES, LINE_PERIOD) of every frame the stimulus means to start."""
+        self.geometry = list(geometry)
 
     def idle(self, count):
         if count > 0:
@@ -120,8 +126,11 @@ def basic(rng):
 def config(rng):
     s = Stimulus()
     s.reset(4)
-    # a packet at the first clock taken after reset
+    # A packet on the first beat taken after reset is refused, and its beats
+    # are dropped with frame errors. The same packet after an idle clock is taken.
     s.idle(2)
+    s.packet([(3, 100), (2, 1030), (1, 20)])
+    s.idle(1)
     s.packet([(3, 100), (2, 1030), (1, 20)])
     s.idle(5)
     start = s.clock
@@ -158,13 +167,14 @@ def config(rng):
     start = s.clock
     s.frame(rng, start, 16, 1024)
     s.wait_until(frame_end(start, 16, 1024))
+    s.expect_frames((20, 1030), (16, 1024), (16, 1024))
     return s
 
 
 def lines(rng):
     s = Stimulus()
     s.reset(3)
-    s.idle(2)
+    s.idle(3)
     s.packet([(2, 1100), (3, 9)])
     s.idle(1)
     start = s.clock
@@ -191,6 +201,7 @@ def lines(rng):
     s.wait_until(start)
     s.frame(rng, start, 16, 1100, {0: ("short", 0)})
     s.wait_until(frame_end(start, 16, 1100))
+    s.expect_frames((16, 1100), (16, 1100))
     return s
 
 
@@ -207,39 +218,87 @@ def resets(rng):
     start = s.clock
     s.frame(rng, start, 16, 1024, stop=start + 3 * 1024 + 77)
     s.reset(2)                                   # mid-line
-    s.idle(2)
+    s.idle(3)
     s.packet([(3, 33), (4, 700)], last=False)
     s.reset(3)                                   # mid-packet
-    s.idle(2)
+    s.idle(3)
     s.packet([(3, 44)])
     start = s.clock + 1
     s.wait_until(start)
     s.frame(rng, start, 16, 1024, stop=start + 2 * 1024 + 1)
     s.reset(5)
-    s.beat(KEY)
-    s.beat(0x030000 | 5)
-    s.beat(KEY, last=1)                          # packet beats at the first clocks
+    s.beat(KEY)                                  # ignored
+    s.beat(0x030000 | 5)                         # ignored
+    s.beat(KEY, last=1)                          # first beat taken, never a packet
     s.packet([(3, 6)])
     start = s.clock
     s.frame(rng, start, 16, 1024, stop=start + 1024 + 1021)
     s.reset(1)                                   # shorter than the minimum, still clears
     s.idle(20)
+    s.expect_frames(*[(16, 1024)] * 4)
     return s
 
 
 def long_period(rng):
     s = Stimulus()
     s.reset(2)
-    s.idle(2)
+    s.idle(3)
     s.packet([(2, 65535), (1, 16), (3, 4095)])
     start = s.clock
     s.frame(rng, start, 16, 65535, {3: ("long", 1500)})
     s.wait_until(blanking_end(start, 16, 65535) - 1)
-    s.beat(0, user=1)
+    s.beat(0, user=1)                            # one clock early
+    s.idle(1)
     s.packet([(2, 1024), (3, 0)])
     start = s.clock
     s.frame(rng, start, 16, 1024)
     s.wait_until(frame_end(start, 16, 1024))
+    s.expect_frames((16, 65535), (16, 1024))
+    return s
+
+
+def release_into(s, rng, tail):
+    """Two reset clocks that end so that tail[0] is the first beat taken, then the tail with TLAST."""
+    s.reset(2)
+    s.beat(rng.getrandbits(24))                  # ignored
+    s.beat(rng.getrandbits(24))                  # ignored
+    for index, word in enumerate(tail):
+        s.beat(word, last=int(index == len(tail) - 1))
+
+
+def reset_in_line(rng):
+    """Reset released in mid-line with the key as the first beat taken."""
+    s = Stimulus()
+    writes = [(1, 20), (2, 1030), (3, 100), (4, 500)]
+    words = [address << 16 | value for address, value in writes]
+    short_tail = [KEY] + words
+    long_tail = [KEY] + (words * 4)[:15]
+    s.reset(2)
+    s.idle(3)
+
+    # The tail of line 5 would be a legal packet of five beats. It is pixel
+    # data between frames, so the next frame runs at the reset values.
+    start = s.clock
+    s.frame(rng, start, 16, 1024, stop=start + 5 * 1024 + BEATS - len(short_tail) - 4)
+    release_into(s, rng, short_tail)
+    s.line(rng, start + 6 * 1024)
+    start += 8 * 1024
+    s.frame(rng, start, 16, 1024)
+
+    # the same writes as a packet in blanking are taken
+    s.wait_until(blanking_end(start, 16, 1024) - 40)
+    s.packet(writes)
+    start = blanking_end(start, 16, 1024)
+    s.wait_until(start)
+
+    # sixteen beats from the key to TLAST, the longest legal packet
+    s.frame(rng, start, 20, 1030, stop=start + 9 * 1030 + BEATS - len(long_tail) - 4)
+    release_into(s, rng, long_tail)
+    s.line(rng, start + 10 * 1030)
+    start += 12 * 1030
+    s.frame(rng, start, 16, 1024)
+    s.wait_until(frame_end(start, 16, 1024))
+    s.expect_frames((16, 1024), (16, 1024), (20, 1030), (16, 1024))
     return s
 
 
@@ -247,7 +306,7 @@ def random_stream(rng):
     """Frames with random faults and random traffic between them."""
     s = Stimulus()
     s.reset(4)
-    s.idle(rng.randrange(0, 4))
+    s.idle(3 + rng.randrange(0, 4))
     for _ in range(4):
         height = rng.choice([16, 20, 24])
         period = rng.choice([1024, 1025, 1027, 1030, 1090])
@@ -290,7 +349,8 @@ def random_stream(rng):
 
 SCENARIOS = {"basic": basic, "config": config, "lines": lines, "resets": resets,
              "long_period": long_period,
-             "random1": random_stream, "random2": random_stream, "random3": random_stream}
+             "random1": random_stream, "random2": random_stream, "random3": random_stream,
+             "reset_in_line": reset_in_line}
 
 
 # Reference
@@ -380,14 +440,26 @@ def compare(name, clocks, want, end, got):
     return len(problems)
 
 
-def build(jobs, sequencer):
+def build(verilator, jobs, sequencer, work):
     rtl = [os.path.join(ROOT, "rtl", "dmsc_reset_sync.sv"), sequencer]
-    command = ["verilator", "--cc", "--exe", "--build", "-j", str(jobs), "-Wall",
-               "--top-module", "seq_tb", "--Mdir", os.path.join(BUILD, "obj_dir"),
-               "-o", "seq_bench", os.path.join(HERE, "seq_tb.sv"),
-               os.path.join(HERE, "seq_bench.cpp")] + rtl
+    command = shlex.split(verilator) + [
+        "--cc", "--exe", "--build", "-j", str(jobs), "-Wall",
+        "--top-module", "seq_tb", "--Mdir", os.path.join(work, "obj_dir"),
+        "-o", "seq_bench", os.path.join(HERE, "seq_tb.sv"),
+        os.path.join(HERE, "seq_bench.cpp")] + rtl
     subprocess.run(command, check=True, stdout=subprocess.DEVNULL)
-    return os.path.join(BUILD, "obj_dir", "seq_bench")
+    return os.path.join(work, "obj_dir", "seq_bench")
+
+
+def check_geometry(name, stimulus, frames):
+    """The frames the model starts must be those the stimulus was written for."""
+    if stimulus.geometry is None:
+        return 0
+    got = [(lines, period) for _, lines, period in frames]
+    if got == stimulus.geometry:
+        return 0
+    print("  %s: the model starts frames %s, the stimulus means %s" % (name, got, stimulus.geometry))
+    return 1
 
 
 def main():
@@ -397,19 +469,25 @@ def main():
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--sequencer", default=os.path.join(ROOT, "rtl", "dmsc_seq.sv"),
                         help="sequencer source to test (to check the bench on a changed copy)")
+    parser.add_argument("--verilator", default="verilator",
+                        help="command that takes Verilator's options and builds the bench")
+    parser.add_argument("--work", default=BUILD, help="folder for the build and the traces")
     args = parser.parse_args()
     names = args.names or list(SCENARIOS)
     unknown = [name for name in names if name not in SCENARIOS]
     if unknown:
         parser.error("unknown scenario %s" % ", ".join(unknown))
 
-    os.makedirs(BUILD, exist_ok=True)
-    bench = build(args.jobs, os.path.abspath(args.sequencer))
+    work = os.path.abspath(args.work)
+    os.makedirs(work, exist_ok=True)
+    bench = build(args.verilator, args.jobs, os.path.abspath(args.sequencer), work)
     failed = []
-    for index, name in enumerate(names):
-        rng = random.Random(args.seed * 1000 + index)
+    for name in names:
+        # Seed by the scenario's place in the table, so a scenario run alone
+        # gets the same stimulus as in the full run
+        rng = random.Random(args.seed * 1000 + list(SCENARIOS).index(name))
         stimulus = SCENARIOS[name](rng)
-        folder = os.path.join(BUILD, name)
+        folder = os.path.join(work, name)
         os.makedirs(folder, exist_ok=True)
         stimulus_path = os.path.join(folder, "stimulus.txt")
         trace_path = os.path.join(folder, "trace.txt")
@@ -419,8 +497,9 @@ def main():
         subprocess.run([bench, stimulus_path, trace_path], check=True)
         end, got = parse_trace(trace_path)
         differences = compare(name, clocks, want, end, got)
+        differences += check_geometry(name, stimulus, frames)
         errors = sum(1 for entry in want.values() if "error" in entry)
-        print("%-12s %8d clocks  %d frames  %5d error clocks  %s"
+        print("%-14s %8d clocks  %d frames  %5d error clocks  %s"
               % (name, clocks, len(frames), errors, "FAIL" if differences else "pass"))
         if differences:
             failed.append(name)
