@@ -2,135 +2,264 @@ DMSC integration notes
 ======================
 
 The DMSC block is a flat hard block for one 2,048-column stripe, so the image
-processor places four copies. Each copy has a single supply, one functional
-clock (``clk_pix``, 9.8 ns) and a test clock (``clk_scan``, 40 ns), with its
-signal pins on three edges. Its core is about 2,950 to 2,990 um wide and 1,840
-to 1,870 um high, with a margin of about 10 um on each side. The outline is
-fixed from the measured cell area at RTL freeze (*DMSC specification*, section
-"Floorplan").
+processor places four copies. Each copy has one supply, a pixel clock
+(``clk_pix``, 9.8 ns) and a test clock (``clk_scan``, 40 ns). Its signal pins
+are on three edges, its supply pins are TopMetal1 straps, and it leaves
+TopMetal2 to the chip. The ports and their behaviour are specified in
+*DMSC interface*.
 
-Views
------
+Outline
+-------
 
-``make views`` writes the hand-off views of the routed block into
-``build/views/`` and checks that each Liberty view reads and has every signal
-port of the block, and that the LEF outline equals the die.
+The outline is fixed. It was derived at RTL freeze from the measured cell
+area (*DMSC specification*, section "Outline"). The core is 1.6:1 at 53%
+utilization of 609,655 um2 of cells, counted with scan flops, and 2,297,930
+um2 of macros. The margins are whole sites (0.48 um) across and whole rows
+(3.78 um) up, so rows, cell pins and tracks stay in step.
 
-=====================  ===================================================
-view                   content
-=====================  ===================================================
-``dmsc.gds``           the block's layout merged with the layouts of its ten
-                       memories
-``dmsc.lef``           outline, signal pins on Metal2 and Metal3, supply
-                       pins on TopMetal1, obstructions from Metal1 to
-                       Metal5, nothing on TopMetal2
-``dmsc_CORNER.lib``    one timing view per corner, slow_1p08V_125C,
-                       typ_1p20V_25C and fast_1p32V_m40C
-``dmsc.v``             Verilog of the routed block, with the scan chains and
-                       the memory instances
-``dmsc.spef``          parasitics of the routed block, nominal extraction
-``dmsc_func.sdc``      constraints of the functional mode (``clk_pix``)
-``dmsc_shift.sdc``     constraints of the scan shift mode (``clk_scan``)
-=====================  ===================================================
+=====================  ===================  ========================================
+item                   size (um)            position (um)
+=====================  ===================  ========================================
+die                    2,982.72 x 1,874.88  (0, 0) to (2,982.72, 1,874.88)
+core                   2,962.56 x 1,852.20  (10.08, 11.34) to (2,972.64, 1,863.54)
+west and east margins  10.08 (21 sites)
+south and north        11.34 (3 rows)
+margins
+=====================  ===================  ========================================
 
-Each timing view comes from the functional constraints without the port
-drivers, with the corner's cell and memory libraries and the nominal
-parasitics, since the kit's minimum and maximum extraction rules do not
-agree with its nominal ones. The kit has no fast memory view at -40 C, so the
-fast view takes the memories' at -55 C. The setup and hold checks of the views
-include the block's 5% on-chip variation, but the clock-to-output arcs carry
-the plain delays of the corner.
+Every position in these notes is counted from the lower left corner of the
+die, with the block in its own orientation (R0).
 
 Pins
 ----
 
-The input stream enters on the west edge and the output stream and status
-leave on the east edge, both on Metal3. Clocks, reset and scan are on the
-south edge, on Metal2, in the gap between the two southern memories of the
-middle and east columns. The ports themselves are listed in *DMSC interface*,
-section "Ports".
+=============================  =====  ======  ====  =========================
+ports                          edge   layer   pins  span along the edge (um)
+=============================  =====  ======  ====  =========================
+``s_axis_*``                   west   Metal3  27    y = 535.9 to 567.8
+``m_axis_*``, ``stat_err``     east   Metal3  102   y = 1,302.8 to 1,388.5
+clocks, ``rst_n``, ``scan_*``  south  Metal2  21    x = 1,894.1 to 2,133.1
+=============================  =====  ======  ====  =========================
+
+The input stream enters in the southern logic band and the output stream
+leaves from the northern one. The south pins lie in the gap between the two
+southern memories of the middle and east columns. The layer, position and
+shape of every signal pin are listed in *DMSC pin positions*, which is
+generated from the routed block's DEF. That page and the spans above come
+from the layout of commit 6887def and are to be refreshed from the final
+layout.
 
 Supply
 ------
 
-``VDD`` and ``VSS`` are the block's TopMetal1 straps, 4 um wide at a 100 um
-pitch, running north to south over the whole core. The chip feeds them with
-its TopMetal2 rails, which run west to east over the block and must cross each
-strap at least every 200 um, with vias at every crossing. The memories'
-array supply is tied to ``VDD`` inside the block.
+``VDD`` and ``VSS`` are the block's TopMetal1 straps, 4 um wide and running
+north to south over the whole core. They alternate at 50 um, so each net has
+a strap every 100 um:
 
-The block has no shapes on TopMetal2, so the chip is free to route its rails
-and signals over the block on that layer. TopMetal1 is taken by the block's
-straps.
+========  ========================  ======  ========================
+net       strap centres, x (um)     straps  extent, y (um)
+========  ========================  ======  ========================
+``VSS``   35.08 + 100 n, n = 0..29  30      10.71 to 1,864.17
+``VDD``   85.08 + 100 n, n = 0..28  29      11.12 to 1,863.76
+========  ========================  ======  ========================
+
+The chip feeds the block with its own TopMetal2 rails, which run west to east
+over the block. Every strap must be fed at least every 200 um along its
+length, by a rail of its own net crossing it with a via at the crossing. The
+block's static drop was analysed with these feed points, one rail of each net
+every 200 um and the two nets 100 um apart (to within 0.5 um, because some
+VSS straps start lower):
+
+========  =========================  ===========
+net       rail centres, y (um)       feed points
+========  =========================  ===========
+``VDD``   61.1 + 200 k, k = 0..9     290
+``VSS``   161.1 + 200 k, k = 0..8    270
+========  =========================  ===========
+
+A chip grid with rails at these positions, or at a finer pitch that still
+crosses each strap within every 200 um, is covered by the block's figure. The
+feed points stand in ``signoff/dmsc_power.toml``, written by
+``scripts/power_sources.py`` from the floorplan's straps, and ``make
+signoff`` fails if they no longer match the layout.
 
 The block keeps its static drop within 3% on each rail (36 mV at 1.2 V),
 counted from the TopMetal2 crossings to its cells. This is the block's share
 only. The chip's own drop from its pads to the crossings adds to it, and the
 chip's budget must cover both (*DMSC specification*, section "Power grid").
 
-Clock and reset
----------------
+The block has no shapes on TopMetal2, so the chip is free to route its rails
+and signals over the block on that layer. The memories' array supply is tied
+to ``VDD`` inside the block.
 
-``clk_pix`` and ``clk_scan`` are expected from a driver like sg13g2_buf_8.
-The block's clock tree starts at the pin. Its port budgets are counted from
-the mean arrival of the clock at its registers, and the Liberty views carry
-the insertion delay from the pin, so the chip times its paths to and from the
-block against those views with the clock pin as the reference.
+Clocks
+------
 
-``rst_n`` asserts asynchronously and is released on ``clk_pix`` inside the
-block, so the chip can drive it without a synchronizer of its own. It must be
-low on at least two consecutive clock edges, and the first beat taken is the
-one two clocks after ``rst_n`` is sampled high (*DMSC interface*, section
-"Reset"). In test, ``rst_n`` must be low across every change of
-``scan_mode`` and high while shifting and capturing.
+==============  ===========  ============  ============  ==============
+clock           period (ns)  setup         hold          driver assumed
+                             uncertainty   uncertainty
+                             (ns)          (ns)
+==============  ===========  ============  ============  ==============
+``clk_pix``     9.8          0.30          0.05          sg13g2_buf_8
+``clk_scan``    40           0.30          0.05          sg13g2_buf_8
+==============  ===========  ============  ============  ==============
 
-Port budgets
-------------
+Every cell and wire delay is derated by 5% in both modes (0.95 early, 1.05
+late).
 
-Every input is registered at its pin and every output leaves from a register
-at its pin. The chip must meet these budgets at the slow corner, with the
-block's figures measured from the mean clock arrival at its registers:
+Each clock pin drives the block's own tree, so the chip sees the insertion
+delay from the pin to the registers. The chip must balance its own tree
+against it, so that its registers that talk to the block are clocked at about
+the block's mean arrival. The insertion delays below are the late arrivals
+at every register clock pin, with the routed parasitics.
 
-===============================  =========  ==========  ======================
-ports                            direction  chip's      drive or load
-                                            share (ns)
-===============================  =========  ==========  ======================
-``s_axis_*``                     in         3.9         like sg13g2_buf_4
-``m_axis_*``                     out        4.9         30 fF at most
-``stat_err``                     out        4.9         10 fF at most
-``rst_n``, ``scan_*`` inputs     in         4.9         like sg13g2_buf_4
-``scan_out``                     out        4.9         10 fF at most
-===============================  =========  ==========  ======================
+======  ======  ===========  ===========  ===========  ===========
+mode    corner  min (ns)     mean (ns)    max (ns)     spread (ns)
+======  ======  ===========  ===========  ===========  ===========
+func    slow    3.254        3.397        3.531        0.277
+func    fast    1.425        1.478        1.532        0.107
+shift   slow    3.233        3.376        3.511        0.277
+shift   fast    1.424        1.477        1.531        0.107
+======  ======  ===========  ===========  ===========  ===========
 
-For an input the chip's share is the latest arrival after the clock edge, and
-the data must be held until the edge (a minimum of 0 ns). For an output it is
-the time that the chip's path to the next register may take after the data
-leaves the block. In shift mode the same figures apply against the 40 ns
-period of ``clk_scan``.
+These figures come from ``make clock-report`` on the layout of commit
+6887def, to be refreshed from the final layout. The shift rows were taken
+with ``scan_en`` timed as an input. The memories' clocks arrive earlier than
+the registers' (1.82 to 2.03 ns at slow, 0.80 to 0.88 ns at fast), because
+each memory's clock is taken from the tree ahead of the registers that drive
+it (*DMSC specification*, section "Memory read"). The Liberty views carry
+these insertion delays in their arcs from the clock pin.
 
-Scan
-----
+Port timing
+-----------
 
-The block has eight scan chains, ``scan_in[i]`` to ``scan_out[i]``, of equal
-length. Shift runs at 25 MHz on ``clk_scan`` with ``scan_mode`` and
-``scan_en`` high, and the memories are disabled while ``scan_en`` is high
-(*DMSC specification*, section "Scan").
+Every input is sampled by a register at its pin and every output leaves from
+a register at its pin, with no logic between. The constraints give the chip
+a share of each period. It is counted from the mean clock arrival at the
+block's registers (the mean column above), not from the clock pin. The same
+shares apply in shift mode against the 40 ns of ``clk_scan``.
+
+=================================  =========  ==========  =========  ================
+ports                              direction  chip's      minimum    drive or load
+                                              share (ns)  (ns)
+=================================  =========  ==========  =========  ================
+``s_axis_*``                       in         3.9         0.0        like sg13g2_buf_4
+``rst_n``, ``scan_mode``,          in         4.9         0.0        like sg13g2_buf_4
+``scan_en``, ``scan_in``
+``m_axis_*``                       out        4.9         0.0        30 fF at most
+``stat_err``, ``scan_out``         out        4.9         0.0        10 fF at most
+=================================  =========  ==========  =========  ================
+
+For an input, the share is the latest time after the clock edge at which the
+data may reach the pin. For an output, it is the time that the chip's path
+from the pin to its next register may take, setup included. The minimum of
+0 ns means that the chip holds every input until the clock edge at the
+block's registers, and that the block changes no output before that edge, so
+the chip meets hold at its own registers from there.
+
+In functional mode ``scan_mode`` and ``scan_en`` are held low and are not
+timed. In shift mode ``scan_mode`` is held high, and ``scan_en`` is timed as
+an input with the 4.9 ns share.
+
+Reset
+-----
+
+``rst_n`` is active low, asserted asynchronously and released on
+``clk_pix`` inside the block (*DMSC interface*, section "Reset"). A normal
+reset runs as follows:
+
+#. The chip drives ``rst_n`` low. ``m_axis_tvalid``, ``m_axis_tuser``,
+   ``m_axis_tlast`` and ``stat_err`` go to 0 at once, even with the clock
+   stopped, and ``m_axis_tdata`` is 0 from the first clock edge.
+#. ``rst_n`` stays low for at least two consecutive edges of ``clk_pix``.
+#. The chip releases ``rst_n`` from a register on ``clk_pix``, within its
+   4.9 ns share. Let t be the first clock at which the block samples it high.
+#. The block ignores the inputs at t and t+1 and takes its first beat at
+   t+2. That beat may be a start of frame but never starts a packet.
+
+The block releases its reset through two registers, so a release that is
+not timed to ``clk_pix`` is also safe, but the first beat taken is then
+uncertain by one clock. Reset keeps the memories' contents and returns both
+register sets to their reset values.
 
 Programming
 -----------
 
-``LINE_PERIOD`` must be set to the sensor's line period in ``clk_pix``
-clocks (1,024 to 65,535) before the frame starts. The block never looks for a
-line start in the data. It opens a window of 1,024 clocks at each expected
-start, so a wrong value cuts and flags every line after the first
-(*DMSC interface*, sections "Input stream" and "Registers"). ``FRAME_LINES``
-must be a multiple of 4. Configuration packets go between frames and take
-effect at the next accepted start of frame.
+The block is configured in band, by packets on the input stream between
+frames. Their format, the key, the registers and their ranges, and the cases
+in which a packet is rejected are specified in *DMSC interface*, sections
+"Configuration packets" and "Registers". A packet takes effect at the next
+accepted start of frame. The rules that matter most to the chip's sender are
+these:
 
-The next start of frame must come at least 12 x LINE_PERIOD + K + 1 clocks
-after the last clock of the previous frame's last line window, with K = 58.
-At a line period of 1,024 that is 12,347 clocks, or 121 us. An earlier start
-of frame is flagged and its frame is dropped (*DMSC interface*, section
-"Output stream"). A sensor that keeps its line starts on the line period grid
-through blanking needs at least 13 blank line periods at a line period of
-1,024 to 1,081 clocks, and 12 from 1,082 up.
+* The first beat taken after reset never starts a packet. A sender that
+  configures the block right after reset leaves at least one idle clock
+  (``s_axis_tvalid`` low) before the key.
+* ``LINE_PERIOD`` must equal the sensor's line period in ``clk_pix`` clocks
+  (1,024 to 65,535) before the frame starts. The block never looks for a
+  line start in the data. It opens a window of 1,024 clocks at each expected
+  start, so a wrong value cuts and flags every line after the first.
+* ``FRAME_LINES`` must be a multiple of 4.
+* A start of frame is accepted only 12 x LINE_PERIOD + 59 clocks or more after
+  the last clock of the previous frame's last line window (*DMSC interface*,
+  section "Output stream"). An earlier one is flagged and its frame is
+  dropped.
+
+For example, at a line period of 1,024 clocks the next start of frame may
+come 12,347 clocks (121 us) after the last input window. A sensor that keeps
+its line starts on the line period grid through blanking needs at least 13
+blank line periods at a line period of 1,024 to 1,081 clocks, and 12 from
+1,082 up.
+
+Scan
+----
+
+The block has full scan in eight chains, ``scan_in[i]`` to ``scan_out[i]``,
+of 628 or 629 flops each, shifted on ``clk_scan`` at 25 MHz. The first
+register of the reset synchronizer is the only register outside the chains.
+A test runs as follows:
+
+#. With ``rst_n`` low, the tester sets ``scan_mode`` high. The clock
+   multiplexer then passes ``clk_scan``, and ``rst_n`` drives the control
+   registers' resets directly.
+#. The tester releases ``rst_n`` and keeps it high while patterns are shifted
+   and captured.
+#. With ``scan_en`` high, it shifts 629 clocks of ``clk_scan`` to load the
+   chains. The memories are disabled while ``scan_en`` is high, so shifting
+   writes nothing into them, and every clock gate is open.
+#. With ``scan_en`` low, it gives the capture clocks on ``clk_scan``, then
+   shifts the result out while loading the next pattern.
+#. To leave test mode, the tester drives ``rst_n`` low, sets ``scan_mode``
+   low and then runs the normal reset above.
+
+``rst_n`` must be low across every change of ``scan_mode``, because the reset
+bypass switches then (*DMSC specification*, section "Scan").
+
+Views
+-----
+
+``make views`` writes the hand-off views of the routed block into
+``build/views/`` and checks them.
+
+=============================  ==================================================
+view                           content
+=============================  ==================================================
+``dmsc.gds``                   layout of the block merged with those of its ten
+                               memories
+``dmsc.lef``                   abstract: outline, signal pins on Metal2 and
+                               Metal3, supply pins on TopMetal1, obstructions
+                               from Metal1 to Metal5, nothing on TopMetal2
+``dmsc.v``                     routed netlist, with the scan chains and the
+                               memory instances
+``dmsc_pg.v``                  the same netlist with the ``VDD`` and ``VSS``
+                               pins and connections
+``dmsc_CORNER.spef``           parasitics of the routed block, one per corner,
+                               for slow (maximum RC), typ and fast (minimum RC)
+``dmsc_CORNER.lib``            timing model, one per corner, for slow (1.08 V,
+                               125 C), typ (1.20 V, 25 C) and fast (1.32 V,
+                               -40 C)
+``dmsc_func.sdc``              constraints of the functional mode, standing alone
+``dmsc_shift.sdc``             constraints of the shift mode, standing alone
+sky130 reference netlist       the same RTL synthesized on sky130
+port record                    *DMSC sky130 port record*
+=============================  ==================================================

@@ -4,7 +4,8 @@ DMSC sky130 port record
 The DMSC block is built from one RTL on both kits. Only the wrappers of the
 memories, the clock gate and the clock multiplexer differ, and on sky130 every
 memory is made of sky130_sram_2kbyte_1rw1r_32x512_8 macros. The figures below
-come from commit 8fb95ba.
+come from synthesis of the RTL of commit 76b18fe, in which the end of reset no
+longer opens a packet.
 
 Memories
 --------
@@ -57,8 +58,8 @@ block keeps its latency.
 Note that the sky130 capture path has about half a period, less the macro's
 read time, where the IHP one has a full period less the access time. The
 sky130 memory model has a typical Liberty view only, so the sky130 timing
-(met with 0.001 ns to spare at 9.8 ns, by synthesis' own estimate of the
-layout) is an estimate.
+(met with 0.01 ns to spare at 9.8 ns, by synthesis' own estimate of the
+layout) is an estimate. No sky130 layout is made.
 
 Write masks
 -----------
@@ -78,19 +79,21 @@ the same settings (registers kept, scan cells and delay cells left out).
 kind           IHP instances    IHP area (um2)   sky130 instances  sky130 area (um2)
 =============  ===============  ===============  ================  ================
 macros         10               2,297,930.3      34                9,674,307.9
-flops          5,031            246,508.0        5,048             114,823.9
+flops          5,032            246,555.2        5,049             114,832.6
 clock gates    49               1,511.4          49                919.6
 ties           2                14.5             2                 7.5
-buffers        4,071            25,265.5         2,429             10,770.3
-logic          26,335           263,180.9        24,731            170,770.0
-total          35,498           2,834,410.7      32,293            9,971,599.3
-cells only     35,488           536,480.4        32,259            297,291.4
+buffers        4,083            25,728.2         2,627             11,741.3
+logic          26,517           265,042.7        25,016            174,320.9
+total          35,693           2,836,782.3      32,777            9,976,129.9
+cells only     35,683           538,852.0        32,743            301,822.0
 =============  ===============  ===============  ================  ================
 
 The sky130 netlist has 17 more flops: the read flag of each of the ten
 wrappers and the bank select of each of the seven 1024x64 wrappers. Neither
 netlist has unmapped cells. The cell area is smaller on sky130 because its
 cells are smaller (a flop takes about 23 um2 here against 49 um2 on IHP).
+The IHP cell area is 0.4% above that of the netlist frozen with the RTL
+(536,480 um2), from which the outline was set.
 
 Netlist simulation
 ------------------
@@ -98,7 +101,7 @@ Netlist simulation
 ``make bench-sky130`` runs the testbench on the sky130 netlist with the kit's
 cell and memory models, with every register starting from a random value. It
 checks every output beat against the same expected files as the RTL, on the
-same clocks.
+same clocks. The results below are those of the netlist in the table above.
 
 ==========  ======  ==========================================
 run         result  figures
