@@ -53,7 +53,7 @@ global_route -start_incremental
 repair_timing -setup
 repair_timing -hold -hold_margin 0.1
 detailed_placement
-global_route -end_incremental
+global_route -end_incremental -verbose
 
 # Antennas, on the global routes
 repair_antennas sg13g2_antennanp -ratio_margin 20

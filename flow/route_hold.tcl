@@ -26,7 +26,7 @@ global_route -start_incremental
 repair_timing -hold -hold_margin 0.05
 detailed_placement
 check_placement
-global_route -end_incremental
+global_route -end_incremental -verbose
 detailed_route -output_drc $results/5_3_route_hold_drc.rpt -verbose 1
 check_antennas
 read_flow_constraints
