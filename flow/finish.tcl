@@ -31,6 +31,7 @@ write_def $results/final.def
 write_verilog $results/final.v
 
 # Timing on extracted wires, with the kit's rules at nominal
+set_extraction_via_resistance
 extract_parasitics -ext_model_file $kit_pnr/openrcx/IHP_rcx_patterns.rules
 write_spef $results/final.spef
 foreach corner {slow fast} {

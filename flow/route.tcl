@@ -89,5 +89,6 @@ write_def $results/5_2_route.def
 
 # Parasitics of the routed wires for the hold round that follows. The
 # database is written first, because extraction drops the router's patches.
+set_extraction_via_resistance
 extract_parasitics -ext_model_file $kit_pnr/openrcx/IHP_rcx_patterns.rules
 write_spef $results/5_2_route.spef

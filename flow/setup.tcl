@@ -29,9 +29,9 @@ proc read_abstracts {} {
     }
 }
 
-# Wire parasitics, once a database is loaded. The kit's flow set-up holds
-# values fitted to extraction for each layer, so we take them from there
-# rather than the sheet values of the LEF.
+# Wire parasitics for estimates, once a database is loaded. The kit's flow
+# set-up holds values fitted to extraction for each layer, so we take them
+# from there rather than the sheet values of the LEF.
 proc set_layer_parasitics {} {
     global kit_pnr
     set handle [open $kit_pnr/config.tcl]
@@ -94,3 +94,34 @@ proc set_routing_adjustments {} {
     set_global_routing_layer_adjustment Metal3 0.5
     set_global_routing_layer_adjustment Metal4-Metal5 0.15
 }
+
+# Via resistance for extraction of the routed wires. The kit's set-up gives
+# the vias a tenth of the technology LEF's resistance per cut, which the
+# sign-off extracts with, so the LEF's values go back in before each
+# extraction.
+proc set_extraction_via_resistance {} {
+    global cell_dir
+    set handle [open $cell_dir/lef/sg13g2_tech.lef]
+    set text [read $handle]
+    close $handle
+    set cuts 0
+    set layer ""
+    foreach line [split $text \n] {
+        if {[regexp {^LAYER\s+(\S+)} $line -> name]} {
+            set layer $name
+            set cut 0
+        } elseif {[regexp {^\s+TYPE\s+CUT\s*;} $line]} {
+            set cut 1
+        } elseif {$layer ne "" && $cut && [regexp {^\s+RESISTANCE\s+(\S+)\s*;} $line -> ohms]} {
+            [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+            incr cuts
+        } elseif {[regexp {^END\s} $line]} {
+            set layer ""
+        }
+    }
+    if {$cuts == 0} {
+        error "no cut resistance in the technology LEF"
+    }
+    puts "via resistance of $cuts cut layers from the technology LEF"
+}
+
