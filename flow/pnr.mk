@@ -96,32 +96,3 @@ clock-report: $(PNR_RESULTS)/final.odb
 doc-pictures: $(PNR_RESULTS)/dmsc_placed.png $(PNR_RESULTS)/dmsc_routed.png
 	convert $(PNR_RESULTS)/dmsc_placed.png -resize 800x -colors 64 doc/dmsc_placed.png
 	convert $(PNR_RESULTS)/dmsc_routed.png -resize 800x -colors 64 doc/dmsc_routed.png
-
-# Hand-off views of the routed block
-
-VIEWS_DIR ?= $(BUILD)/views
-VIEWS_SDC ?= constraints/dmsc_func.sdc
-VIEWS_CORNERS ?= slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
-VIEWS_CHECK_RUN ?= sta -no_splash -exit
-
-export VIEWS_DIR VIEWS_SDC VIEWS_CORNERS
-
-.PHONY: views
-
-# Each timing view is written in a session of its own, because with several
-# corners loaded every view gets the slow corner's clock-to-output.
-views: $(PNR_RESULTS)/final.odb $(PNR_RESULTS)/final.gds
-	@rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)/run
-	VIEWS_STEP=abstract $(PNR_RUN) flow/views.tcl > $(VIEWS_DIR)/run/abstract.log 2>&1 \
-		|| { tail -40 $(VIEWS_DIR)/run/abstract.log; exit 1; }
-	for corner in $(VIEWS_CORNERS); do \
-		VIEWS_STEP=$$corner $(PNR_RUN) flow/views.tcl > $(VIEWS_DIR)/run/$$corner.log 2>&1 \
-			|| { tail -40 $(VIEWS_DIR)/run/$$corner.log; exit 1; }; \
-	done
-	cp $(PNR_RESULTS)/final.gds $(VIEWS_DIR)/dmsc.gds
-	cp $(PNR_RESULTS)/final.v $(VIEWS_DIR)/dmsc.v
-	cp $(PNR_RESULTS)/final.spef $(VIEWS_DIR)/dmsc.spef
-	cp constraints/dmsc_func.sdc constraints/dmsc_shift.sdc $(VIEWS_DIR)/
-	$(VIEWS_CHECK_RUN) flow/views_check.tcl > $(VIEWS_DIR)/run/check.log 2>&1 \
-		|| { cat $(VIEWS_DIR)/run/check.log; exit 1; }
-	@cat $(VIEWS_DIR)/run/check.log

@@ -1,5 +1,6 @@
-# Hand-off views of the routed block, the abstract or one timing corner a session
+# Hand-off views of the routed block: the abstract and netlists, or one corner's timing model
 
+source [file join [file dirname [file normalize [info script]]] views_kit.tcl]
 set results $::env(PNR_RESULTS)
 set views $::env(VIEWS_DIR)
 set step $::env(VIEWS_STEP)
@@ -7,6 +8,8 @@ set_thread_count $::env(PNR_THREADS)
 
 if {$step eq "abstract"} {
     read_db $results/final.odb
+    write_verilog $views/dmsc.v
+    write_verilog -include_pwr_gnd $views/dmsc_pg.v
     write_abstract_lef -bloat_occupied_layers $views/run/dmsc_abstract.lef
 
     # TopMetal1 holds only the supply straps, which stand in the abstract as
@@ -42,50 +45,15 @@ if {$step eq "abstract"} {
     puts -nonewline $handle [join $kept \n]
     close $handle
 } else {
-    # Libraries of the corner
-    # The kit's memories have no fast view at -40 C, so theirs at -55 C stands in.
-    set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-    set memory_corners {
-        slow_1p08V_125C slow_1p08V_125C
-        typ_1p20V_25C typ_1p20V_25C
-        fast_1p32V_m40C fast_1p32V_m55C
-    }
-    if {![dict exists $memory_corners $step]} {
-        error "no corner $step"
-    }
+    # One corner only, because with several loaded the fast view gets the
+    # slow corner's clock-to-output
     define_corners $step
-    read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$step.lib
-    foreach master {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist} {
-        read_liberty $kit/sg13g2_sram/lib/${master}_[dict get $memory_corners $step].lib
+    foreach file [corner_libraries $step] {
+        read_liberty $file
     }
     read_db $results/final.odb
-
-    # The kit's min and max extraction rules come from another characterization
-    # and give over twice the capacitance of its nominal rules, so every corner
-    # takes the nominal extraction of the final stage.
-    read_spef $results/final.spef
-
-    # Functional constraints without the port drivers. write_timing_model
-    # counts a driving cell into every arc, so the driver is left to the chip.
-    set handle [open $::env(VIEWS_SDC)]
-    set text [read $handle]
-    close $handle
-    set kept {}
-    foreach line [split $text \n] {
-        if {![regexp {^\s*set_driving_cell\s} $line]} {
-            lappend kept $line
-        }
-    }
-    set sdc $views/run/dmsc_func_$step.sdc
-    set handle [open $sdc w]
-    puts $handle [join $kept \n]
-    close $handle
-    if {[string first set_driving_cell [join $kept \n]] >= 0} {
-        error "$sdc still sets a driving cell"
-    }
-
-    set ::clock_tree_built 1
-    read_sdc $sdc
+    read_sdc $views/run/dmsc_func_model.sdc
+    read_spef $views/dmsc_$step.spef
 
     report_worst_slack -max -digits 3
     report_worst_slack -min -digits 3
