@@ -24,6 +24,9 @@ def parse_arguments():
     parser.add_argument("--clock", action="append", required=True)
     parser.add_argument("--hold", action="append", default=[], help="PORT=VALUE held in the proof")
     parser.add_argument("--remove-port", action="append", default=[], help="output left out of both")
+    parser.add_argument("--reset", action="append", default=[],
+                        help="PORT=VALUE applied at the start; without it both start from any state")
+    parser.add_argument("--reset-cycles", type=int, default=0, help="clocks for which the reset is held")
     parser.add_argument("--stages", default="", help="folder of inner stages from synthesis")
     parser.add_argument("--work", required=True)
     parser.add_argument("--reference-command", default="gatesyn ref")
@@ -124,6 +127,9 @@ def main():
         print("eqcheck: the RTL leaves values open (" + ", ".join(loose) + "); x is a free choice")
 
     constants = ", ".join(f"{port.split('=')[0]}: {port.split('=')[1]}" for port in arguments.hold)
+    if arguments.reset and arguments.reset_cycles < 1:
+        sys.exit("eqcheck: a reset needs --reset-cycles of 1 or more")
+    resets = ", ".join(f"{port.split('=')[0]}: {port.split('=')[1]}" for port in arguments.reset)
     golden = ["in/ref.v"]
     candidate = ["in/netlist.v"]
     if os.path.isfile(os.path.join(inputs, "ref.v.boxes")):
@@ -142,6 +148,10 @@ def main():
         f"clock: {yaml_list(arguments.clock)}",
         "control_rule: off",
         f"constants: {{{constants}}}",
+    ]
+    if resets:
+        job += [f"reset: {{{resets}}}", f"reset_cycles: {arguments.reset_cycles}"]
+    job += [
         f"hints: {yaml_list(hints)}",
         f"threads: {arguments.threads}",
         f"budget_wall_s: {arguments.wall}",
