@@ -84,3 +84,6 @@ UNIT_JOBS ?= 2
 
 unit-seq:
 	python3 tests/unit/seq/run_seq.py --verilator '$(SIM_VERILATE)' --jobs $(UNIT_JOBS) --work $(UNIT_BUILD)/seq
+
+# Mutant survivors
+include tests/mutants/mutants.mk

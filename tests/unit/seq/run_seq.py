@@ -347,10 +347,24 @@ def random_stream(rng):
     return s
 
 
+def tall(rng):
+    """A frame of 2,052 lines, so that line numbers use bit 11."""
+    s = Stimulus()
+    s.reset(2)
+    s.idle(3)
+    s.packet([(1, 2052)])
+    s.idle(1)
+    start = s.clock
+    s.frame(rng, start, 2052, 1024)
+    s.wait_until(frame_end(start, 2052, 1024))
+    s.expect_frames((2052, 1024))
+    return s
+
+
 SCENARIOS = {"basic": basic, "config": config, "lines": lines, "resets": resets,
              "long_period": long_period,
              "random1": random_stream, "random2": random_stream, "random3": random_stream,
-             "reset_in_line": reset_in_line}
+             "reset_in_line": reset_in_line, "tall": tall}
 
 
 # Reference

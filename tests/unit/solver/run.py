@@ -27,19 +27,14 @@ START_CLOCK = 40
 
 SRAM_MODELS = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref" / "sg13g2_sram" / "verilog"
 
-SOURCES = [
+MODELS = [
     SRAM_MODELS / "RM_IHPSG13_1P_core_behavioral_bm_bist.v",
     SRAM_MODELS / "RM_IHPSG13_1P_1024x64_c2_bm_bist.v",
     ROOT / "tb" / "kit_cells.sv",
-    ROOT / "rtl" / "ihp" / "dmsc_clock_gate.sv",
-    ROOT / "rtl" / "ihp" / "dmsc_sram_1024x64.sv",
-    ROOT / "rtl" / "dmsc_solver_seed.sv",
-    ROOT / "rtl" / "dmsc_solver_lane.sv",
-    ROOT / "rtl" / "dmsc_solver.sv",
-    ROOT / "rtl" / "dmsc_tile_mem.sv",
-    HERE / "dmsc_tile_order_check.sv",
-    HERE / "tb_solver.sv",
 ]
+DESIGN = ["ihp/dmsc_clock_gate.sv", "ihp/dmsc_sram_1024x64.sv", "dmsc_solver_seed.sv",
+          "dmsc_solver_lane.sv", "dmsc_solver.sv", "dmsc_tile_mem.sv"]
+BENCH = [HERE / "dmsc_tile_order_check.sv", HERE / "tb_solver.sv"]
 
 # Each case runs frames back to back at one line period with one lane count.
 # A frame is (lines, kind of statistics, VAR_EPSILON, clock of the statistics
@@ -136,9 +131,9 @@ def corners(rows, epsilon, found):
                 found["offset saturated low"] += offset < -512
 
 
-def generate(name, lanes, period, frames, found):
+def generate(work, name, lanes, period, frames, found):
     """Vector files of one case: frame table, statistics and expected coefficients."""
-    folder = BUILD / name
+    folder = work / name
     folder.mkdir(parents=True, exist_ok=True)
     start = START_CLOCK
     table = []
@@ -172,13 +167,14 @@ def generate(name, lanes, period, frames, found):
     return folder, len(table), end
 
 
-def build(lanes):
-    folder = BUILD / f"obj_lanes{lanes}"
+def build(rtl, work, lanes):
+    folder = work / f"obj_lanes{lanes}"
+    sources = MODELS + [rtl / name for name in DESIGN] + BENCH
     command = ["verilator", "--binary", "--timing", "--assert", "-j", "2", "-Wno-fatal",
                "-Wno-lint", "-Wno-style", "-Wno-MODDUP", "-DFUNCTIONAL", "-DUNIT_DELAY=",
                "--x-assign", "unique", "--x-initial", "unique",
                f"-GSOLVER_LANES={lanes}", "--top-module", "tb_solver",
-               "--Mdir", str(folder), "-o", "tb_solver"] + [str(path) for path in SOURCES]
+               "--Mdir", str(folder), "-o", "tb_solver"] + [str(path) for path in sources]
     result = subprocess.run(command, capture_output=True, text=True)
     if result.returncode != 0:
         print(result.stdout[-4000:])
@@ -198,9 +194,13 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--case", action="append", help="run only these cases")
     parser.add_argument("--no-bad", action="store_true", help="skip the runs that must fail")
+    parser.add_argument("--rtl", type=Path, default=ROOT / "rtl",
+                        help="folder of the design files (a modified copy, say)")
+    parser.add_argument("--work", type=Path, default=BUILD, help="folder for the builds, vectors and logs")
     arguments = parser.parse_args()
 
-    BUILD.mkdir(parents=True, exist_ok=True)
+    work = arguments.work.resolve()
+    work.mkdir(parents=True, exist_ok=True)
     names = arguments.case or list(CASES)
     programs = {}
     failures = []
@@ -208,10 +208,10 @@ def main():
     for name in names:
         lanes, period, frames = CASES[name]
         if lanes not in programs:
-            programs[lanes] = build(lanes)
-        folder, count, end = generate(name, lanes, period, frames, found)
+            programs[lanes] = build(arguments.rtl, work, lanes)
+        folder, count, end = generate(work, name, lanes, period, frames, found)
         code, log = run(programs[lanes], folder, count, end, [])
-        (BUILD / f"{name}.log").write_text(log)
+        (work / f"{name}.log").write_text(log)
         passed = code == 0 and "SOLVER PASS" in log and "%Error" not in log
         summary = [line for line in log.splitlines() if line.startswith(("timing", "waits"))]
         print(f"{name:22s} {'PASS' if passed else 'FAIL'}")
@@ -232,10 +232,10 @@ def main():
         for label, name, extra, patterns in BAD_RUNS:
             lanes, period, frames = CASES[name]
             if lanes not in programs:
-                programs[lanes] = build(lanes)
-            folder, count, end = generate(name, lanes, period, frames, {corner: 0 for corner in CORNERS})
+                programs[lanes] = build(arguments.rtl, work, lanes)
+            folder, count, end = generate(work, name, lanes, period, frames, {corner: 0 for corner in CORNERS})
             code, log = run(programs[lanes], folder, count, end, extra + ["+verilator+error+limit+100"])
-            (BUILD / f"bad_{label}.log").write_text(log)
+            (work / f"bad_{label}.log").write_text(log)
             caught = code != 0 and all(re.search(pattern, log) for pattern in patterns)
             print(f"bad input {label:16s} {'caught' if caught else 'MISSED'}")
             if not caught:

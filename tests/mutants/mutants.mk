@@ -1,0 +1,49 @@
+# Mutant survivors: proofs and unit runs on mutated copies of the RTL, included by tb/bench.mk
+
+MUTANT_BUILD ?= $(or $(BUILD),build)/mutants
+MUTANT_SEARCH_S ?= 900
+
+# Proved invisible at the ports, and the faulty copies that the same proofs must refute
+MUTANT_PROOFS = line_top_hold row_wait_bit2
+MUTANT_REFUTED = line_top_load_inverted row_wait_short
+
+.PHONY: mutant-proofs mutant-units
+
+mutant-proofs: $(addprefix mutant-proof-,$(MUTANT_PROOFS)) $(addprefix mutant-refute-,$(MUTANT_REFUTED))
+
+mutant-proof-%:
+	python3 tests/mutants/prove.py $* --seconds $(MUTANT_SEARCH_S) --work $(MUTANT_BUILD)/$*
+
+mutant-refute-%:
+	python3 tests/mutants/prove.py $* --refute --seconds $(MUTANT_SEARCH_S) --work $(MUTANT_BUILD)/$*
+
+# Caught by a unit bench: the run passes on the RTL and fails on the copy with its own mismatch message
+mutant-units: mutant-unit-fetch_valid_unreset mutant-unit-beat_line_bit11
+
+mutant-unit-fetch_valid_unreset:
+	python3 tests/unit/solver/run.py --case lanes6_period1031_reset --no-bad --work $(MUTANT_BUILD)/$@/original
+	python3 tests/mutants/mutate.py fetch_valid_unreset --out $(MUTANT_BUILD)/$@
+	! python3 tests/unit/solver/run.py --case lanes6_period1031_reset --no-bad \
+		--rtl $(MUTANT_BUILD)/$@/rtl --work $(MUTANT_BUILD)/$@/mutant > $(MUTANT_BUILD)/$@/mutant.log 2>&1
+	grep -q "coefficient mismatch" $(MUTANT_BUILD)/$@/mutant.log
+
+mutant-unit-beat_line_bit11:
+	python3 tests/unit/seq/run_seq.py tall --verilator '$(SIM_VERILATE)' --work $(MUTANT_BUILD)/$@/original
+	python3 tests/mutants/mutate.py beat_line_bit11 --out $(MUTANT_BUILD)/$@
+	! python3 tests/unit/seq/run_seq.py tall --verilator '$(SIM_VERILATE)' \
+		--sequencer $(MUTANT_BUILD)/$@/rtl/dmsc_seq.sv --work $(MUTANT_BUILD)/$@/mutant > $(MUTANT_BUILD)/$@/mutant.log 2>&1
+	grep -q "^  tall: clock .*expected" $(MUTANT_BUILD)/$@/mutant.log
+
+# The equivalence job on a synthesized mutant, proved against the unmutated RTL
+# from a reset of two clocks. It gave no answer on the two proved mutants.
+mutant-equiv-%:
+	@mkdir -p $(MUTANT_BUILD)/$@
+	python3 tests/mutants/mutate.py $* --out $(MUTANT_BUILD)/$@ --files > $(MUTANT_BUILD)/$@/files.txt
+	$(SYNTH_RUN) out $(MUTANT_BUILD)/$@/synth netlist $(MUTANT_BUILD)/$@/synth/dmsc.v top $(DESIGN_TOP) sdc $(FUNC_SDC) \
+		files "$$(cat $(MUTANT_BUILD)/$@/files.txt)" include "$(DESIGN_INC)" define "$(DESIGN_DEFINES)" \
+		> $(MUTANT_BUILD)/$@/synth.log 2>&1 || { tail -20 $(MUTANT_BUILD)/$@/synth.log; exit 1; }
+	$(EQUIV_RUN) --netlist $(MUTANT_BUILD)/$@/synth/dmsc.v --top $(DESIGN_TOP) \
+		--sources "$(DESIGN_FILES)" --include "$(DESIGN_INC)" --define "$(DESIGN_DEFINES)" \
+		$(foreach lib,$(IHP_SLOW_LIBS),--lib $(lib)) \
+		--clock clk_pix --clock clk_scan --hold scan_en=0 --remove-port scan_out \
+		--reset rst_n=0 --reset-cycles 2 --stages $(MUTANT_BUILD)/$@/synth/stages --work $(MUTANT_BUILD)/$@/equiv
