@@ -33,21 +33,20 @@ die, with the block in its own orientation (R0).
 Pins
 ----
 
-=============================  =====  ======  ====  =========================
-ports                          edge   layer   pins  span along the edge (um)
-=============================  =====  ======  ====  =========================
-``s_axis_*``                   west   Metal3  27    y = 535.9 to 567.8
-``m_axis_*``, ``stat_err``     east   Metal3  102   y = 1,302.8 to 1,388.5
-clocks, ``rst_n``, ``scan_*``  south  Metal2  21    x = 1,894.1 to 2,133.1
-=============================  =====  ======  ====  =========================
+=============================  =====  ======  ====  ==============================
+ports                          edge   layer   pins  pin centres along the edge (um)
+=============================  =====  ======  ====  ==============================
+``s_axis_*``                   west   Metal3  27    y = 546.0 to 567.8
+``m_axis_*``, ``stat_err``     east   Metal3  102   y = 1,302.8 to 1,391.9
+clocks, ``rst_n``, ``scan_*``  south  Metal2  21    x = 1,894.1 to 2,127.4
+=============================  =====  ======  ====  ==============================
 
 The input stream enters in the southern logic band and the output stream
 leaves from the northern one. The south pins lie in the gap between the two
 southern memories of the middle and east columns. The layer, position and
 shape of every signal pin are listed in *DMSC pin positions*, which is
 generated from the routed block's DEF. That page and the spans above come
-from the layout of commit 6887def and are to be refreshed from the final
-layout.
+from the signed-off layout (run 10 in ``runs/``).
 
 Supply
 ------
@@ -116,16 +115,16 @@ at every register clock pin, with the routed parasitics.
 ======  ======  ===========  ===========  ===========  ===========
 mode    corner  min (ns)     mean (ns)    max (ns)     spread (ns)
 ======  ======  ===========  ===========  ===========  ===========
-func    slow    3.254        3.397        3.531        0.277
-func    fast    1.425        1.478        1.532        0.107
-shift   slow    3.233        3.376        3.511        0.277
-shift   fast    1.424        1.477        1.531        0.107
+func    slow    3.082        3.218        3.375        0.293
+func    fast    1.424        1.479        1.538        0.114
+shift   slow    2.996        3.132        3.289        0.293
+shift   fast    1.392        1.446        1.506        0.114
 ======  ======  ===========  ===========  ===========  ===========
 
-These figures come from ``make clock-report`` on the layout of commit
-6887def, to be refreshed from the final layout. The shift rows were taken
-with ``scan_en`` timed as an input. The memories' clocks arrive earlier than
-the registers' (1.82 to 2.03 ns at slow, 0.80 to 0.88 ns at fast), because
+These figures come from ``make clock-report`` on the signed-off layout (run
+10), with ``scan_en`` timed as an input in shift mode. The memories' clocks
+arrive earlier than the registers' (1.78 to 1.93 ns at slow, 0.80 to 0.86 ns
+at fast), because
 each memory's clock is taken from the tree ahead of the registers that drive
 it (*DMSC specification*, section "Memory read"). The Liberty views carry
 these insertion delays in their arcs from the clock pin.

@@ -3,20 +3,29 @@ Runs
 
 One row a run that decided something. WNS and TNS are setup slack at the slow
 corner in functional mode, hold the worst hold slack at the fast corner.
-Overflow is global-route overflow, DRC the router's violation count.
+Overflow is the router's own global-route figure, gcell edges over their
+adjusted capacity and the tracks by which they exceed it (GRT-9010 and the
+congestion table), after the first route; DRC is the router's violation
+count. Runs 5G to 7 had given "none" there, because detailed routing ended
+clean; run 8's layout, rebuilt in run 9, had 902 edges over.
 
-===  =======  ====================  =================  ========  =========  ========  ===  ============================
-run  commit   stage reached         WNS (ns)           TNS (ns)  hold (ns)  overflow  DRC  area
-===  =======  ====================  =================  ========  =========  ========  ===  ============================
-1    d094218  synthesis             +0.006 (estimate)  0         --         --        --   520,134 um2 of cells
-2    d094218  detailed placement    +1.177 (ideal)     0         --         --        --   54.2% of the core
-3    79c02cf  detailed placement    +1.063 (ideal)     0         --         --        --   54.2% of the core
-4    8740372  clock tree            --                 --        --         --        --   memory leads 0.979/0.424 ns
-5G   8740372  back-end sign-off     +0.707             0         +0.049     none      0    681,210 um2 of cells
-6    3e51519  whole sign-off        +0.707             0         +0.049     none      0    681,209 um2; parasitics open
-7    6d7800d  whole sign-off, PASS  +0.707             0         +0.111     none      0    681,209 um2 of cells, 54.3%
-8    10856e5  whole sign-off, PASS  +0.707             0         +0.111     none      0    681,209 um2 of cells, 54.3%
-===  =======  ====================  =================  ========  =========  ========  ===  ============================
+===  =======  ====================  =================  ========  =========  ==================  ===  ============================
+run  commit   stage reached         WNS (ns)           TNS (ns)  hold (ns)  overflow            DRC  area
+===  =======  ====================  =================  ========  =========  ==================  ===  ============================
+1    d094218  synthesis             +0.006 (estimate)  0         --         --                  --   520,134 um2 of cells
+2    d094218  detailed placement    +1.177 (ideal)     0         --         --                  --   54.2% of the core
+3    79c02cf  detailed placement    +1.063 (ideal)     0         --         --                  --   54.2% of the core
+4    8740372  clock tree            --                 --        --         --                  --   memory leads 0.979/0.424 ns
+5G   8740372  back-end sign-off     +0.707             0         +0.049     650 to 1,080 edges  0    681,210 um2 of cells
+6    3e51519  whole sign-off        +0.707             0         +0.049     not kept            0    681,209 um2; parasitics open
+7    6d7800d  whole sign-off, PASS  +0.707             0         +0.111     as run 8            0    681,209 um2 of cells, 54.3%
+8    10856e5  whole sign-off, PASS  +0.707             0         +0.111     902 edges, 1,494    0    681,209 um2 of cells, 54.3%
+                                                                            tracks
+9    62e53cc  global route trials   +0.304 to +1.009   0         --         0 to 921 edges      --   trials A to G
+     to                             (at global route)
+     ae6a63d
+10   cdcacc4  whole sign-off, PASS  +1.301             0         +0.116     0                   0    688,097 um2 of cells, 54.4%
+===  =======  ====================  =================  ========  =========  ==================  ===  ============================
 
 Records: ``001_synthesis.rst`` (cell count and the solver's lane count),
 ``002_placement.rst`` (floorplan, channel width and placed timing, four
@@ -25,5 +34,8 @@ lanes), ``003_placement_five_lanes.rst`` (the same with five lanes),
 to G, routing to a clean back-end sign-off), ``006_first_signoff.rst`` (the
 first whole sign-off and its naming faults), ``007_signoff_pass.rst`` (the
 whole sign-off passing), ``008_signoff_release_check.rst`` (the same with
-the lock compared). ``signoff.csv`` holds run 7's main figures, which
-the sign-off's record check compares later runs with.
+the lock compared), ``009_layout_trials.rst`` (scan_en timed in shift mode,
+and the global-route overflow removed), ``010_closure_signoff.rst`` (the
+whole sign-off after those changes, with the worst paths by class).
+``signoff.csv`` holds run 10's main figures, which the sign-off's record
+check compares later runs with.

@@ -1,0 +1,71 @@
+DMSC release 1.0
+================
+
+Release 1.0 is the DMSC block for one 2,048-column stripe on IHP SG13G2,
+signed off at a 102 MHz pixel clock (9.8 ns) in its functional and scan shift
+modes, with the sky130 reference netlist and the port record. The README
+gives the release commit, the sign-off run behind it and its figures.
+
+Contents
+--------
+
+* RTL of the block, one module a file, with the IHP and sky130 wrappers of
+  the memories, the clock gate and the clock multiplexer.
+* The specification, the interface page (ports, registers, packets, reset,
+  scan), the design review table and these integration notes.
+* The reference model and its bench cases, the self-checking testbench and
+  the unit benches.
+* Constraints of the functional and shift modes.
+* The flow from synthesis to a routed and streamed GDS, with scan insertion,
+  the floorplan, power grid, clock tree and routing stages.
+* The sign-off configuration with the locked limits, and the project's own
+  checks (floorplan, feed points, clock report, scan shift, four-state reset,
+  sky130 netlist bench, views check).
+
+Hand-off
+--------
+
+``make views`` builds the hand-off from a clean checkout into
+``build/views/`` and checks it (*DMSC integration notes*, section "Views"):
+
+=============================  ===============================================
+view                           content
+=============================  ===============================================
+``dmsc.gds``                   block layout with the ten memories merged
+``dmsc.lef``                   abstract for the chip's floorplan and router
+``dmsc.v``, ``dmsc_pg.v``      routed netlist, without and with supply pins
+``dmsc_CORNER.spef``           parasitics at slow (maximum RC), typ and fast
+                               (minimum RC)
+``dmsc_CORNER.lib``            timing model of each corner
+``dmsc_func.sdc``,             constraints of each mode, standing alone,
+``dmsc_shift.sdc``             with port delays measured at slow
+``dmsc_sky130.v``              sky130 reference netlist
+``port_record.rst``            instance counts and cell area on both kits
+=============================  ===============================================
+
+Known weaknesses
+----------------
+
+The README lists the known weaknesses of this release. The ones that matter
+most at the chip level are these:
+
+* The stand-alone SDCs hold at the slow corner only, because their port
+  delays carry the slow tree's arrival.
+* The memories' fast timing view is at -55 C, the cells' at -40 C.
+* The first beat after a reset never starts a configuration packet, so a
+  sender must leave an idle clock before a key that follows reset.
+* The top-level bench runs no frame of 2,037 lines or more, so a fault in
+  the top bit of the line count is caught only by the sequencer's unit bench.
+
+Not checked
+-----------
+
+* The memories are black boxes to DRC and LVS, and their timing rests on the
+  kit's Liberty views.
+* No flat timing of the block inside the chip was run, since there is no chip
+  netlist yet. The views check compares each timing model with the block's
+  own flat timing at that corner.
+* The sky130 reference was synthesized and simulated, not laid out, and its
+  timing is an estimate on the macros' typical view.
+* Antenna rules rest on the router's check and on the sign-off's DRC deck.
+  The kit's stricter antenna deck was not run.
