@@ -62,6 +62,8 @@ Not checked
 
 * The memories are black boxes to DRC and LVS, and their timing rests on the
   kit's Liberty views.
+* The DRC deck's density rules were not run; the block has no metal fill
+  beyond the filler cells.
 * No flat timing of the block inside the chip was run, since there is no chip
   netlist yet. The views check compares each timing model with the block's
   own flat timing at that corner.

@@ -609,11 +609,14 @@ so every gated clock runs while shifting. The memories are disabled
 them. A load of the chains takes one period per flop of a chain, 40 us for
 each thousand flops.
 
-``scan_en`` reaches every flop and clock gate, so it gets a buffer tree of its
-own. Both timing modes hold ``scan_en`` constant, so neither times its tree.
-The tree must reach its farthest pin within the 34.8 ns that a ``clk_scan``
-period leaves after the 4.9 ns input budget and the uncertainty, which a tree
-of a few levels meets with a wide margin. Shift paths run from a flop's Q to
+``scan_en`` reaches every flop, clock gate and memory disable, so it gets a
+buffer tree of its own. The shift mode times it as an input, with its 4.9 ns
+budget against ``clk_scan``, so shift, capture and the tree are all timed
+there, and the functional mode holds it low. The layout flow leaves it free
+at the pixel clock, so that the tree is also repaired for hold. The tree must
+reach its farthest pin within the 34.8 ns that a ``clk_scan`` period leaves
+after the 4.9 ns input budget and the uncertainty, which a tree of a few
+levels meets with a wide margin. Shift paths run from a flop's Q to
 the next flop's scan input. At 40 ns their setup is free, and their hold at
 fast rests on the link's wire and the skew between neighbours, which
 stitching by location keeps small.

@@ -25,6 +25,9 @@ run  commit   stage reached         WNS (ns)           TNS (ns)  hold (ns)  over
      to                             (at global route)
      ae6a63d
 10   cdcacc4  whole sign-off, PASS  +1.301             0         +0.116     0                   0    688,097 um2 of cells, 54.4%
+11   9a66fa7  release 1.0: whole     +1.301             0         +0.116     0                   0    688,097 um2 of cells, 54.4%
+              sign-off and release
+              bars, PASS; views
 ===  =======  ====================  =================  ========  =========  ==================  ===  ============================
 
 Records: ``001_synthesis.rst`` (cell count and the solver's lane count),
@@ -36,6 +39,8 @@ first whole sign-off and its naming faults), ``007_signoff_pass.rst`` (the
 whole sign-off passing), ``008_signoff_release_check.rst`` (the same with
 the lock compared), ``009_layout_trials.rst`` (scan_en timed in shift mode,
 and the global-route overflow removed), ``010_closure_signoff.rst`` (the
-whole sign-off after those changes, with the worst paths by class).
+whole sign-off after those changes, with the worst paths by class),
+``011_release.rst`` (release 1.0: the whole sign-off, the release bars and
+the views on one commit).
 ``signoff.csv`` holds run 10's main figures, which the sign-off's record
 check compares later runs with.
