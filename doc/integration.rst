@@ -122,7 +122,11 @@ shift   fast    1.392        1.446        1.506        0.114
 ======  ======  ===========  ===========  ===========  ===========
 
 These figures come from ``make clock-report`` on the signed-off layout (run
-10), with ``scan_en`` timed as an input in shift mode. The memories' clocks
+10), with ``scan_en`` timed as an input in shift mode. The report covers the
+slow and fast corners. For the typical corner, the sign-off gives the clock
+arrival at the register that it takes as the reference of the port budgets:
+1.974 ns in functional mode and 1.927 ns in shift mode, against 3.087 and
+3.012 ns at slow (run 11). The memories' clocks
 arrive earlier than the registers' (1.78 to 1.93 ns at slow, 0.80 to 0.86 ns
 at fast), because
 each memory's clock is taken from the tree ahead of the registers that drive
