@@ -4,8 +4,8 @@ MUTANT_BUILD ?= $(or $(BUILD),build)/mutants
 MUTANT_SEARCH_S ?= 900
 
 # Proved invisible at the ports, and the faulty copies that the same proofs must refute
-MUTANT_PROOFS = line_top_hold row_wait_bit2
-MUTANT_REFUTED = line_top_load_inverted row_wait_short
+MUTANT_PROOFS = line_top_hold row_wait_bit2 row_phase_every_clock pending_last_every_clock
+MUTANT_REFUTED = line_top_load_inverted row_wait_short row_phase_at_go pending_last_pulse
 
 .PHONY: mutant-proofs mutant-units
 
@@ -18,7 +18,7 @@ mutant-refute-%:
 	python3 tests/mutants/prove.py $* --refute --seconds $(MUTANT_SEARCH_S) --work $(MUTANT_BUILD)/$*
 
 # Caught by a unit bench: the run passes on the RTL and fails on the copy with its own mismatch message
-mutant-units: mutant-unit-fetch_valid_unreset mutant-unit-beat_line_bit11
+mutant-units: mutant-unit-fetch_valid_unreset mutant-unit-beat_line_bit11 mutant-unit-sh_same_zero
 
 mutant-unit-fetch_valid_unreset:
 	python3 tests/unit/solver/run.py --case lanes6_period1031_reset --no-bad --work $(MUTANT_BUILD)/$@/original
@@ -34,8 +34,15 @@ mutant-unit-beat_line_bit11:
 		--sequencer $(MUTANT_BUILD)/$@/rtl/dmsc_seq.sv --work $(MUTANT_BUILD)/$@/mutant > $(MUTANT_BUILD)/$@/mutant.log 2>&1
 	grep -q "^  tall: clock .*expected" $(MUTANT_BUILD)/$@/mutant.log
 
+mutant-unit-sh_same_zero:
+	python3 tests/unit/sharpen/run.py h16_h24_p1024 --work $(MUTANT_BUILD)/$@/original
+	python3 tests/mutants/mutate.py sh_same_zero --out $(MUTANT_BUILD)/$@
+	! python3 tests/unit/sharpen/run.py h16_h24_p1024 --rtl $(MUTANT_BUILD)/$@/rtl \
+		--work $(MUTANT_BUILD)/$@/mutant > $(MUTANT_BUILD)/$@/mutant.log 2>&1
+	grep -q "ERROR cycle [0-9]*: read [0-9]*/[0-9]/[0-9]/0, expected [0-9]*/[0-9]/[0-9]/1$$" $(MUTANT_BUILD)/$@/mutant.log
+
 # The equivalence job on a synthesized mutant, proved against the unmutated RTL
-# from a reset of two clocks. It gave no answer on the two proved mutants.
+# from a reset of two clocks. It gave no answer on line_top_hold and row_wait_bit2.
 mutant-equiv-%:
 	@mkdir -p $(MUTANT_BUILD)/$@
 	python3 tests/mutants/mutate.py $* --out $(MUTANT_BUILD)/$@ --files > $(MUTANT_BUILD)/$@/files.txt

@@ -11,9 +11,11 @@ ROOT = Path(__file__).resolve().parents[2]
 
 # Each mutant is an exact text change that must match once, starting at the
 # line given, so a moved or edited line stops the run instead of mutating
-# something else. line_top_load_inverted and
-# row_wait_short are no survivors but visible faults, which the proofs must
-# refute.
+# something else. A mutant in one instance of a shared module takes several
+# changes, whose lines are those of the unchanged files. The faulty copies
+# line_top_load_inverted, row_wait_short, row_phase_at_go and
+# pending_last_pulse are no survivors but visible faults, which the proofs
+# must refute.
 MUTANTS = {
     "line_top_hold": {
         "file": "dmsc_infill.sv",
@@ -100,6 +102,104 @@ MUTANTS = {
         "before": "        line_write <= start_write;\n",
         "after": "        line_write <= 1'b1;\n",
     },
+    "row_phase_every_clock": {
+        "file": "dmsc_sharpen.sv",
+        "line": 135,
+        "before": ("    if (lead_count == 6'd1) begin\n"
+                   "      row_tile <= top ? '0 : (bottom ? last_row : tile_raw);\n"
+                   "      row_same <= top | bottom;\n"
+                   "      row_phase <= index_from_top[1:0];\n"
+                   "      row_zero <= setup_index == 14'd12;\n"
+                   "    end\n"),
+        "after": ("    if (lead_count == 6'd1) begin\n"
+                  "      row_tile <= top ? '0 : (bottom ? last_row : tile_raw);\n"
+                  "      row_same <= top | bottom;\n"
+                  "      row_zero <= setup_index == 14'd12;\n"
+                  "    end\n"
+                  "    if (lead_count != 6'd1) begin\n"
+                  "      row_phase <= index_from_top[1:0];\n"
+                  "    end\n"),
+    },
+    "row_phase_at_go": {
+        "file": "dmsc_sharpen.sv",
+        "line": 135,
+        "before": ("    if (lead_count == 6'd1) begin\n"
+                   "      row_tile <= top ? '0 : (bottom ? last_row : tile_raw);\n"
+                   "      row_same <= top | bottom;\n"
+                   "      row_phase <= index_from_top[1:0];\n"
+                   "      row_zero <= setup_index == 14'd12;\n"
+                   "    end\n"),
+        "after": ("    if (lead_count == 6'd1) begin\n"
+                  "      row_tile <= top ? '0 : (bottom ? last_row : tile_raw);\n"
+                  "      row_same <= top | bottom;\n"
+                  "      row_zero <= setup_index == 14'd12;\n"
+                  "    end\n"
+                  "    if (row_go) begin\n"
+                  "      row_phase <= index_from_top[1:0];\n"
+                  "    end\n"),
+    },
+    "main_result_test": {
+        "changes": [
+            {"file": "dmsc_infill_site.sv",
+             "line": 11,
+             "before": "module dmsc_infill_site (\n",
+             "after": "module dmsc_infill_site #(\n  parameter bit RESULT_TEST = 1'b0\n) (\n"},
+            {"file": "dmsc_infill_site.sv",
+             "line": 263,
+             "before": "    .enable      (valid_choice),\n    .test_enable (scan_en),\n",
+             "after": "    .enable      (valid_choice),\n    .test_enable (scan_en | RESULT_TEST),\n"},
+            {"file": "dmsc_infill.sv",
+             "line": 319,
+             "before": "  dmsc_infill_site u_main_site (\n",
+             "after": "  dmsc_infill_site #(.RESULT_TEST(1'b1)) u_main_site (\n"},
+        ],
+    },
+    "lane4_issue_running": {
+        "file": "dmsc_solver.sv",
+        "line": 453,
+        "before": "    assign lane_issue[l] = running && lane_has_op(l, phase);\n",
+        "after": "    assign lane_issue[l] = running && (l == 4 || lane_has_op(l, phase));\n",
+    },
+    "lane1_issue_running": {
+        "file": "dmsc_solver.sv",
+        "line": 453,
+        "before": "    assign lane_issue[l] = running && lane_has_op(l, phase);\n",
+        "after": "    assign lane_issue[l] = running && (l == 1 || lane_has_op(l, phase));\n",
+    },
+    "sh_same_zero": {
+        "file": "dmsc_sharpen.sv",
+        "line": 177,
+        "before": "      sh_same <= row_same;\n",
+        "after": "      sh_same <= 1'b0;\n",
+    },
+    "pending_last_every_clock": {
+        "file": "dmsc_solver.sv",
+        "line": 277,
+        "before": ("    if (row_line) begin\n"
+                   "      pending_first <= first_line;\n"
+                   "      pending_last <= last_line;\n"
+                   "      pending_mid <= first_line ? 2'd0 : next_macro(pending_mid);\n"
+                   "    end\n"),
+        "after": ("    if (row_line) begin\n"
+                  "      pending_first <= first_line;\n"
+                  "      pending_mid <= first_line ? 2'd0 : next_macro(pending_mid);\n"
+                  "    end\n"
+                  "    pending_last <= last_line;\n"),
+    },
+    "pending_last_pulse": {
+        "file": "dmsc_solver.sv",
+        "line": 277,
+        "before": ("    if (row_line) begin\n"
+                   "      pending_first <= first_line;\n"
+                   "      pending_last <= last_line;\n"
+                   "      pending_mid <= first_line ? 2'd0 : next_macro(pending_mid);\n"
+                   "    end\n"),
+        "after": ("    if (row_line) begin\n"
+                  "      pending_first <= first_line;\n"
+                  "      pending_mid <= first_line ? 2'd0 : next_macro(pending_mid);\n"
+                  "    end\n"
+                  "    pending_last <= row_line && last_line;\n"),
+    },
 }
 
 
@@ -108,14 +208,21 @@ def mutate(name, output):
     rtl = output / "rtl"
     shutil.rmtree(rtl, ignore_errors=True)
     shutil.copytree(ROOT / "rtl", rtl)
-    path = rtl / mutant["file"]
-    text = path.read_text()
-    if text.count(mutant["before"]) != 1:
-        sys.exit(f"mutate: {name}: the text to change is not found exactly once in rtl/{mutant['file']}")
-    line = text[:text.index(mutant["before"])].count("\n") + 1
-    if line != mutant["line"]:
-        sys.exit(f"mutate: {name}: the text to change starts at line {line}, not {mutant['line']}")
-    path.write_text(text.replace(mutant["before"], mutant["after"]))
+
+    # Every change is found in the unchanged file before any is made
+    texts = {}
+    for change in mutant.get("changes", [mutant]):
+        original = (ROOT / "rtl" / change["file"]).read_text()
+        if original.count(change["before"]) != 1:
+            sys.exit(f"mutate: {name}: the text to change is not found exactly once in rtl/{change['file']}")
+        line = original[:original.index(change["before"])].count("\n") + 1
+        if line != change["line"]:
+            sys.exit(f"mutate: {name}: the text to change starts at line {line}, not {change['line']}")
+        text = texts.get(change["file"], original)
+        texts[change["file"]] = text.replace(change["before"], change["after"])
+
+    for file, text in texts.items():
+        (rtl / file).write_text(text)
     return rtl
 
 

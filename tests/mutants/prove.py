@@ -17,8 +17,14 @@ MACROS = ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_1024x64_c2_bm_bist"]
 
 # Each proof names the mutated register, the cut signal through which alone
 # it is seen, the module that holds both, and the harness that compares the
-# cut signal of two copies. A lemma is a property of the unmutated RTL that
-# the harness assumes and that is proved first, on its own harness.
+# cut signal of two copies, with any helper modules that it shares with its
+# lemma. Where the cut register has no reset, a guard signal also leaves each
+# copy, and the cut is compared only while it is high. A lemma is a property
+# of the unmutated RTL that the harness assumes and that is proved first, on
+# its own harness. A proof that names an induction depth is searched by
+# k-step induction instead of reachability. The proof of pending_last needs
+# it, because its invariant would tie the register to a 14-bit sum of the
+# held line inputs, which reachability did not find in 7 minutes.
 PROOFS = {
     "line_top_hold": {"module": "dmsc_infill", "register": "line_top", "cut": "window_top",
                       "harness": "infill_spaced.sv", "top": "mutant_infill_spaced",
@@ -30,11 +36,26 @@ PROOFS = {
                       "harness": "solver_inputs.sv", "top": "mutant_solver_inputs",
                       "files": ["ihp/dmsc_clock_gate.sv", "dmsc_solver_seed.sv",
                                 "dmsc_solver_lane.sv", "dmsc_solver.sv"]},
+    "row_phase_every_clock": {"module": "dmsc_sharpen", "register": "row_phase", "cut": "read_phase",
+                              "guard": "reading",
+                              "harness": "sharpen_inputs.sv", "top": "mutant_sharpen_inputs",
+                              "files": ["dmsc_sharpen_vertical.sv", "dmsc_sharpen_field.sv",
+                                        "dmsc_sharpen_colour.sv", "dmsc_sharpen.sv"]},
+    "pending_last_every_clock": {"module": "dmsc_solver", "register": "pending_last", "cut": "fetch_last_row",
+                                 "harness": "solver_held.sv", "top": "mutant_solver_held",
+                                 "induction": 32,
+                                 "helpers": ["line_hold.sv"],
+                                 "files": ["ihp/dmsc_clock_gate.sv", "dmsc_solver_seed.sv",
+                                           "dmsc_solver_lane.sv", "dmsc_solver.sv"],
+                                 "lemma": {"harness": "sequencer_hold.sv", "top": "mutant_sequencer_hold",
+                                           "helpers": ["line_hold.sv"], "files": ["dmsc_seq.sv"]}},
 }
 
 # Copies with a real fault, which the proofs must refute
 PROOFS["line_top_load_inverted"] = dict(PROOFS["line_top_hold"])
 PROOFS["row_wait_short"] = dict(PROOFS["row_wait_bit2"])
+PROOFS["row_phase_at_go"] = dict(PROOFS["row_phase_every_clock"])
+PROOFS["pending_last_pulse"] = dict(PROOFS["pending_last_every_clock"])
 
 
 def design_script(name, rtl, proof, pdk):
@@ -43,6 +64,10 @@ def design_script(name, rtl, proof, pdk):
     cut = proof["cut"]
     module = proof["module"]
     files = " ".join(str(rtl / path) for path in proof["files"])
+    guard = proof.get("guard")
+    guard_expose = f"\nexpose w:{guard}" if guard else ""
+    guard_rename = f"\nrename {guard} guard" if guard else ""
+    guard_keep = f" {module}/w:guard %d" if guard else ""
     return f"""
 design -reset
 {"".join(f"read_liberty -lib {pdk}/{KIT}/{macro}_slow_1p08V_125C.lib{chr(10)}" for macro in MACROS)}
@@ -61,11 +86,11 @@ select -assert-none w:{register} %ci1 w:{register} %d
 design -load {name}_full
 
 # Only the cut signal leaves the module
-expose w:{cut}
+expose w:{cut}{guard_expose}
 cd {module}
-rename {cut} cut
+rename {cut} cut{guard_rename}
 cd ..
-select -set others {module}/o:* {module}/w:cut %d
+select -set others {module}/o:* {module}/w:cut %d{guard_keep}
 delete -port @others
 select -clear
 opt_clean
@@ -107,11 +132,14 @@ design -reset
 design -copy-from gold -as gold_module gold_module
 design -copy-from mutant -as mutant_module mutant_module
 """
-            + aiger_script(proof["top"], [str(HERE / proof["harness"])], work / "proof.aig"))
+            + aiger_script(proof["top"],
+                           [str(HERE / path) for path in proof.get("helpers", []) + [proof["harness"]]],
+                           work / "proof.aig"))
 
 
 def lemma_script(lemma, work):
-    files = [str(ROOT / "rtl" / path) for path in lemma["files"]] + [str(HERE / lemma["harness"])]
+    files = ([str(ROOT / "rtl" / path) for path in lemma["files"]]
+             + [str(HERE / path) for path in lemma.get("helpers", []) + [lemma["harness"]]])
     return aiger_script(lemma["top"], files, work / "lemma.aig")
 
 
@@ -133,6 +161,23 @@ def search(aiger, log, seconds):
         return True
     if re.search(r"was asserted in frame \d+", result.stdout):
         return False
+    return None
+
+
+def search_induction(aiger, log, seconds, depth):
+    """K-step induction: a bounded search of depth frames for the base case, then the inductive step."""
+    prepare = f"read_aiger {aiger}; fold; strash; scorr"
+    base = subprocess.run(["yosys-abc", "-c", f"{prepare}; bmc3 -F {depth} -T {seconds}"],
+                          capture_output=True, text=True)
+    step = subprocess.run(["yosys-abc", "-c", f"{prepare}; ind -F {depth} -T {seconds}"],
+                          capture_output=True, text=True)
+    log.write_text(base.stdout + base.stderr + step.stdout + step.stderr)
+    if re.search(r"was asserted in frame \d+", base.stdout):
+        return False
+    if not re.search(rf"^No output asserted in {depth} frames", base.stdout, re.M):
+        return None
+    if re.search(r"^Networks are equivalent", step.stdout, re.M):
+        return True
     return None
 
 
@@ -165,8 +210,13 @@ def main():
     if not run_yosys(proof_script(proof, ROOT / "rtl", mutant_rtl, work, pdk), work, "proof"):
         print(f"{arguments.name}: the comparison could not be built, see {work}/proof.yosys.log")
         return 1
-    verdict = search(work / "proof.aig", work / "proof.pdr.log", arguments.seconds)
-    print(f"{arguments.name}: cut signal {proof['cut']} {words[verdict]}, see {work}/proof.pdr.log")
+    if "induction" in proof:
+        log = work / "proof.induction.log"
+        verdict = search_induction(work / "proof.aig", log, arguments.seconds, proof["induction"])
+    else:
+        log = work / "proof.pdr.log"
+        verdict = search(work / "proof.aig", log, arguments.seconds)
+    print(f"{arguments.name}: cut signal {proof['cut']} {words[verdict]}, see {log}")
     if arguments.refute:
         return 0 if verdict is False else 1
     return 0 if verdict is True else 1

@@ -59,9 +59,9 @@ def random_pan(rng, height):
     return pan.astype(np.int64)
 
 
-def build_case(name, spec, corrupt=False):
+def build_case(name, spec, work, corrupt=False):
     rng = np.random.default_rng(spec["seed"])
-    folder = BUILD / name
+    folder = work / name
     folder.mkdir(parents=True, exist_ok=True)
     stimulus = [(1, "X", "12")]
     reads = []
@@ -238,16 +238,17 @@ def check_trace(case, shift=0):
     return problems, summary
 
 
-def build_bench():
-    obj = BUILD / "obj"
+def build_bench(rtl, work):
+    work.mkdir(parents=True, exist_ok=True)
+    obj = work / "obj"
     sources = [
-        ROOT / "rtl/dmsc_pan_delay.sv",
-        ROOT / "rtl/dmsc_sharpen.sv",
-        ROOT / "rtl/dmsc_sharpen_vertical.sv",
-        ROOT / "rtl/dmsc_sharpen_field.sv",
-        ROOT / "rtl/dmsc_sharpen_colour.sv",
-        ROOT / "rtl/ihp/dmsc_sram_1024x64.sv",
-        ROOT / "rtl/ihp/dmsc_clock_gate.sv",
+        rtl / "dmsc_pan_delay.sv",
+        rtl / "dmsc_sharpen.sv",
+        rtl / "dmsc_sharpen_vertical.sv",
+        rtl / "dmsc_sharpen_field.sv",
+        rtl / "dmsc_sharpen_colour.sv",
+        rtl / "ihp/dmsc_sram_1024x64.sv",
+        rtl / "ihp/dmsc_clock_gate.sv",
         HERE / "sg13g2_slgcp_1.sv",
         SRAM_MODELS / "RM_IHPSG13_1P_1024x64_c2_bm_bist.v",
         SRAM_MODELS / "RM_IHPSG13_1P_core_behavioral_bm_bist.v",
@@ -273,12 +274,16 @@ def main():
     parser.add_argument("cases", nargs="*", default=list(CASES))
     parser.add_argument("--corrupt", action="store_true",
                         help="flip one expected bit and take every pan beat 3 clocks early, to see the checks fail")
+    parser.add_argument("--rtl", type=Path, default=ROOT / "rtl",
+                        help="folder of the design files (a modified copy, say)")
+    parser.add_argument("--work", type=Path, default=BUILD,
+                        help="folder for the build and the vectors")
     args = parser.parse_args()
 
-    binary = build_bench()
+    binary = build_bench(args.rtl.resolve(), args.work.resolve())
     failed = []
     for name in args.cases:
-        case = build_case(name, CASES[name], corrupt=args.corrupt)
+        case = build_case(name, CASES[name], args.work.resolve(), corrupt=args.corrupt)
         result = subprocess.run([str(binary), f"+case={case['folder']}"], capture_output=True, text=True)
         output = result.stdout + result.stderr
         lines = [line for line in output.splitlines() if line.startswith(("RESULT", "ERROR", "%Error", "[", "%Fatal"))]
