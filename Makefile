@@ -97,6 +97,8 @@ FORCE:
 -include flow/views.mk
 -include tb/bench.mk
 -include tb/sky130.mk
+include eco/eco.mk
+-include flow/eco.mk
 include scripts/checks.mk
 
 # Landing checks

@@ -167,6 +167,8 @@ address  name         reset  legal range                 meaning
 0x03     BLACK_LEVEL  0      0 to 4,095                  subtracted from every raw pixel
 0x04     VAR_EPSILON  64     0 to 65,535                 added to the scaled pan variance before
                                                          its reciprocal
+0x05     COLOUR_OFF   0      0 to 1                      1 sets R, G and B of every output pixel
+                                                         to 0 (from release 1.1)
 =======  ===========  =====  ==========================  ==========================================
 
 Each register has a shadow copy, written by packets, and an active copy, which
@@ -174,6 +176,20 @@ the frame uses. Both are set to the reset values by reset. The active copy is
 loaded from the shadow at each accepted start of frame, so a packet that ends
 during a frame (between its last input line and its end) takes effect at the
 next frame.
+
+COLOUR_OFF was added in release 1.1. While a frame's active COLOUR_OFF is 1,
+every beat of its output rows carries R, G and B as 0 in both pixels, and pan
+as usual. The beats' timing, ``m_axis_tvalid``, ``m_axis_tuser`` and
+``m_axis_tlast`` do not change. An output row always shows its own frame's
+setting. An accepted start of frame comes one clock after the previous
+frame's last output beat at the earliest (see "Start of frame"), and the
+active set is loaded on the clock after it, so no earlier than two clocks
+after that beat. The setting reaches the output data register one clock
+later still, long before the new frame's first row.
+
+In release 1.0 address 0x05 is unknown, so a packet writing 0 or 1 there is
+rejected with a configuration error. From release 1.1 such a packet is
+accepted, and only a value of 2 or more at 0x05 is rejected.
 
 Errors
 ------

@@ -193,6 +193,18 @@ and the output pixel is {B, G, R, D(y, x)}. Rows 0 and 1 take both
 coefficient rows from tile row 0, and rows H-2 and H-1 both from the last, so
 the weights there do not matter.
 
+From release 1.1 the register COLOUR_OFF (address 0x05) can turn the colour
+off for whole frames: while a frame's active COLOUR_OFF is 1, its output
+pixels are {0, 0, 0, D(y, x)}. The sequencer loads the active copy at each
+accepted start of frame, and a copy of it is registered beside the output
+data register, whose 72 colour bits it clears. The copy sits about 2.7 mm
+from the sequencer, so it takes its own clock to get there. That clock costs
+nothing, because the active set changes at a start of frame, at the earliest
+two clocks after the previous frame's last output beat, and the new frame's
+first row leaves 12 line periods later. So every output row takes its own
+frame's setting. Release 1.1 makes the change as an ECO on the release 1.0
+layout (see "Release 1.1 ECO").
+
 Line schedule
 -------------
 
@@ -625,6 +637,76 @@ In ``scan_mode`` the reset registers are bypassed and ``rst_n`` drives the
 asynchronous resets directly, so ``rst_n`` must be high while shifting and
 capturing. It must be low across every change of ``scan_mode``, because the
 bypass switches then.
+
+Release 1.1 ECO
+---------------
+
+Release 1.1 adds COLOUR_OFF as a functional ECO on the routed layout of
+release 1.0. The RTL, model, testbench, constraints and flow of release 1.0
+stay as they are, so that the build still makes release 1.0's layout. The
+change is kept as patches (``eco/``) that the build applies to a copy of the
+sources, and a layout stage (``flow/eco.tcl``) that edits the routed
+database and routes what it changed.
+
+The patch changes two modules. In the sequencer, address 0x05 joins the
+write decoder with its own staged value, shadow and active copy. Because a
+write's legality is shared by every write of a packet, it feeds the commit of
+all 58 shadow bits, the packet's error flag and the reject pulse, so those 60
+registers take new next-state logic. At the top, ``colour_off_out`` copies
+the active bit beside the output data register, and the 72 colour bits of
+that register get a gate in front of their D pins.
+
+The stage works as follows.
+
+1. The netlist synthesized from the patched RTL is compared with the
+   routed netlist of release 1.0, gate by gate from the registers and
+   ports, with buffers and inverter pairs seen through. The next-state logic
+   of the 60 changed registers and of the four new sequencer flops is built
+   from the patched netlist, and every gate of it that the layout already
+   holds is taken from the layout. The logic of the other registers is left
+   alone, even where synthesis drew it differently, because the patch does
+   not change it. The equivalence check proves both.
+2. The new gates start at the centre of what they connect to. A connection
+   to a released signal takes the nearest net of its buffer tree that has
+   room under the fanout limit of 8. Where every net is full, the nearest
+   load moves behind a new buffer.
+3. New flops are scan flops. Each takes its clock from the nearest leaf of
+   the tree that has room, and its reset and scan enable likewise. Each joins
+   the scan chain that passes nearest, and the first joins the shortest one,
+   so that the chains end within one flop of each other (630 and 629).
+4. The flag crosses the die from the sequencer to the output register, about
+   2.7 mm. It runs up the channel west of the tile memories and east along
+   the band under the top pan-delay row, with a repeater (``buf_4``) every
+   600 um. Its copy drives two ``buf_4`` and they drive nine ``buf_2``, each
+   beside eight of the 72 gates (``nor2b``, the colour bit and not the flag).
+5. Released logic that no register reads any more is removed and listed.
+6. Every released cell stays in place: it is locked while the new cells are
+   legalized. The new decoder gates are sized with all released cells and
+   nets held.
+7. The nets whose pins changed lose their wires, and the router routes them
+   again by an incremental global route and a detailed route. Hold is then
+   repaired on the extracted wires as in release 1.0, and the layout is
+   filled and streamed.
+
+The sign-off configuration of release 1.1 reads the same limits as release
+1.0. Its frozen table starts at release 1.0's routed layout and keeps ports,
+pins, pin order, outline, placement and the clock tree. The removed cells and
+the new flops, the tree's new sinks, are the listed exceptions. Its bounds on
+added, removed, moved and resized cells and on rerouted nets come from the
+counted plan in the table below.
+
+=========================================  =====  ===========================================
+item                                       count  from
+=========================================  =====  ===========================================
+new flops                                  5      the RTL patch
+new decoder gates                          272    the patch, against the layout
+removed released cells                     181    the patch, against the layout
+colour gates                               72     one per colour bit
+flag repeaters and tree                    15     four repeaters, two and nine buffers
+buffers where a signal was full            4      the stage's trial run
+sizing and hold buffers                    60     the trial run (hold at release 1.0's rate)
+nets with changed pins                     405    the stage, before global routing
+=========================================  =====  ===========================================
 
 Reference model
 ---------------

@@ -4,6 +4,7 @@
 import argparse
 import glob
 import json
+import os
 import sys
 
 IHP_WRAPPERS = "rtl/ihp"
@@ -27,10 +28,14 @@ def field(design, path):
 def sky130_files(files):
     # The sky130 wrappers go where the first IHP wrapper stood, so that they
     # are still read ahead of the modules that use them.
-    ihp_prefix = IHP_WRAPPERS + "/"
-    first = next((index for index, name in enumerate(files) if name.startswith(ihp_prefix)), len(files))
-    wrappers = sorted(glob.glob(SKY130_WRAPPERS + "/*.sv"))
-    rest = [name for name in files[first:] if not name.startswith(ihp_prefix)]
+    # A patched copy keeps both wrapper folders under its own root.
+    def is_ihp(name):
+        return os.path.dirname(name).endswith(IHP_WRAPPERS)
+
+    first = next((index for index, name in enumerate(files) if is_ihp(name)), len(files))
+    root = os.path.dirname(files[first])[:-len(IHP_WRAPPERS)] if first < len(files) else ""
+    wrappers = sorted(glob.glob(os.path.join(root, SKY130_WRAPPERS, "*.sv")))
+    rest = [name for name in files[first:] if not is_ihp(name)]
     return files[:first] + wrappers + rest
 
 
@@ -38,10 +43,31 @@ def bench_runs(design, names):
     runs = field(design, "bench.plusargs")
     if names != "all":
         picked = names.split(",")
-        runs = [run for run in runs if run.split("=", 1)[1] in picked]
+        runs = [run for run in runs if run.split()[0].split("=", 1)[1] in picked]
     if not runs:
         sys.exit(f"design.json: no bench run named {names}")
     return runs
+
+
+def relocated(design, folder):
+    # A patched copy of the sources: every path that the copy holds is read
+    # from it, and the bench reads its cases from there too.
+    def move(name):
+        copy = os.path.join(folder, name)
+        return copy if os.path.exists(copy) else name
+
+    design = json.loads(json.dumps(design))
+    design["files"] = [move(name) for name in design["files"]]
+    design["inc"] = [move(name) for name in design.get("inc", [])]
+    bench = design["bench"]
+    bench["files"] = [move(name) for name in bench["files"]]
+    bench["data"] = [move(name) for name in bench["data"]]
+    cases = move("tests/cases")
+    bench["plusargs"] = [f"{run} +cases={cases}" for run in bench["plusargs"]]
+    for key in ("spec", "model"):
+        if design.get(key):
+            design[key] = move(design[key])
+    return design
 
 
 def words(value):
@@ -61,11 +87,18 @@ def main():
                         help="with files: the RTL of that kit, whose wrappers differ")
     parser.add_argument("--runs", metavar="NAMES",
                         help="the bench runs, all or a comma-separated list of test names, one a line")
+    parser.add_argument("--relocate", metavar="FOLDER",
+                        help="print the design with its paths moved into a patched copy in FOLDER")
     args = parser.parse_args()
 
     with open(args.design) as handle:
         design = json.load(handle)
 
+    if args.relocate:
+        if not os.path.isdir(args.relocate):
+            sys.exit(f"no folder {args.relocate}")
+        print(json.dumps(relocated(design, args.relocate), indent=2))
+        return
     if args.runs:
         print("\n".join(bench_runs(design, args.runs)))
         return

@@ -5,7 +5,8 @@ BENCH_JOBS ?= 2
 BENCH_LANES ?= 4 5 6
 
 # design.json holds the one list of RTL files, bench files and runs
-bench_design = $(shell python3 scripts/design_files.py $(1))
+BENCH_DESIGN ?= design.json
+bench_design = $(shell python3 scripts/design_files.py --design $(BENCH_DESIGN) $(1))
 BENCH_RTL := $(call bench_design,files)
 BENCH_FILES := $(call bench_design,bench.files)
 BENCH_TOP := $(call bench_design,bench.top)
@@ -26,7 +27,7 @@ BENCH_VERILATOR := verilator --binary --timing --timescale 1ns/1ps \
   -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
   --build-jobs $(BENCH_JOBS) --top-module $(BENCH_TOP)
 
-BENCH_SOURCES := design.json $(BENCH_RTL) $(BENCH_FILES) tb/kit_cells.sv
+BENCH_SOURCES := $(BENCH_DESIGN) $(BENCH_RTL) $(BENCH_FILES) tb/kit_cells.sv
 
 # Build one bench program: $(1) folder, $(2) extra Verilator options
 define bench_build
@@ -38,9 +39,9 @@ endef
 # Run every run of design.json with one program: $(1) folder
 define bench_runs
 	@rm -f $(1)/failed
-	@python3 scripts/design_files.py --runs all > $(1)/runs.txt
+	@python3 scripts/design_files.py --design $(BENCH_DESIGN) --runs all > $(1)/runs.txt
 	@while read -r arguments; do \
-	    name=$$(echo "$$arguments" | sed 's/^+//; s/ +/,/g'); \
+	    name=$$(echo "$$arguments" | sed 's/^+//; s/ +cases=[^ ]*//; s/ +/,/g'); \
 	    log=$(1)/run.$$name.log; \
 	    begin=$$(date +%s.%N); \
 	    $(1)/obj/bench +verilator+seed+1 $$arguments +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \

@@ -32,7 +32,7 @@ $(BENCH_SKY130_BUILD)/dmsc.v: $(SKY130_DIR)/dmsc.v
 	  test "$$count" -gt 0 && test "$$(grep -c 'sky130_sram_2kbyte_1rw1r_32x512_8 #(.VERBOSE(0))' $@)" -eq "$$count" \
 	  || { echo "bench-sky130: not every memory instance took VERBOSE 0"; rm -f $@; exit 1; }
 
-$(BENCH_SKY130_BUILD)/obj/bench: $(BENCH_SKY130_BUILD)/dmsc.v $(BENCH_FILES) tb/sky130_primitives.sv design.json
+$(BENCH_SKY130_BUILD)/obj/bench: $(BENCH_SKY130_BUILD)/dmsc.v $(BENCH_FILES) tb/sky130_primitives.sv $(BENCH_DESIGN)
 	@for model in $(BENCH_SKY130_MODELS); do test -r $$model || { echo "bench-sky130: no model $$model"; exit 1; }; done
 	$(BENCH_VERILATOR) -DNO_PRIMITIVES --build-jobs $(BENCH_SKY130_JOBS) --Mdir $(@D) -o bench \
 	  $(BENCH_SKY130_MODELS) $< $(BENCH_FILES) > $(BENCH_SKY130_BUILD)/build.log 2>&1 \
@@ -46,9 +46,9 @@ $(BENCH_SKY130_BUILD)/obj/bench: $(BENCH_SKY130_BUILD)/dmsc.v $(BENCH_FILES) tb/
 
 bench-sky130: $(BENCH_SKY130_BUILD)/obj/bench
 	@rm -f $(BENCH_SKY130_BUILD)/failed
-	@python3 scripts/design_files.py --runs '$(BENCH_SKY130_RUNS)' > $(BENCH_SKY130_BUILD)/runs.txt
+	@python3 scripts/design_files.py --design $(BENCH_DESIGN) --runs '$(BENCH_SKY130_RUNS)' > $(BENCH_SKY130_BUILD)/runs.txt
 	@while read -r arguments; do \
-	    name=$$(echo "$$arguments" | sed 's/^+//; s/ +/,/g'); \
+	    name=$$(echo "$$arguments" | sed 's/^+//; s/ +cases=[^ ]*//; s/ +/,/g'); \
 	    log=$(BENCH_SKY130_BUILD)/run.$$name.log; \
 	    begin=$$(date +%s.%N); \
 	    $(BENCH_SKY130_BUILD)/obj/bench +verilator+seed+1 +verilator+rand+reset+2 $$arguments +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
