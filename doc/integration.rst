@@ -261,8 +261,74 @@ view                           content
 ``dmsc_CORNER.lib``            timing model, one per corner, for slow (1.08 V,
                                125 C), typ (1.20 V, 25 C) and fast (1.32 V,
                                -40 C)
-``dmsc_func.sdc``              constraints of the functional mode, standing alone
-``dmsc_shift.sdc``             constraints of the shift mode, standing alone
+``dmsc_MODE_CORNER.sdc``       constraints of one mode at one corner, standing
+                               alone, for ``func`` and ``shift`` at each of the
+                               three corners
 sky130 reference netlist       the same RTL synthesized on sky130
 port record                    *DMSC sky130 port record*
 =============================  ==================================================
+
+CORNER is the full corner name, such as ``slow_1p08V_125C``, so the
+functional constraints at the fast corner are
+``dmsc_func_fast_1p32V_m40C.sdc``.
+
+The same rules build the views of another routed layout that has the same
+file names (``final.odb``, ``final.def`` and ``final.gds``). ``VIEWS_PNR``
+names its folder, ``VIEWS_SKY130`` the sky130 reference netlist and
+``VIEWS_OUT`` the folder of the views. They default to ``build/pnr``,
+``build/synth_sky130/dmsc.v`` and ``build/views``.
+
+Stand-alone constraints
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The committed constraints count the port budgets from the mean clock arrival
+at the block's registers, which only a timer that has the block's layout can
+find. The stand-alone SDCs give the same budgets as plain port delays. Each
+input delay is the chip's share plus the clock arrival at the register
+nearest the mean, and each output delay is the share minus that arrival. The
+late arrival goes into the -max delays and the early one into the -min
+delays. The arrival is measured on the routed tree with one corner loaded
+and that corner's parasitics, as the sign-off measures it.
+
+In functional mode the clock arrives at the reference register at 3.243 ns
+at the slow corner and at 1.419 ns at the fast one, so every file holds at
+its own corner only. The chip reads ``dmsc_func_slow_1p08V_125C.sdc`` with
+``dmsc_slow_1p08V_125C.spef`` and the slow Liberty views, and likewise at typ
+and fast. The slow file read at the fast corner would make every -min input
+delay 1.65 ns too late and hide hold misses at the block's inputs.
+
+A make views run on the release 1.0 layout measured these arrivals and
+delays. The register nearest the mean is the same in both modes but differs
+by corner (``u_infill.delay_early[24]`` at slow,
+``u_pan_delay.g_slot[2].beat[22]`` at typ and ``u_infill.live_odd[8]`` at
+fast), and each file names its own in a comment. Every -min input delay
+equals the early arrival and every -min output delay is its negative. The
+worst slacks are those of the whole block, timed on ``dmsc.v`` with the file
+and its corner's Liberty and SPEF.
+
+==============================  =======  =======  ============  ======  ======  ======  =====
+SDC file                        arrival  arrival  input         input   output  worst   worst
+                                early    late     delay         delay   delay   setup   hold
+                                (ns)     (ns)     -max,         -max,   -max    slack   slack
+                                                  ``s_axis_*``  others  (ns)    (ns)    (ns)
+                                                  (ns)          (ns)
+==============================  =======  =======  ============  ======  ======  ======  =====
+``dmsc_func_slow_1p08V_125C``   2.932    3.243    7.143         8.143   1.657   1.301   0.373
+``dmsc_func_typ_1p20V_25C``     1.875    2.074    5.974         6.974   2.826   3.391   0.225
+``dmsc_func_fast_1p32V_m40C``   1.283    1.419    5.319         6.319   3.481   3.788   0.116
+``dmsc_shift_slow_1p08V_125C``  2.860    3.163    7.063         8.063   1.737   28.806  0.373
+``dmsc_shift_typ_1p20V_25C``    1.830    2.025    5.925         6.925   2.875   31.157  0.224
+``dmsc_shift_fast_1p32V_m40C``  1.253    1.387    5.287         6.287   3.513   32.500  0.116
+==============================  =======  =======  ============  ======  ======  ======  =====
+
+The midpoints of these arrivals are the reference arrivals given under
+"Clocks" (3.087 ns in functional mode at slow, for example).
+
+The views check reads each file on ``dmsc.v`` with its own corner's Liberty
+and SPEF, and fails if a file is missing or if any message comes while it is
+read, such as an object that matches nothing. It then times the committed
+constraints on the routed layout at the same corner and fails if any port's
+setup or hold slack differs from that of the stand-alone file by more than
+1 ps. In the run above they agreed within 0.5 ps, which is the rounding of
+the delays to 1 ps. A fast file in place of the slow one was off by up to
+1.8 ns and failed.

@@ -1,6 +1,11 @@
 # Hand-off views of the routed block
 
-VIEWS_DIR ?= $(BUILD)/views
+# Layout, sky130 reference and output folder. Another release's layout with
+# the same file names gets its views by setting these on make's command line.
+VIEWS_PNR ?= $(PNR_RESULTS)
+VIEWS_SKY130 ?= $(SKY130_DIR)/dmsc.v
+VIEWS_OUT ?= $(BUILD)/views
+
 VIEWS_CORNERS ?= slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEWS_MODES ?= func shift
 VIEWS_OPEN_RUN ?= openroad -no_splash -no_init -exit -threads 1
@@ -13,43 +18,46 @@ VIEWS_TIMER ?= sta -no_splash -exit
 # fifth of the hold uncertainty.
 VIEWS_TOLERANCE_PS ?= 10
 
-export VIEWS_DIR
+export VIEWS_PNR VIEWS_OUT
 
 .PHONY: views views-check
 
 # The router's own extractor gives nets from 5% less to 39% more capacitance
 # than the sign-off's, so the parasitics and the measured port delays come
-# from the open extractor and timer that the sign-off runs. The timing views
-# are written from an SDC without set_driving_cell, because a driving cell
-# would be counted into every arc, and each in a session of its own.
-views: $(PNR_RESULTS)/final.odb $(PNR_RESULTS)/final.gds $(SKY130_DIR)/dmsc.v
-	@rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)/run
-	VIEWS_STEP=abstract $(PNR_RUN) flow/views.tcl > $(VIEWS_DIR)/run/abstract.log 2>&1 \
-		|| { tail -40 $(VIEWS_DIR)/run/abstract.log; exit 1; }
+# from the open extractor and timer that the sign-off runs. Like the timing
+# views, each SDC is measured in a session of its own with one corner loaded,
+# because the tree's arrival differs by corner. The timing views are written
+# from an SDC without set_driving_cell, because a driving cell would be
+# counted into every arc.
+views: $(VIEWS_PNR)/final.odb $(VIEWS_PNR)/final.def $(VIEWS_PNR)/final.gds $(VIEWS_SKY130)
+	@rm -rf $(VIEWS_OUT) && mkdir -p $(VIEWS_OUT)/run
+	VIEWS_STEP=abstract $(PNR_RUN) flow/views.tcl > $(VIEWS_OUT)/run/abstract.log 2>&1 \
+		|| { tail -40 $(VIEWS_OUT)/run/abstract.log; exit 1; }
 	for corner in $(VIEWS_CORNERS); do \
-		VIEWS_CORNER=$$corner $(VIEWS_OPEN_RUN) flow/views_extract.tcl > $(VIEWS_DIR)/run/extract_$$corner.log 2>&1 \
-			|| { tail -40 $(VIEWS_DIR)/run/extract_$$corner.log; exit 1; }; \
+		VIEWS_CORNER=$$corner $(VIEWS_OPEN_RUN) flow/views_extract.tcl > $(VIEWS_OUT)/run/extract_$$corner.log 2>&1 \
+			|| { tail -40 $(VIEWS_OUT)/run/extract_$$corner.log; exit 1; }; \
 	done
-	for mode in $(VIEWS_MODES); do \
-		VIEWS_MODE=$$mode $(VIEWS_OPEN_RUN) flow/views_sdc.tcl > $(VIEWS_DIR)/run/sdc_$$mode.log 2>&1 \
-			|| { tail -40 $(VIEWS_DIR)/run/sdc_$$mode.log; exit 1; }; \
-	done
-	grep -v '^set_driving_cell' $(VIEWS_DIR)/dmsc_func.sdc > $(VIEWS_DIR)/run/dmsc_func_model.sdc
 	for corner in $(VIEWS_CORNERS); do \
-		VIEWS_STEP=$$corner $(PNR_RUN) flow/views.tcl > $(VIEWS_DIR)/run/$$corner.log 2>&1 \
-			|| { tail -40 $(VIEWS_DIR)/run/$$corner.log; exit 1; }; \
+		for mode in $(VIEWS_MODES); do \
+			VIEWS_CORNER=$$corner VIEWS_MODE=$$mode $(VIEWS_OPEN_RUN) flow/views_sdc.tcl \
+				> $(VIEWS_OUT)/run/sdc_$${mode}_$$corner.log 2>&1 \
+				|| { tail -40 $(VIEWS_OUT)/run/sdc_$${mode}_$$corner.log; exit 1; }; \
+		done; \
+		grep -v '^set_driving_cell' $(VIEWS_OUT)/dmsc_func_$$corner.sdc > $(VIEWS_OUT)/run/dmsc_func_$${corner}_model.sdc; \
+		VIEWS_STEP=$$corner $(PNR_RUN) flow/views.tcl > $(VIEWS_OUT)/run/$$corner.log 2>&1 \
+			|| { tail -40 $(VIEWS_OUT)/run/$$corner.log; exit 1; }; \
 	done
-	cp $(PNR_RESULTS)/final.gds $(VIEWS_DIR)/dmsc.gds
-	cp $(SKY130_DIR)/dmsc.v $(VIEWS_DIR)/dmsc_sky130.v
-	cp doc/port_record.rst $(VIEWS_DIR)/port_record.rst
+	cp $(VIEWS_PNR)/final.gds $(VIEWS_OUT)/dmsc.gds
+	cp $(VIEWS_SKY130) $(VIEWS_OUT)/dmsc_sky130.v
+	cp doc/port_record.rst $(VIEWS_OUT)/port_record.rst
 	$(views_check)
 
 views-check:
 	$(views_check)
 
 define views_check
-	python3 flow/views_check.py --views $(VIEWS_DIR) --def $(PNR_RESULTS)/final.def \
+	python3 flow/views_check.py --views $(VIEWS_OUT) --def $(VIEWS_PNR)/final.def \
 		--corners $(VIEWS_CORNERS) --modes $(VIEWS_MODES) --files dmsc.gds dmsc_sky130.v port_record.rst \
-		--tolerance-ps $(VIEWS_TOLERANCE_PS) --timer "$(VIEWS_TIMER)" --jobs $(PNR_THREADS) \
-		> $(VIEWS_DIR)/run/check.log 2>&1; code=$$?; cat $(VIEWS_DIR)/run/check.log; exit $$code
+		--tolerance-ps $(VIEWS_TOLERANCE_PS) --timer "$(VIEWS_TIMER)" --layout-timer "$(VIEWS_OPEN_RUN)" --jobs $(PNR_THREADS) \
+		> $(VIEWS_OUT)/run/check.log 2>&1; code=$$?; cat $(VIEWS_OUT)/run/check.log; exit $$code
 endef

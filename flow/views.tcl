@@ -1,8 +1,8 @@
 # Hand-off views of the routed block: the abstract and netlists, or one corner's timing model
 
 source [file join [file dirname [file normalize [info script]]] views_kit.tcl]
-set results $::env(PNR_RESULTS)
-set views $::env(VIEWS_DIR)
+set results $::env(VIEWS_PNR)
+set views $::env(VIEWS_OUT)
 set step $::env(VIEWS_STEP)
 set_thread_count $::env(PNR_THREADS)
 
@@ -52,7 +52,7 @@ if {$step eq "abstract"} {
         read_liberty $file
     }
     read_db $results/final.odb
-    read_sdc $views/run/dmsc_func_model.sdc
+    read_sdc $views/run/dmsc_func_${step}_model.sdc
     read_spef $views/dmsc_$step.spef
 
     report_worst_slack -max -digits 3

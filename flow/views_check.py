@@ -126,7 +126,7 @@ def write_wrapper(declarations, path):
 def timer(args, step, log, **settings):
     environment = dict(os.environ, VIEWS_CHECK_STEP=step)
     environment.update({f"VIEWS_CHECK_{key.upper()}": str(value) for key, value in settings.items()})
-    command = shlex.split(args.timer) + [str(FLOW / "views_timing.tcl")]
+    command = shlex.split(args.layout_timer if step == "committed" else args.timer) + [str(FLOW / "views_timing.tcl")]
     with open(log, "w") as handle:
         result = subprocess.run(command, env=environment, stdout=handle, stderr=subprocess.STDOUT, timeout=1800)
     text = Path(log).read_text(errors="replace")
@@ -227,18 +227,47 @@ def check_parasitics(args):
     return ", ".join(f"{corner} {totals[corner]:.1f} pF ({totals[corner] / typical:.3f})" for corner in args.corners)
 
 
-def check_sdc(args, mode):
-    sdc = args.views / f"dmsc_{mode}.sdc"
+def check_sdc(args, mode, corner):
+    sdc = args.views / f"dmsc_{mode}_{corner}.sdc"
     if not sdc.is_file():
         raise Fault(f"no {sdc}")
     text = sdc.read_text()
     if re.search(r"^\s*source\b|at_mean_arrival|mean_clock_arrival|-reference_pin|/opt/", text, re.M):
         raise Fault(f"{sdc} sources a file or asks the timer for an arrival")
-    messages, worst, _ = timer(args, "sdc", args.work / f"sdc_{mode}.log", corner=args.slow_corner, sdc=sdc,
-                               netlist=args.views / "dmsc.v", spef=args.views / f"dmsc_{args.slow_corner}.spef")
+    committed = args.constraints / f"dmsc_{mode}.sdc"
+    settings = dict(corner=corner, netlist=args.views / "dmsc.v", spef=args.views / f"dmsc_{corner}.spef")
+    with concurrent.futures.ThreadPoolExecutor(2) as pool:
+        alone = pool.submit(timer, args, "sdc", args.work / f"sdc_{mode}_{corner}.log", sdc=sdc, **settings)
+        source = pool.submit(timer, args, "committed", args.work / f"committed_{mode}_{corner}.log", sdc=committed,
+                             layout=args.def_file, **settings)
+        messages, worst, slacks = alone.result()
+        source_messages, _, source_slacks = source.result()
     if messages:
         raise Fault(f"{len(messages)} messages while reading it: {messages[0].strip()}")
-    return f"reads clean on the netlist and {args.slow_corner} SPEF, worst setup {worst[0]:.3f} ns, hold {worst[1]:.3f} ns"
+    if source_messages:
+        raise Fault(f"{len(source_messages)} messages while sourcing {committed}: {source_messages[0].strip()}")
+
+    # Port slacks against the committed constraints at this corner
+    if sorted(slacks) != sorted(source_slacks):
+        raise Fault(f"its data ports differ from those of {committed}")
+    tolerance = args.sdc_tolerance_ps / 1000
+    differences = []
+    for name in sorted(slacks):
+        for side, label in enumerate(("setup", "hold")):
+            value, reference = slacks[name][side], source_slacks[name][side]
+            if (value is None) != (reference is None):
+                raise Fault(f"{name} {label} is timed by only one of it and {committed}")
+            if value is not None:
+                differences.append((abs(value - reference), value - reference, name, label, value, reference))
+    if not differences:
+        raise Fault("no port is timed")
+    largest = max(differences)
+    if largest[0] > tolerance:
+        count = sum(1 for difference in differences if difference[0] > tolerance)
+        raise Fault(f"{count} port slacks differ from those of {committed} at {corner} by more than "
+                    f"{args.sdc_tolerance_ps:g} ps, such as {largest[2]} {largest[3]} {largest[4]:.3f} against {largest[5]:.3f} ns")
+    return (f"reads clean on the netlist and {corner} SPEF, worst setup {worst[0]:.3f} ns, hold {worst[1]:.3f} ns, "
+            f"{len(slacks)} port slacks within {largest[1] * 1000:+.2f} ps of the committed constraints'")
 
 
 def check_liberty(args, corner, signals, declarations, tolerance):
@@ -251,7 +280,7 @@ def check_liberty(args, corner, signals, declarations, tolerance):
     if missing:
         raise Fault(f"{len(missing)} signal ports missing, first {missing[:4]}")
     wrapper = args.work / "dmsc_view.v"
-    sdc = args.views / "run" / "dmsc_func_model.sdc"
+    sdc = args.views / "run" / f"dmsc_func_{corner}_model.sdc"
     with concurrent.futures.ThreadPoolExecutor(2) as pool:
         flat = pool.submit(timer, args, "flat", args.work / f"flat_{corner}.log", corner=corner, sdc=sdc,
                            netlist=args.views / "dmsc.v", spef=args.views / f"dmsc_{corner}.spef")
@@ -296,6 +325,10 @@ def main():
     parser.add_argument("--slow-corner", default="slow_1p08V_125C")
     parser.add_argument("--fast-corner", default="fast_1p32V_m40C")
     parser.add_argument("--tolerance-ps", type=float, required=True)
+    parser.add_argument("--sdc-tolerance-ps", type=float, default=1.0,
+                        help="port slack of a stand-alone SDC against the committed one, for the rounding of its delays")
+    parser.add_argument("--constraints", type=Path, default=Path("constraints"))
+    parser.add_argument("--layout-timer", default="openroad -no_splash -no_init -exit -threads 1")
     parser.add_argument("--timer", default="sta -no_splash -exit")
     parser.add_argument("--jobs", type=int, default=2)
     args = parser.parse_args()
@@ -314,7 +347,7 @@ def main():
 
     expected = ["dmsc.lef", "dmsc.v", "dmsc_pg.v"] + args.files
     expected += [f"dmsc_{corner}.{kind}" for corner in args.corners for kind in ("lib", "spef")]
-    expected += [f"dmsc_{mode}.sdc" for mode in args.modes]
+    expected += [f"dmsc_{mode}_{corner}.sdc" for mode in args.modes for corner in args.corners]
 
     def present():
         missing = [name for name in expected if not (args.views / name).is_file() or (args.views / name).stat().st_size == 0]
@@ -341,11 +374,12 @@ def main():
 
     tolerance = args.tolerance_ps / 1000
     with concurrent.futures.ThreadPoolExecutor(max(1, args.jobs // 2)) as pool:
-        sdc_runs = {mode: pool.submit(lambda mode=mode: capture(check_sdc, args, mode)) for mode in args.modes}
+        sdc_runs = {(mode, corner): pool.submit(lambda mode=mode, corner=corner: capture(check_sdc, args, mode, corner))
+                    for corner in args.corners for mode in args.modes}
         liberty_runs = {corner: pool.submit(lambda corner=corner: capture(check_liberty, args, corner, signals, declarations, tolerance))
                         for corner in args.corners}
-        for mode, run in sdc_runs.items():
-            report(f"sdc {mode}", run.result())
+        for (mode, corner), run in sdc_runs.items():
+            report(f"sdc {mode} {corner}", run.result())
         for corner, run in liberty_runs.items():
             report(f"liberty {corner}", run.result())
 

@@ -6,7 +6,7 @@ set corner $::env(VIEWS_CORNER)
 # The layout comes in as DEF, which this extractor reads, with the
 # technology LEF's via resistance (20 ohm a cut on Via1 to Via4).
 read_kit_abstracts
-read_def $::env(PNR_RESULTS)/final.def
+read_def $::env(VIEWS_PNR)/final.def
 foreach layer [[ord::get_db_tech] getLayers] {
     if {[$layer getType] eq "CUT"} {
         puts "cut [$layer getName] [$layer getResistance] ohm"
@@ -28,4 +28,4 @@ extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librela
 if {$scale != 1.0} {
     adjust_rc -res_factor 1.0 -cc_factor $scale -gndc_factor $scale
 }
-write_spef $::env(VIEWS_DIR)/dmsc_$corner.spef
+write_spef $::env(VIEWS_OUT)/dmsc_$corner.spef

@@ -1,17 +1,17 @@
-# Stand-alone SDC of one mode, with the port budgets as measured delays
+# Stand-alone SDC of one mode at one corner, with the port budgets as measured delays
 
 source [file join [file dirname [file normalize [info script]]] views_kit.tcl]
 set mode $::env(VIEWS_MODE)
+set corner $::env(VIEWS_CORNER)
 set source_sdc constraints/dmsc_$mode.sdc
-set corner slow_1p08V_125C
-set spef $::env(VIEWS_DIR)/dmsc_$corner.spef
+set spef $::env(VIEWS_OUT)/dmsc_$corner.spef
 
-# Final layout at the slow corner with maximum RC
+# Final layout with this corner alone and its own parasitics
 read_kit_abstracts
 foreach file [corner_libraries $corner] {
     read_liberty $file
 }
-read_def $::env(PNR_RESULTS)/final.def
+read_def $::env(VIEWS_PNR)/final.def
 read_spef $spef
 
 # Committed constraints on the final tree. The SPEF is read again after
@@ -38,6 +38,7 @@ foreach {line name clock} [regexp -all -inline -line {^\s*set\s+(\w+)\s+\[at_mea
         error "no rising arrival of $clock at [get_full_name $pin]: $report"
     }
     dict set measured $name [dict create clock $clock pin [get_full_name $pin] early $early late $late]
+    puts "arrival of $clock at $corner: [get_full_name $pin] early $early late $late ns"
 }
 if {[dict size $measured] == 0} {
     error "$source_sdc asks for no mean clock arrival"
@@ -122,30 +123,34 @@ proc standalone {lines} {
 }
 
 proc measurement {name} {
-    global measured
+    global measured corner
+    if {![regexp {^[a-z]+_(\d+)p(\d+)V_(m?)(\d+)C$} $corner -> volts decimals minus degrees]} {
+        error "corner $corner is not named like slow_1p08V_125C"
+    }
+    set conditions "$volts.$decimals V, [expr {$minus eq "m" ? "-" : ""}]$degrees C"
     dict with measured $name {
         set lines [list \
             "# Port budgets" \
             "# Each delay is the committed budget counted from the arrival of $clock" \
             "# at the register nearest its mean arrival, $pin," \
-            "# measured by static timing on the final tree at the slow corner (1.08 V," \
-            "# 125 C) with maximum-RC parasitics and the derates above. Input delays" \
-            "# add that arrival and output delays take it off, the late one" \
+            "# measured by static timing on the final tree at $corner ($conditions)" \
+            "# with this corner's parasitics (dmsc_$corner.spef) and the derates above." \
+            "# Input delays add that arrival and output delays take it off, the late one" \
             "# ([format %.3f $late] ns) for -max and the early one ([format %.3f $early] ns) for -min." \
-            "# The tree is faster at the typical and fast corners, so these delays hold" \
-            "# at the slow corner only."]
+            "# The tree's arrival differs from corner to corner, so these delays hold" \
+            "# at $corner only, and every other corner has an SDC of its own."]
     }
     return $lines
 }
 
 # Written file, one blank line at most between groups
-set lines [list "# Written by flow/views_sdc.tcl from $source_sdc and the final layout." ""]
+set lines [list "# Written by flow/views_sdc.tcl from $source_sdc and the final layout at $corner." ""]
 foreach line [standalone [split [string trimright $text] \n]] {
     if {$line ne "" || [lindex $lines end] ne ""} {
         lappend lines $line
     }
 }
-set handle [open $::env(VIEWS_DIR)/dmsc_$mode.sdc w]
+set handle [open $::env(VIEWS_OUT)/dmsc_${mode}_$corner.sdc w]
 puts $handle [join $lines \n]
 close $handle
-puts "wrote dmsc_$mode.sdc from $source_sdc"
+puts "wrote dmsc_${mode}_$corner.sdc from $source_sdc"
