@@ -44,15 +44,20 @@ endef
 FUNC_SDC = constraints/dmsc_func.sdc
 
 # IHP netlist
+# An ECO's synthesis reads the choices of the released run (SYNTH_LIKE), which
+# a run writes when SYNTH_CHOICES names a file. Release 1.0 sets neither.
 SYNTH_DIR = $(BUILD)/synth
+SYNTH_LIKE ?=
+SYNTH_CHOICES ?=
+SYNTH_OPTIONS = $(if $(SYNTH_LIKE),like $(SYNTH_LIKE)) $(if $(SYNTH_CHOICES),choices $(SYNTH_CHOICES))
 
 $(SYNTH_DIR)/inputs.stamp: FORCE
-	$(call content_stamp,$(DESIGN_FILES) $(FUNC_SDC) $(SYNTH_SCRIPTS) $(IHP_SLOW_LIBS),$(SYNTH_RUN) $(DESIGN_TOP) $(DESIGN_INC) $(DESIGN_DEFINES) $(SYNTH_VERSION))
+	$(call content_stamp,$(DESIGN_FILES) $(FUNC_SDC) $(SYNTH_SCRIPTS) $(IHP_SLOW_LIBS) $(SYNTH_LIKE),$(SYNTH_RUN) $(DESIGN_TOP) $(DESIGN_INC) $(DESIGN_DEFINES) $(SYNTH_VERSION) $(SYNTH_OPTIONS))
 
 $(SYNTH_DIR)/dmsc.v: $(SYNTH_DIR)/inputs.stamp
 	rm -rf $@ $(SYNTH_DIR)/stages
 	$(SYNTH_RUN) out $(SYNTH_DIR) netlist $@ top $(DESIGN_TOP) sdc $(FUNC_SDC) \
-		files "$(DESIGN_FILES)" include "$(DESIGN_INC)" define "$(DESIGN_DEFINES)" \
+		files "$(DESIGN_FILES)" include "$(DESIGN_INC)" define "$(DESIGN_DEFINES)" $(SYNTH_OPTIONS) \
 		> $(SYNTH_DIR)/synth.log 2>&1 || { tail -40 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -h "FLOW-040" $(SYNTH_DIR)/synth.log
 	@cat $(SYNTH_DIR)/cell_kinds.rpt
@@ -105,6 +110,7 @@ include scripts/checks.mk
 # Function and layout run side by side; each takes four cores.
 SIGNOFF = signoff
 SIGNOFF_CONFIG = signoff/dmsc.toml
+SIGNOFF_ECO_CONFIG = signoff/dmsc_eco1.toml
 SIGNOFF_CORES = 4
 
 .PHONY: ci ci-function ci-layout
@@ -112,9 +118,11 @@ SIGNOFF_CORES = 4
 ci:
 	$(MAKE) -j 2 ci-function ci-layout
 
-ci-function:
+ci-function: eco-source
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage \
 		-j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-function
+	$(SIGNOFF) run $(SIGNOFF_ECO_CONFIG) --only lock,design,bench \
+		-j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-eco
 
 ci-layout: ci-place
 	$(MAKE) equiv EQUIV_NETLIST=$(PNR_RESULTS)/3_1_global.v
@@ -122,15 +130,25 @@ ci-layout: ci-place
 		-j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-early
 
 # Whole sign-off
-# From a clean checkout: the layout to GDS, the project's own checks, then
-# every check of the sign-off command in both modes at every corner. The feed
-# points must still match the committed ones.
+# From a clean checkout: release 1.0's layout to GDS and the release 1.1 ECO
+# on it, the project's own checks on both, then every check of the sign-off
+# command on both configurations, side by side. The feed points must still
+# match the committed ones.
 .PHONY: signoff own-checks power-sources-check
 
-SIGNOFF_FULL_CORES = 8
+SIGNOFF_FULL_CORES = 7
 
-signoff: own-checks
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_FULL_CORES) --out $(BUILD)/signoff/dmsc
+signoff: own-checks eco-own-checks
+	@mkdir -p $(BUILD)/signoff
+	status=0; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_FULL_CORES) --out $(BUILD)/signoff/dmsc \
+		> $(BUILD)/signoff/dmsc.log 2>&1 & first=$$!; \
+	$(SIGNOFF) run $(SIGNOFF_ECO_CONFIG) -j $(SIGNOFF_FULL_CORES) --out $(BUILD)/signoff/dmsc_eco1 \
+		> $(BUILD)/signoff/dmsc_eco1.log 2>&1 & second=$$!; \
+	wait $$first || status=1; \
+	wait $$second || status=1; \
+	cat $(BUILD)/signoff/dmsc.log $(BUILD)/signoff/dmsc_eco1.log; \
+	exit $$status
 
 own-checks: final gds check-floorplan power-sources-check
 	$(MAKE) clock-report

@@ -4,7 +4,10 @@ Design review
 The plan was reviewed against the requirements before design work started, by
 working concrete cases through it. A later reading of the plan gave three
 more cases (S1 to S3), and a review of the signed-off block a fourth (S4),
-which changed the RTL after its freeze. Each finding below names the failing case, its
+which changed the RTL after its freeze. The plan of release 1.1, the
+COLOUR_OFF register added by ECO, was reviewed twice: once as a plan (E1 to
+E5), and once more with the interface page and the detailed ECO plan before
+the ECO was run (E6 to E8). Each finding below names the failing case, its
 severity, the change made to the specification and the bench run, assertion
 or flow run that covers it. Bench runs are named by their ``+test=`` value.
 
@@ -164,3 +167,79 @@ or flow run that covers it. Bench runs are named by their ``+test=`` value.
      - ``resets`` (reset released mid-line with the key as the first beat
        taken; a packet on the first beat after a reset in blanking,
        refused, then taken after an idle clock)
+   * - E1
+     - The active COLOUR_OFF flop sits in the decoder near the west pins and
+       the 72 gates in front of the colour bits at the east pins, about
+       3.7 mm away. One net with 72 loads breaks the fanout limit of 8, and
+       its wire loads the flop with about 0.85 pF against its 0.3 pF limit.
+     - serious
+     - A copy of the active bit is registered beside the output register
+       (the active copy changes no earlier than two clocks after the last
+       output beat of the previous frame). The long wire has a repeater
+       every 600 um, and the copy drives two buffers that drive nine, each
+       beside eight gates.
+     - the ECO configuration's electrical and slack checks (run 12)
+   * - E2
+     - The tall run sends (0x05, 1) as an unknown address. Release 1.0
+       rejects it, release 1.1 accepts it, and the following 260-line frame,
+       the only one that reaches tile row 64, would check no colour.
+     - serious
+     - The interface page says that 0x05 leaves the unknown set in release
+       1.1. The patched tall run uses 0x06, and (0x05, 2) and
+       (0x05, 0x8000) are range cases.
+     - ``tall`` and ``colour`` on the patched design
+   * - E3
+     - Accepting 0x05 changes the legality logic that feeds the commit of
+       all 58 shadow bits and the configuration error, so released cells are
+       removed and fail the frozen placement check unless listed, and the
+       router moves neighbouring nets.
+     - moderate
+     - The removed cells are listed by name in the frozen table, which is
+       generated from the ECO stage's own list, and the bounds come from a
+       counted plan (specification, "Release 1.1 ECO").
+     - the ECO configuration's frozen check and goals (run 12)
+   * - E4
+     - The views would ship the sky130 netlist of the release 1.0 RTL with
+       the IHP netlist of release 1.1, and its colour cases would fail.
+     - moderate
+     - The release 1.1 sky130 reference is synthesized from the patched RTL,
+       passes the patched bench and ships in the release 1.1 views. The port
+       record gives both releases' counts.
+     - ``make eco-bench-sky130`` in ``make signoff``
+   * - E5
+     - A mutant that resets the active COLOUR_OFF copy to 1 survives every
+       case, because no row leaves after a reset before an accepted start of
+       frame reloads the active copy from the shadow.
+     - minor
+     - The bench checks the shadow's reset (a frame after a reset without a
+       packet has colour, also after a reset inside a colour-off frame), and
+       the active copy's reset is argued unobservable in the testbench's
+       README.
+     - ``resets`` on the patched design
+   * - E6
+     - The bound on rerouted nets was taken from the 405 nets whose pins the
+       ECO changes, but the sign-off counts every net whose wires differ:
+       new, removed and rerouted ones. A trial ECO gave about 1,050.
+     - moderate
+     - The bound counts new, removed and changed nets, from the trial's
+       figure with a margin, and the frozen table is generated and included
+       in the configuration.
+     - the ECO configuration's goals (run 12)
+   * - E7
+     - The hold round of release 1.0, run on the ECO's layout, padded 37
+       narrow but passing endpoints on released paths and downsized an input
+       port buffer, against the plan that no released cell changes.
+     - moderate
+     - The ECO has a hold stage of its own. Released cells are locked and
+       don't-touch, and so are released nets whose pins the ECO did not
+       change, so the repair can only add delay on the ECO's own nets (one
+       buffer in the trial).
+     - the ECO configuration's frozen and slack checks (run 12)
+   * - E8
+     - The plan said that each new flop joins the nearest chain, which could
+       put three sequencer flops on one chain and leave chains of 632 and
+       629.
+     - minor
+     - Each new flop joins the nearest chain among those that are shortest at
+       that moment, so the chains end at 630 and 629. The plan now says so.
+     - the floorplan check and the scan shift simulation on the ECO layout

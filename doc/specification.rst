@@ -672,8 +672,9 @@ The stage works as follows.
    load moves behind a new buffer.
 3. New flops are scan flops. Each takes its clock from the nearest leaf of
    the tree that has room, and its reset and scan enable likewise. Each joins
-   the scan chain that passes nearest, and the first joins the shortest one,
-   so that the chains end within one flop of each other (630 and 629).
+   the nearest of the chains that are shortest at that moment, before the
+   flop it finds there, so that the chains end within one flop of each other
+   (630 and 629).
 4. The flag crosses the die from the sequencer to the output register, about
    2.7 mm. It runs up the channel west of the tile memories and east along
    the band under the top pan-delay row, with a repeater (``buf_4``) every
@@ -685,8 +686,9 @@ The stage works as follows.
    nets held.
 7. The nets whose pins changed lose their wires, and the router routes them
    again by an incremental global route and a detailed route. Hold is then
-   repaired on the extracted wires as in release 1.0, and the layout is
-   filled and streamed.
+   repaired on the extracted wires, with every released cell locked and
+   every released net that the ECO did not change held, so that only the
+   ECO's own paths get delay. The layout is then filled and streamed.
 
 The sign-off configuration of release 1.1 reads the same limits as release
 1.0. Its frozen table starts at release 1.0's routed layout and keeps ports,

@@ -20,7 +20,7 @@ VIEWS_TOLERANCE_PS ?= 10
 
 export VIEWS_PNR VIEWS_OUT
 
-.PHONY: views views-check
+.PHONY: views-layout views-check
 
 # The router's own extractor gives nets from 5% less to 39% more capacitance
 # than the sign-off's, so the parasitics and the measured port delays come
@@ -29,7 +29,7 @@ export VIEWS_PNR VIEWS_OUT
 # because the tree's arrival differs by corner. The timing views are written
 # from an SDC without set_driving_cell, because a driving cell would be
 # counted into every arc.
-views: $(VIEWS_PNR)/final.odb $(VIEWS_PNR)/final.def $(VIEWS_PNR)/final.gds $(VIEWS_SKY130)
+views-layout: $(VIEWS_PNR)/final.odb $(VIEWS_PNR)/final.def $(VIEWS_PNR)/final.gds $(VIEWS_SKY130)
 	@rm -rf $(VIEWS_OUT) && mkdir -p $(VIEWS_OUT)/run
 	VIEWS_STEP=abstract $(PNR_RUN) flow/views.tcl > $(VIEWS_OUT)/run/abstract.log 2>&1 \
 		|| { tail -40 $(VIEWS_OUT)/run/abstract.log; exit 1; }
