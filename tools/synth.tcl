@@ -1,6 +1,6 @@
 # Synthesis of the DMSC block on IHP SG13G2, slow corner
 
-set options [dict merge {include {} define {} threads 4 effort high choices {} like {}} $argv]
+set options [dict merge {include {} define {} threads 4 effort high} $argv]
 set out [dict get $options out]
 file mkdir $out
 
@@ -60,16 +60,7 @@ if {[llength $clock_gates]} {
     set_dont_touch $clock_gates
 }
 
-# An ECO's synthesis builds the operators as the released run did, from that
-# run's choices, so that its netlist can be proved against the released layout
-set like_options {}
-if {[dict get $options like] ne ""} {
-    set like_options [list -like [dict get $options like]]
-}
-synthesize -effort [dict get $options effort] -stages $out/stages {*}$like_options
-if {[dict get $options choices] ne ""} {
-    report_choices > [dict get $options choices]
-}
+synthesize -effort [dict get $options effort] -stages $out/stages
 
 # Netlist
 write_netlist [dict get $options netlist]
