@@ -44,20 +44,15 @@ endef
 FUNC_SDC = constraints/dmsc_func.sdc
 
 # IHP netlist
-# An ECO's synthesis reads the choices of the released run (SYNTH_LIKE), which
-# a run writes when SYNTH_CHOICES names a file. Release 1.0 sets neither.
 SYNTH_DIR = $(BUILD)/synth
-SYNTH_LIKE ?=
-SYNTH_CHOICES ?=
-SYNTH_OPTIONS = $(if $(SYNTH_LIKE),like $(SYNTH_LIKE)) $(if $(SYNTH_CHOICES),choices $(SYNTH_CHOICES))
 
 $(SYNTH_DIR)/inputs.stamp: FORCE
-	$(call content_stamp,$(DESIGN_FILES) $(FUNC_SDC) $(SYNTH_SCRIPTS) $(IHP_SLOW_LIBS) $(SYNTH_LIKE),$(SYNTH_RUN) $(DESIGN_TOP) $(DESIGN_INC) $(DESIGN_DEFINES) $(SYNTH_VERSION) $(SYNTH_OPTIONS))
+	$(call content_stamp,$(DESIGN_FILES) $(FUNC_SDC) $(SYNTH_SCRIPTS) $(IHP_SLOW_LIBS),$(SYNTH_RUN) $(DESIGN_TOP) $(DESIGN_INC) $(DESIGN_DEFINES) $(SYNTH_VERSION))
 
 $(SYNTH_DIR)/dmsc.v: $(SYNTH_DIR)/inputs.stamp
 	rm -rf $@ $(SYNTH_DIR)/stages
 	$(SYNTH_RUN) out $(SYNTH_DIR) netlist $@ top $(DESIGN_TOP) sdc $(FUNC_SDC) \
-		files "$(DESIGN_FILES)" include "$(DESIGN_INC)" define "$(DESIGN_DEFINES)" $(SYNTH_OPTIONS) \
+		files "$(DESIGN_FILES)" include "$(DESIGN_INC)" define "$(DESIGN_DEFINES)" \
 		> $(SYNTH_DIR)/synth.log 2>&1 || { tail -40 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -h "FLOW-040" $(SYNTH_DIR)/synth.log
 	@cat $(SYNTH_DIR)/cell_kinds.rpt

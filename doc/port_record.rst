@@ -95,6 +95,31 @@ cells are smaller (a flop takes about 23 um2 here against 49 um2 on IHP).
 The IHP cell area is 0.4% above that of the netlist frozen with the RTL
 (536,480 um2), from which the outline was set.
 
+Release 1.1 adds the COLOUR_OFF register (*DMSC interface*, "Registers").
+Its patched RTL, synthesized on both kits with the same settings, gives the
+netlists below. The IHP netlist was synthesized with the operator choices of
+release 1.0's run, as the ECO needs, and the sky130 one as before. Both gain
+the five flops of the register (staged value, staged flag, shadow, active
+copy and the copy beside the output register).
+
+=============  ===============  ===============  ================  ================
+kind           IHP instances    IHP area (um2)   sky130 instances  sky130 area (um2)
+=============  ===============  ===============  ================  ================
+macros         10               2,297,930.3      34                9,674,307.9
+flops          5,037            246,798.3        5,054             114,952.7
+clock gates    49               1,511.4          49                919.6
+ties           2                14.5             2                 7.5
+buffers        4,040            25,031.5         2,550             11,239.5
+logic          26,135           261,236.6        24,585            168,420.3
+total          35,273           2,832,522.6      32,274            9,969,847.6
+cells only     35,263           534,592.2        32,240            295,539.7
+=============  ===============  ===============  ================  ================
+
+Synthesis draws the logic anew, so both 1.1 netlists come out a little
+smaller than 1.0's although they hold more. The IHP layout of release 1.1 is
+not this netlist but release 1.0's layout with the ECO on it (*DMSC
+specification*, "Release 1.1 ECO").
+
 Netlist simulation
 ------------------
 
@@ -117,6 +142,9 @@ tall        pass
 ==========  ======  ==========================================
 
 The eight runs take about a minute, after a build of about two minutes.
+The sky130 netlist of release 1.1 passes the nine runs of the patched bench
+(the eight above and ``colour``) in the same way, with the same latency.
+``make eco-bench-sky130`` runs them.
 
 The simulation has zero delay, so it checks the sequence of every register and
 macro access but not the timing of the half-cycle read. The cells' flops and

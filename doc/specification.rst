@@ -701,14 +701,21 @@ counted plan in the table below.
 item                                       count  from
 =========================================  =====  ===========================================
 new flops                                  5      the RTL patch
-new decoder gates                          272    the patch, against the layout
-removed released cells                     181    the patch, against the layout
+new decoder gates                          272    the patch against the layout, 250 after
+                                                  sizing removed synthesis' buffers
+removed released cells                     181    the patch against the layout
 colour gates                               72     one per colour bit
 flag repeaters and tree                    15     four repeaters, two and nine buffers
-buffers where a signal was full            4      the stage's trial run
-sizing and hold buffers                    60     the trial run (hold at release 1.0's rate)
+buffers where a signal was full            4      the stage, on placement
+buffers from sizing                        14     the stage's repair of the new logic
+hold buffers                               1      the ECO's hold stage
 nets with changed pins                     405    the stage, before global routing
+nets whose wires differ                    about  the sign-off's count on a trial run: new,
+                                           1,050  removed and rerouted nets
 =========================================  =====  ===========================================
+
+The bounds are 400 added cells (361 counted), 190 removed (181), no moved or
+resized cell, and 1,100 nets whose wires differ.
 
 Reference model
 ---------------

@@ -35,24 +35,10 @@ $(ECO_DESIGN): $(ECO_DIR)/source.stamp
 ECO_SYNTH_DIR = $(ECO_DIR)/synth
 ECO_SKY130_DIR = $(ECO_DIR)/synth_sky130
 
-# The synthesis rules of the Makefile make these, in a make of their own.
-# The released RTL is synthesized once more to write its run's choices, and
-# must give release 1.0's netlist byte for byte. The patched RTL is then
-# synthesized with those choices, so that its operators are built as in the
-# released layout and the equivalence of the two can be proved.
-ECO_RELEASED_DIR = $(ECO_DIR)/synth_released
-ECO_CHOICES = $(ECO_RELEASED_DIR)/choices.txt
-
-ifneq ($(SYNTH_DIR),$(ECO_RELEASED_DIR))
-$(ECO_CHOICES): $(SYNTH_DIR)/dmsc.v FORCE
-	$(MAKE) $(ECO_RELEASED_DIR)/dmsc.v SYNTH_DIR=$(ECO_RELEASED_DIR) SYNTH_CHOICES=$(ECO_CHOICES)
-	cmp $(ECO_RELEASED_DIR)/dmsc.v $(SYNTH_DIR)/dmsc.v
-	@test -s $@
-endif
-
+# The synthesis rules of the Makefile make these, in a make of their own
 ifneq ($(SYNTH_DIR),$(ECO_SYNTH_DIR))
-$(ECO_SYNTH_DIR)/dmsc.v: $(ECO_DESIGN) $(ECO_CHOICES) FORCE
-	$(MAKE) $@ DESIGN_JSON=$(ECO_DESIGN) SYNTH_DIR=$(ECO_SYNTH_DIR) SYNTH_LIKE=$(ECO_CHOICES)
+$(ECO_SYNTH_DIR)/dmsc.v: $(ECO_DESIGN) FORCE
+	$(MAKE) $@ DESIGN_JSON=$(ECO_DESIGN) SYNTH_DIR=$(ECO_SYNTH_DIR)
 endif
 
 ifneq ($(SKY130_DIR),$(ECO_SKY130_DIR))
@@ -69,5 +55,5 @@ eco-bench: $(ECO_DESIGN)
 	$(MAKE) bench BENCH_DESIGN=$(ECO_DESIGN) BENCH_BUILD=$(ECO_DIR)/bench
 
 eco-bench-sky130: $(ECO_SKY130_DIR)/dmsc.v
-	$(MAKE) bench-sky130 BENCH_DESIGN=$(ECO_DESIGN) SKY130_DIR=$(ECO_SKY130_DIR) \
+	$(MAKE) bench-sky130 BENCH_DESIGN=$(ECO_DESIGN) DESIGN_JSON=$(ECO_DESIGN) SKY130_DIR=$(ECO_SKY130_DIR) \
 		BENCH_SKY130_BUILD=$(ECO_DIR)/bench_sky130

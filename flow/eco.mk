@@ -67,7 +67,16 @@ eco-clock-report: $(ECO_PNR)/final.odb
 	python3 scripts/clock_report.py --netlist $(ECO_PNR)/final.v --spef $(ECO_PNR)/final.spef \
 		--macros $(IHP_MACROS) --mode func=constraints/dmsc_func.sdc --mode shift=constraints/dmsc_shift.sdc
 
-eco-own-checks: eco-final eco-gds eco-frozen-check
+# The registers whose equivalence with the resynthesized RTL stays undecided
+# keep the fan-in that release 1.0 proved (signoff/pending)
+ECO_UNDECIDED = 'u_solver.g_lane[[]0].u_lane.high_part*'
+
+.PHONY: eco-cones
+eco-cones: $(ECO_PNR)/final.odb
+	python3 flow/eco_cones.py --released $(PNR_RESULTS)/final.v --eco $(ECO_PNR)/final.v \
+		$(foreach lib,$(ECO_LIBERTY),--liberty $(lib)) $(foreach name,$(ECO_UNDECIDED),--registers $(name))
+
+eco-own-checks: eco-final eco-gds eco-frozen-check eco-cones
 	python3 scripts/check_floorplan.py --floorplan $(PNR_RESULTS)/2_floorplan.def --placed $(ECO_PNR)/final.def
 	$(MAKE) eco-clock-report
 	$(MAKE) scan-shift SCAN_NETLIST=$(ECO_PNR)/final.v CHECKS_BUILD=$(ECO_DIR)/checks
@@ -83,3 +92,12 @@ views: $(ECO_PNR)/final.odb $(ECO_PNR)/final.gds $(ECO_SKY130_DIR)/dmsc.v
 
 views-1.0: $(PNR_RESULTS)/final.odb $(PNR_RESULTS)/final.gds $(SKY130_DIR)/dmsc.v
 	$(MAKE) views-layout VIEWS_OUT=$(BUILD)/views_1.0
+
+# Picture of the changed area at the east edge, beside the output register
+.PHONY: eco-picture
+ECO_PICTURE_AREA = 2760 1230 2982 1420
+
+eco-picture: $(ECO_PNR)/final.odb
+	python3 flow/eco_picture.py --released $(PNR_RESULTS)/final.def --eco $(ECO_PNR)/final.def \
+		--lef $(IHP_KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef --area $(ECO_PICTURE_AREA) --out $(ECO_PNR)/eco_east.png
+	convert $(ECO_PNR)/eco_east.png -resize 800x -colors 16 doc/eco_east.png

@@ -13,3 +13,17 @@ dmsc,setup_slack_ns,1.30054
 dmsc,synth_cells,35683
 dmsc,timed_endpoints,28198
 dmsc,wire_length_um,2.83531e+06
+dmsc_eco1,bench_latency_extra_clocks,58
+dmsc_eco1,bench_pixels_per_clock,2
+dmsc_eco1,cell_area_um2,689922
+dmsc_eco1,core_area_um2,5.48725e+06
+dmsc_eco1,die_area_um2,5.59224e+06
+dmsc_eco1,excepted_endpoints,0
+dmsc_eco1,exceptions,3
+dmsc_eco1,hold_slack_ns,0.118678
+dmsc_eco1,period_ns,9.8
+dmsc_eco1,power_mw,50.7498
+dmsc_eco1,setup_slack_ns,1.29834
+dmsc_eco1,synth_cells,35358
+dmsc_eco1,timed_endpoints,28231
+dmsc_eco1,wire_length_um,2.87419e+06
