@@ -203,6 +203,9 @@ these:
   line start in the data. It opens a window of 1,024 clocks at each expected
   start, so a wrong value cuts and flags every line after the first.
 * ``FRAME_LINES`` must be a multiple of 4.
+* From release 1.1, ``COLOUR_OFF`` (0x05) set to 1 gives frames of pan
+  only, with R, G and B at 0. A chip that sends to both releases must not
+  write 0x05 to release 1.0, which rejects the packet.
 * A start of frame is accepted only 12 x LINE_PERIOD + 59 clocks or more after
   the last clock of the previous frame's last line window (*DMSC interface*,
   section "Output stream"). An earlier one is flagged and its frame is
@@ -241,8 +244,11 @@ bypass switches then (*DMSC specification*, section "Scan").
 Views
 -----
 
-``make views`` writes the hand-off views of the routed block into
-``build/views/`` and checks them.
+``make views`` writes the hand-off views of release 1.1, from the ECO's
+layout, into ``build/views/`` and checks them. ``make views-1.0`` does the
+same for release 1.0 into ``build/views_1.0/``. Both releases have the same
+outline, pins and supply, so only the netlist, parasitics, timing models and
+GDS differ.
 
 =============================  ==================================================
 view                           content

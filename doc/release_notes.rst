@@ -1,5 +1,42 @@
-DMSC release 1.0
-================
+DMSC release notes
+==================
+
+Release 1.1
+-----------
+
+Release 1.1 adds one register, COLOUR_OFF at address 0x05. While a frame's
+active COLOUR_OFF is 1, R, G and B of every pixel of that frame's output
+rows are 0, and pan, the output timing and the stream's flags are as
+before. The register is written by configuration packets like the other
+four. One behaviour of release 1.0 changes: a packet writing 0 or 1 to 0x05,
+an unknown address in release 1.0 and rejected there, is now accepted
+(*DMSC interface*, "Registers").
+
+The block was changed by a functional ECO on release 1.0's routed layout:
+361 cells added, 181 removed, no released cell moved or resized, the same
+outline, pins and clock tree (*DMSC specification*, "Release 1.1 ECO"). The
+README gives the commit and the run, and the figures, which equal release
+1.0's within a few picoseconds.
+
+Release 1.1 is not signed off. One sign-off item is open: the equivalence
+of the ECO's netlist with the resynthesized RTL leaves 6 registers of the
+solver's lane 0 undecided. The RTL there is unchanged and the ECO keeps
+release 1.0's cells, whose fan-in the project checks cell for cell, but the
+item is open until proved.
+
+Hand-off changes in release 1.1:
+
+* ``make views`` builds release 1.1's views, and ``make views-1.0`` those of
+  release 1.0.
+* The stand-alone SDCs are now one per mode and corner
+  (``dmsc_MODE_CORNER.sdc``), each with port delays measured on that
+  corner's tree, and hold at every sign-off corner. The views check reads
+  each one on its corner's netlist and parasitics.
+* The sky130 reference netlist is synthesized from the patched RTL and
+  passes the patched bench, and the port record gives both releases' counts.
+
+Release 1.0
+-----------
 
 Release 1.0 is the DMSC block for one 2,048-column stripe on IHP SG13G2,
 signed off at a 102 MHz pixel clock (9.8 ns) in its functional and scan shift
@@ -7,7 +44,7 @@ modes, with the sky130 reference netlist and the port record. The README
 gives the release commit, the sign-off run behind it and its figures.
 
 Contents
---------
+~~~~~~~~
 
 * RTL of the block, one module a file, with the IHP and sky130 wrappers of
   the memories, the clock gate and the clock multiplexer.
@@ -23,7 +60,7 @@ Contents
   sky130 netlist bench, views check).
 
 Hand-off
---------
+~~~~~~~~
 
 ``make views`` builds the hand-off from a clean checkout into
 ``build/views/`` and checks it (*DMSC integration notes*, section "Views"):
@@ -44,13 +81,13 @@ view                           content
 =============================  ===============================================
 
 Known weaknesses
-----------------
+~~~~~~~~~~~~~~~~
 
 The README lists the known weaknesses of this release. The ones that matter
 most at the chip level are these:
 
 * The stand-alone SDCs hold at the slow corner only, because their port
-  delays carry the slow tree's arrival.
+  delays carry the slow tree's arrival. Release 1.1 gives one per corner.
 * The memories' fast timing view is at -55 C, the cells' at -40 C.
 * The first beat after a reset never starts a configuration packet, so a
   sender must leave an idle clock before a key that follows reset.
@@ -58,7 +95,7 @@ most at the chip level are these:
   the top bit of the line count is caught only by the sequencer's unit bench.
 
 Not checked
------------
+~~~~~~~~~~~
 
 * The memories are black boxes to DRC and LVS, and their timing rests on the
   kit's Liberty views.

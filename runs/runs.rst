@@ -28,6 +28,13 @@ run  commit   stage reached         WNS (ns)           TNS (ns)  hold (ns)  over
 11   9a66fa7  release 1.0: whole     +1.301             0         +0.116     0                   0    688,097 um2 of cells, 54.4%
               sign-off and release
               bars, PASS; views
+12   f0aced7  release 1.1 ECO,       +1.298             0         +0.119     0 (incremental)     0    689,922 um2 of cells, 54.5%;
+     to       every check but                                                                        361 cells added, 181
+     9539cd7  equivalence, PASS                                                                      removed
+13   9539cd7  release 1.1: whole     +1.298             0         +0.119     as run 12           0    689,922 um2 of cells, 54.5%
+              sign-off of both
+              releases; 1.1 OPEN
+              (equivalence), views
 ===  =======  ====================  =================  ========  =========  ==================  ===  ============================
 
 Records: ``001_synthesis.rst`` (cell count and the solver's lane count),
@@ -41,6 +48,9 @@ the lock compared), ``009_layout_trials.rst`` (scan_en timed in shift mode,
 and the global-route overflow removed), ``010_closure_signoff.rst`` (the
 whole sign-off after those changes, with the worst paths by class),
 ``011_release.rst`` (release 1.0: the whole sign-off, the release bars and
-the views on one commit).
-``signoff.csv`` holds run 10's main figures, which the sign-off's record
-check compares later runs with.
+the views on one commit), ``012_eco_colour_off.rst`` (the release 1.1 ECO,
+its counts, timing before and after, and the equivalence attempts),
+``013_release_1_1.rst`` (the whole sign-off of both releases and the views
+of release 1.1 on one commit).
+``signoff.csv`` holds run 10's main figures for release 1.0 and run 12's
+for release 1.1, which the sign-off's record check compares later runs with.
