@@ -67,16 +67,25 @@ eco-clock-report: $(ECO_PNR)/final.odb
 	python3 scripts/clock_report.py --netlist $(ECO_PNR)/final.v --spef $(ECO_PNR)/final.spef \
 		--macros $(IHP_MACROS) --mode func=constraints/dmsc_func.sdc --mode shift=constraints/dmsc_shift.sdc
 
-# The registers whose equivalence with the resynthesized RTL stays undecided
-# keep the fan-in that release 1.0 proved (signoff/pending)
-ECO_UNDECIDED = 'u_solver.g_lane[[]0].u_lane.high_part*'
+# The registers whose equivalence with the resynthesized RTL the sign-off
+# leaves undecided (signoff/pending): the partial products of the solver's
+# lane 0. They keep the fan-in that release 1.0 proved (eco-cones), and their
+# next state is proved against the resynthesized netlist cone by cone
+# (eco-prove).
+ECO_UNDECIDED = 'u_solver.g_lane[[]0].u_lane.*_part*'
+ECO_PROVE_TIMEOUT = 1800
 
-.PHONY: eco-cones
+.PHONY: eco-cones eco-prove
 eco-cones: $(ECO_PNR)/final.odb
 	python3 flow/eco_cones.py --released $(PNR_RESULTS)/final.v --eco $(ECO_PNR)/final.v \
 		$(foreach lib,$(ECO_LIBERTY),--liberty $(lib)) $(foreach name,$(ECO_UNDECIDED),--registers $(name))
 
-eco-own-checks: eco-final eco-gds eco-frozen-check eco-cones
+eco-prove: $(ECO_PNR)/final.odb $(ECO_SYNTH_DIR)/dmsc.v
+	python3 flow/eco_prove.py --synth $(ECO_SYNTH_DIR)/dmsc.v --eco $(ECO_PNR)/final.v \
+		$(foreach lib,$(ECO_LIBERTY),--liberty $(lib)) $(foreach name,$(ECO_UNDECIDED),--registers $(name)) \
+		--work $(ECO_DIR)/prove --timeout $(ECO_PROVE_TIMEOUT)
+
+eco-own-checks: eco-final eco-gds eco-frozen-check eco-cones eco-prove
 	python3 scripts/check_floorplan.py --floorplan $(PNR_RESULTS)/2_floorplan.def --placed $(ECO_PNR)/final.def
 	$(MAKE) eco-clock-report
 	$(MAKE) scan-shift SCAN_NETLIST=$(ECO_PNR)/final.v CHECKS_BUILD=$(ECO_DIR)/checks
