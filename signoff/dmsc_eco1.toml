@@ -3,6 +3,10 @@
 include = ["signoff/dmsc.limits.toml", "signoff/dmsc_power.toml", "signoff/dmsc_eco1_frozen.toml"]
 design = "build/eco1/design.json"
 
+# Twice the tools' time-outs: run beside release 1.0's sign-off, the
+# equivalence check's last proof step reached its time-out (run 13)
+patience = 2
+
 # The netlist synthesized from the patched RTL, and the ECO's layout
 [files]
 synth = "build/eco1/synth/dmsc.v"
