@@ -97,8 +97,7 @@ The IHP cell area is 0.4% above that of the netlist frozen with the RTL
 
 Release 1.1 adds the COLOUR_OFF register (*DMSC interface*, "Registers").
 Its patched RTL, synthesized on both kits with the same settings, gives the
-netlists below. The IHP netlist was synthesized with the operator choices of
-release 1.0's run, as the ECO needs, and the sky130 one as before. Both gain
+netlists below (run 13). Both gain
 the five flops of the register (staged value, staged flag, shadow, active
 copy and the copy beside the output register).
 
@@ -106,13 +105,13 @@ copy and the copy beside the output register).
 kind           IHP instances    IHP area (um2)   sky130 instances  sky130 area (um2)
 =============  ===============  ===============  ================  ================
 macros         10               2,297,930.3      34                9,674,307.9
-flops          5,037            246,798.3        5,054             114,952.7
+flops          5,037            246,791.1        5,054             114,952.7
 clock gates    49               1,511.4          49                919.6
 ties           2                14.5             2                 7.5
-buffers        4,040            25,031.5         2,550             11,239.5
-logic          26,135           261,236.6        24,585            168,420.3
-total          35,273           2,832,522.6      32,274            9,969,847.6
-cells only     35,263           534,592.2        32,240            295,539.7
+buffers        4,050            25,006.1         2,550             11,239.5
+logic          26,220           262,089.4        24,585            168,420.3
+total          35,368           2,833,342.8      32,274            9,969,847.6
+cells only     35,358           535,412.5        32,240            295,539.7
 =============  ===============  ===============  ================  ================
 
 Synthesis draws the logic anew, so both 1.1 netlists come out a little

@@ -18,11 +18,14 @@ outline, pins and clock tree (*DMSC specification*, "Release 1.1 ECO"). The
 README gives the commit and the run, and the figures, which equal release
 1.0's within a few picoseconds.
 
-Release 1.1 is not signed off. One sign-off item is open: the equivalence
-of the ECO's netlist with the resynthesized RTL leaves 6 registers of the
-solver's lane 0 undecided. The RTL there is unchanged and the ECO keeps
-release 1.0's cells, whose fan-in the project checks cell for cell, but the
-item is open until proved.
+Release 1.1 is not signed off. One sign-off item is open: the sign-off's
+equivalence check between the ECO's netlist and the resynthesized RTL
+leaves some partial-product registers of the solver's lane 0 undecided (6
+to 18 of 5,037 registers in runs 12 to 14). The RTL there is unchanged, the
+ECO keeps release 1.0's cells (their fan-in is checked cell for cell), and
+the project's own cone proof shows those registers equal to the
+resynthesized netlist. The item is listed as a limit of the sign-off's proof
+and stays open until the sign-off decides it.
 
 Hand-off changes in release 1.1:
 

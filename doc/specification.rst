@@ -665,7 +665,11 @@ The stage works as follows.
    from the patched netlist, and every gate of it that the layout already
    holds is taken from the layout. The logic of the other registers is left
    alone, even where synthesis drew it differently, because the patch does
-   not change it. The equivalence check proves both.
+   not change it. The sign-off's equivalence check is to prove both. Where
+   it leaves such unchanged logic undecided, as for the partial products of
+   the solver's lane 0, a cone-by-cone proof of those registers against the
+   patched netlist stands in (``make eco-prove``), and the item stays open
+   until the sign-off decides it.
 2. The new gates start at the centre of what they connect to. A connection
    to a released signal takes the nearest net of its buffer tree that has
    room under the fanout limit of 8. Where every net is full, the nearest

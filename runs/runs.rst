@@ -35,6 +35,11 @@ run  commit   stage reached         WNS (ns)           TNS (ns)  hold (ns)  over
               sign-off of both
               releases; 1.1 OPEN
               (equivalence), views
+14   6c7d996  release 1.1: whole     +1.298             0         +0.119     as run 12           0    689,922 um2 of cells, 54.5%;
+              sign-off of both                                                                       ECO DEF as run 13
+              releases; 1.1 OPEN
+              (tool row), views,
+              release bars
 ===  =======  ====================  =================  ========  =========  ==================  ===  ============================
 
 Records: ``001_synthesis.rst`` (cell count and the solver's lane count),
@@ -51,6 +56,8 @@ whole sign-off after those changes, with the worst paths by class),
 the views on one commit), ``012_eco_colour_off.rst`` (the release 1.1 ECO,
 its counts, timing before and after, and the equivalence attempts),
 ``013_release_1_1.rst`` (the whole sign-off of both releases and the views
-of release 1.1 on one commit).
+of release 1.1 on one commit, and the equivalence item after it),
+``014_release_1_1_tool_row.rst`` (the same with the ECO's cone proof and the
+equivalence item as a limit of the sign-off).
 ``signoff.csv`` holds run 10's main figures for release 1.0 and run 12's
 for release 1.1, which the sign-off's record check compares later runs with.
