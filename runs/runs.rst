@@ -40,6 +40,9 @@ run  commit   stage reached         WNS (ns)           TNS (ns)  hold (ns)  over
               releases; 1.1 OPEN
               (tool row), views,
               release bars
+15   6c7d996  release 1.1:           --                 --        --         --                  --   run 14's build; 6 registers
+              equivalence check                                                                      undecided, as run 14
+              alone, tried again
 ===  =======  ====================  =================  ========  =========  ==================  ===  ============================
 
 Records: ``001_synthesis.rst`` (cell count and the solver's lane count),
@@ -58,6 +61,8 @@ its counts, timing before and after, and the equivalence attempts),
 ``013_release_1_1.rst`` (the whole sign-off of both releases and the views
 of release 1.1 on one commit, and the equivalence item after it),
 ``014_release_1_1_tool_row.rst`` (the same with the ECO's cone proof and the
-equivalence item as a limit of the sign-off).
+equivalence item as a limit of the sign-off),
+``015_equivalence_retry.rst`` (the equivalence check of release 1.1 run
+again on run 14's build).
 ``signoff.csv`` holds run 10's main figures for release 1.0 and run 12's
 for release 1.1, which the sign-off's record check compares later runs with.
