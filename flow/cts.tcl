@@ -260,8 +260,9 @@ estimate_parasitics -placement
 # earliest driving register by lead_aim at slow and fast_lead_aim at fast,
 # late against late and early against early. Both aims are above the
 # specification's 0.8 and 0.35 ns, for the derates and the routed wires.
-set lead_aim 1.05
-set fast_lead_aim 0.45
+# Each release sets its own aims (pnr.mk).
+set lead_aim $::env(PNR_LEAD_AIM)
+set fast_lead_aim $::env(PNR_FAST_LEAD_AIM)
 proc worst_leads {} {
     global memories driving_registers worst_lead_pin
     set worst_slow 1e30

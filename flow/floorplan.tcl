@@ -81,8 +81,9 @@ dict for {layer pitches} $tracks {
 }
 set_flow_limits
 
-source $flow_dir/macros.tcl
-source $flow_dir/pins.tcl
+# The release's own macro and pin placement
+source $::env(PNR_MACROS)
+source $::env(PNR_PINS)
 source $flow_dir/scan_replace.tcl
 source $flow_dir/power_grid.tcl
 

@@ -9,8 +9,23 @@ PNR_ASPECT ?= 1.6
 # The core frozen with the RTL: 1.6:1 and 53% of the frozen netlist's cells,
 # as scan flops, and macros (609,655 and 2,297,930 um2)
 PNR_CORE_SIZE ?= 2962.56 1852.20
+PNR_MACROS ?= flow/macros.tcl
+PNR_PINS ?= flow/pins.tcl
+PNR_RELEASE ?= 1.0
+# The memory clock's lead over its driving registers that the clock tree
+# aims at, at slow and fast (ns)
+PNR_LEAD_AIM ?= 1.05
+PNR_FAST_LEAD_AIM ?= 0.45
 
-export PNR_THREADS PNR_NETLIST PNR_SDC PNR_RESULTS PNR_UTILIZATION PNR_ASPECT PNR_CORE_SIZE
+export PNR_THREADS PNR_NETLIST PNR_SDC PNR_RESULTS PNR_UTILIZATION PNR_ASPECT PNR_CORE_SIZE PNR_MACROS PNR_PINS \
+	PNR_LEAD_AIM PNR_FAST_LEAD_AIM
+
+# The settings above, as content: a stage reruns when one of them changes
+PNR_SETTINGS = $(PNR_NETLIST) $(PNR_SDC) $(PNR_UTILIZATION) $(PNR_ASPECT) $(PNR_CORE_SIZE) $(PNR_MACROS) \
+	$(PNR_PINS) $(PNR_RELEASE) $(PNR_LEAD_AIM) $(PNR_FAST_LEAD_AIM)
+
+$(PNR_RESULTS)/settings.stamp: FORCE
+	$(call content_stamp,$(PNR_MACROS) $(PNR_PINS),$(PNR_SETTINGS))
 
 FLOW_NETLISTS += $(PNR_RESULTS)/3_1_global.v $(PNR_RESULTS)/3_3_place.v
 
@@ -23,11 +38,11 @@ place: $(PNR_RESULTS)/3_3_place.odb $(PNR_RESULTS)/dmsc_placed.png check-floorpl
 ci-place: $(PNR_RESULTS)/3_1_global.odb
 	$(PNR_RUN) flow/ci_checks.tcl > $(PNR_RESULTS)/ci_checks.log 2>&1 || { tail -60 $(PNR_RESULTS)/ci_checks.log; exit 1; }
 	@grep -h "^ci checks" $(PNR_RESULTS)/ci_checks.log
-	python3 scripts/check_floorplan.py --floorplan $(PNR_RESULTS)/2_floorplan.def \
+	python3 scripts/check_floorplan.py --release $(PNR_RELEASE) --floorplan $(PNR_RESULTS)/2_floorplan.def \
 		--placed $(PNR_RESULTS)/3_1_global.def --global-placement
 
 check-floorplan: $(PNR_RESULTS)/3_3_place.odb
-	python3 scripts/check_floorplan.py --floorplan $(PNR_RESULTS)/2_floorplan.def \
+	python3 scripts/check_floorplan.py --release $(PNR_RELEASE) --floorplan $(PNR_RESULTS)/2_floorplan.def \
 		--placed $(PNR_RESULTS)/3_3_place.def
 
 # Each stage reads the database of the one before
@@ -38,8 +53,8 @@ endef
 
 PNR_COMMON = flow/setup.tcl flow/scan_twins.tcl
 
-$(PNR_RESULTS)/2_floorplan.odb: $(PNR_NETLIST) $(PNR_SDC) $(PNR_COMMON) flow/floorplan.tcl \
-		flow/macros.tcl flow/pins.tcl flow/scan_replace.tcl flow/power_grid.tcl
+$(PNR_RESULTS)/2_floorplan.odb: $(PNR_NETLIST) $(PNR_SDC) $(PNR_RESULTS)/settings.stamp $(PNR_COMMON) flow/floorplan.tcl \
+		flow/macro_slots.tcl $(PNR_MACROS) $(PNR_PINS) flow/scan_replace.tcl flow/power_grid.tcl
 	$(call pnr_stage,floorplan,2_floorplan)
 
 $(PNR_RESULTS)/3_1_global.odb: $(PNR_RESULTS)/2_floorplan.odb $(PNR_COMMON) flow/global_place.tcl flow/scan_stitch.tcl
