@@ -8,7 +8,6 @@ import re
 import sys
 from collections import defaultdict
 
-UTILIZATION = 53.0
 UTILIZATION_TOLERANCE = 1.0
 ASPECT = 1.6
 ASPECT_TOLERANCE = 0.01
@@ -16,23 +15,63 @@ HALO = 40.0
 CHANNEL = 80.0
 BAND = 2 * HALO + 40.0
 CHAINS = 8
+SIDES = {"west": 0, "bottom": 1, "east": 2, "top": 3}
 TOP_SIGNAL_LAYER = "Metal5"
 PIN_LAYERS = ("Metal2", "Metal3", "Metal4", "Metal5")
 LAYER_ORDER = ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2")
 MANUFACTURING_GRID = 0.005
 
-# Slot of each memory: row (north to south), column, orientation, pin edge
-SLOTS = {
-    "u_pan_delay?u_pan0?u_macro": ("A", "W", "N", "south"),
-    "u_pan_delay?u_pan1?u_macro": ("A", "M", "N", "south"),
-    "u_pan_delay?u_pan2?u_macro": ("B", "W", "FS", "north"),
-    "u_pan_delay?u_pan3?u_macro": ("B", "M", "FS", "north"),
-    "u_infill?u_line0?u_macro": ("C", "W", "N", "south"),
-    "u_tile_mem?u_tile0?u_macro": ("C", "M", "N", "south"),
-    "u_tile_mem?u_tile1?u_macro": ("C", "E", "N", "south"),
-    "u_infill?u_line1?u_macro": ("D", "W", "FS", "north"),
-    "u_infill?u_line2?u_macro": ("D", "M", "FS", "north"),
-    "u_tile_mem?u_tile2?u_macro": ("D", "E", "FS", "north"),
+# Figures of each release
+# Slots give each memory's row (north to south), column, orientation and pin edge. Pin bands give
+# each port group's edge and the two memory sides that bound it along that edge. Chains may differ
+# by the spread in percent of the longest chain, and always by one flop.
+RELEASES = {
+    "1.0": {
+        "utilization": 53.0,
+        "die_area": None,
+        "settings": "pnr.mk",
+        "slots": {
+            "u_pan_delay?u_pan0?u_macro": ("A", "W", "N", "south"),
+            "u_pan_delay?u_pan1?u_macro": ("A", "M", "N", "south"),
+            "u_pan_delay?u_pan2?u_macro": ("B", "W", "FS", "north"),
+            "u_pan_delay?u_pan3?u_macro": ("B", "M", "FS", "north"),
+            "u_infill?u_line0?u_macro": ("C", "W", "N", "south"),
+            "u_tile_mem?u_tile0?u_macro": ("C", "M", "N", "south"),
+            "u_tile_mem?u_tile1?u_macro": ("C", "E", "N", "south"),
+            "u_infill?u_line1?u_macro": ("D", "W", "FS", "north"),
+            "u_infill?u_line2?u_macro": ("D", "M", "FS", "north"),
+            "u_tile_mem?u_tile2?u_macro": ("D", "E", "FS", "north"),
+        },
+        "pins": (
+            (r"s_axis_", "west", ("DW", "top"), ("CW", "bottom")),
+            (r"(m_axis_|stat_)", "east", ("BM", "top"), ("AM", "bottom")),
+            (r"(clk_pix|rst_n|clk_scan|scan_)", "south", ("DM", "east"), ("DE", "west")),
+        ),
+        "chain_spread": 1,
+    },
+    "2.0": {
+        "utilization": None,
+        "die_area": 4750000.0,
+        "settings": "compact.mk",
+        "slots": {
+            "u_tile_mem?u_tile0?u_macro": ("A", "W", "N", "south"),
+            "u_tile_mem?u_tile1?u_macro": ("A", "M", "N", "south"),
+            "u_tile_mem?u_tile2?u_macro": ("A", "E", "N", "south"),
+            "u_pan_delay?u_pan0?u_macro": ("B", "W", "FS", "north"),
+            "u_pan_delay?u_pan1?u_macro": ("C", "W", "N", "south"),
+            "u_pan_delay?u_pan2?u_macro": ("C", "M", "N", "south"),
+            "u_pan_delay?u_pan3?u_macro": ("C", "E", "N", "south"),
+            "u_infill?u_line0?u_macro": ("D", "W", "FS", "north"),
+            "u_infill?u_line1?u_macro": ("D", "M", "FS", "north"),
+            "u_infill?u_line2?u_macro": ("D", "E", "FS", "north"),
+        },
+        "pins": (
+            (r"s_axis_", "west", ("DW", "top"), ("CW", "bottom")),
+            (r"(m_axis_|stat_)", "east", ("CE", "top"), ("AE", "bottom")),
+            (r"(clk_pix|rst_n|clk_scan|scan_)", "south", ("DM", "east"), ("DE", "west")),
+        ),
+        "chain_spread": 0,
+    },
 }
 
 SCAN_FLOPS = re.compile(r"^sg13g2_sdfrbpq?_\d$")
@@ -138,9 +177,9 @@ def core_box(design):
             max(row[2] for row in rows), max(row[3] for row in rows) + height)
 
 
-def macro_boxes(design, sizes, failures):
+def macro_boxes(design, sizes, slots, failures):
     found = {}
-    for slot_pattern, slot in SLOTS.items():
+    for slot_pattern, slot in slots.items():
         pattern = "^" + re.escape(slot_pattern).replace(r"\?", ".") + "$"
         names = [name for name in design["components"] if re.match(pattern, name.replace("\\", ""))]
         if not failures.check(len(names) == 1, f"memory {slot_pattern}: {len(names)} instances"):
@@ -165,11 +204,19 @@ def utilization(design, sizes):
     return 100.0 * area / ((ux - lx) * (uy - ly)), (ux - lx) / (uy - ly)
 
 
-def check_floorplan(design, sizes, failures):
+def check_floorplan(design, sizes, release, failures):
     percent, aspect = utilization(design, sizes)
-    print(f"floorplan: utilization {percent:.2f}% (target {UTILIZATION}%), core aspect {aspect:.3f}")
-    failures.check(abs(percent - UTILIZATION) <= UTILIZATION_TOLERANCE,
-                   f"utilization {percent:.2f}% is not within {UTILIZATION_TOLERANCE} of {UTILIZATION}%")
+    target = release["utilization"]
+    if target is not None:
+        print(f"floorplan: utilization {percent:.2f}% (target {target}%), core aspect {aspect:.3f}")
+        failures.check(abs(percent - target) <= UTILIZATION_TOLERANCE,
+                       f"utilization {percent:.2f}% is not within {UTILIZATION_TOLERANCE} of {target}%")
+    else:
+        lx, ly, ux, uy = design["die"]
+        area, bound = (ux - lx) * (uy - ly), release["die_area"]
+        print(f"floorplan: die {ux - lx:.2f} x {uy - ly:.2f} um, {area:,.0f} um2 (at most {bound:,.0f}), "
+              f"utilization {percent:.2f}%, core aspect {aspect:.3f}")
+        failures.check(area <= bound, f"die area {area:,.0f} um2 is over {bound:,.0f} um2")
     failures.check(abs(aspect - ASPECT) <= ASPECT_TOLERANCE, f"core aspect {aspect:.3f} is not {ASPECT}")
 
 
@@ -233,23 +280,22 @@ def check_macros(design, sizes, pin_edges, macros, legal, failures):
         failures.append(f"{count} cells inside the {HALO:.0f} um halo of {slot}")
 
 
-def check_pins(design, macros, failures):
+def check_pins(design, macros, rules, failures):
     lx, ly, ux, uy = design["die"]
-    band_s = (macros["DW"]["box"][3], macros["CW"]["box"][1])
-    band_n = (macros["BM"]["box"][3], macros["AM"]["box"][1])
-    gap = (macros["DM"]["box"][2], macros["DE"]["box"][0])
-    rules = (
-        (r"s_axis_", "west", lambda x, y: x <= lx + 1 and band_s[0] <= y <= band_s[1]),
-        (r"(m_axis_|stat_)", "east", lambda x, y: x >= ux - 1 and band_n[0] <= y <= band_n[1]),
-        (r"(clk_pix|rst_n|clk_scan|scan_)", "south", lambda x, y: y <= ly + 1 and gap[0] <= x <= gap[1]),
-    )
+    edges = {"west": lambda x, y: x <= lx + 1, "east": lambda x, y: x >= ux - 1,
+             "south": lambda x, y: y <= ly + 1, "north": lambda x, y: y >= uy - 1}
     for name, pin in sorted(design["pins"].items()):
         rule = next((rule for rule in rules if re.match(rule[0], name)), None)
         if not failures.check(rule is not None, f"port {name} has no side in the plan"):
             continue
         if not failures.check(pin["at"] is not None, f"port {name} is not placed"):
             continue
-        failures.check(rule[2](*pin["at"]), f"port {name} at {pin['at']} is not {rule[1]} at its band")
+        side, low, high = rule[1:]
+        x, y = pin["at"]
+        along = y if side in ("west", "east") else x
+        band = (macros[low[0]]["box"][SIDES[low[1]]], macros[high[0]]["box"][SIDES[high[1]]])
+        failures.check(edges[side](x, y) and band[0] <= along <= band[1],
+                       f"port {name} at {pin['at']} is not {side} at its band")
         failures.check(all(layer in PIN_LAYERS for layer in pin["layers"]),
                        f"port {name} is on {pin['layers']}, outside {PIN_LAYERS[0]} to {PIN_LAYERS[-1]}")
 
@@ -267,16 +313,28 @@ def check_layers(design, flow_dir, failures):
         failures.check(all(layer == TOP_SIGNAL_LAYER for layer in highest), f"the flow routes signals up to {highest}")
 
 
-def check_settings(makefile, failures):
+def check_settings(makefile, release, failures):
+    if not failures.check(os.path.isfile(makefile), f"{makefile} is missing"):
+        return
     text = open(makefile).read()
-    settings = dict(re.findall(r"^(PNR_UTILIZATION|PNR_ASPECT) \?= (\S+)", text, re.M))
-    failures.check(math.isclose(float(settings.get("PNR_UTILIZATION", "nan")), UTILIZATION / 100),
-                   f"the flow starts at utilization {settings.get('PNR_UTILIZATION')}")
-    failures.check(math.isclose(float(settings.get("PNR_ASPECT", "nan")), ASPECT),
-                   f"the flow's aspect ratio is {settings.get('PNR_ASPECT')}")
+    if release["utilization"] is not None:
+        settings = dict(re.findall(r"^(PNR_UTILIZATION|PNR_ASPECT) \?= (\S+)", text, re.M))
+        failures.check(math.isclose(float(settings.get("PNR_UTILIZATION", "nan")), release["utilization"] / 100),
+                       f"the flow starts at utilization {settings.get('PNR_UTILIZATION')}")
+        failures.check(math.isclose(float(settings.get("PNR_ASPECT", "nan")), ASPECT),
+                       f"the flow's aspect ratio is {settings.get('PNR_ASPECT')}")
+        return
+
+    # Fixed core
+    size = re.search(r"^COMPACT_CORE_SIZE \?= ([\d.]+) ([\d.]+)\s*$", text, re.M)
+    if not failures.check(size is not None, f"{makefile} sets no COMPACT_CORE_SIZE"):
+        return
+    width, height = float(size.group(1)), float(size.group(2))
+    failures.check(height > 0 and abs(width / height - ASPECT) <= ASPECT_TOLERANCE,
+                   f"the flow's core of {width} x {height} um is not {ASPECT}:1")
 
 
-def check_scan(design, failures):
+def check_scan(design, spread, failures):
     components = design["components"]
     loads = defaultdict(list)
     drivers = {}
@@ -359,7 +417,8 @@ def check_scan(design, failures):
     print(f"scan: {len(scan_flops)} scan flops, chains of {lengths}, {len(plain)} plain flops")
     failures.check(chained == scan_flops, f"{len(scan_flops - chained)} scan flops are in no chain")
     if lengths:
-        failures.check(max(lengths) - min(lengths) <= max(1, max(lengths) // 100), f"chains are unbalanced: {lengths}")
+        allowed = max(1, max(lengths) * spread // 100)
+        failures.check(max(lengths) - min(lengths) <= allowed, f"chains are unbalanced: {lengths}")
 
 
 def main():
@@ -367,9 +426,13 @@ def main():
     parser.add_argument("--floorplan", required=True, help="DEF of the floorplan stage")
     parser.add_argument("--placed", required=True, help="DEF of the placed design")
     parser.add_argument("--flow", default="flow", help="folder of the layout scripts")
+    parser.add_argument("--release", choices=sorted(RELEASES), default="1.0", help="release whose figures apply")
+    parser.add_argument("--settings", help="make include with the starting floorplan "
+                        "(default pnr.mk for 1.0 and compact.mk for 2.0, in the flow folder)")
     parser.add_argument("--global-placement", action="store_true",
                         help="the placed DEF is not legalized yet, so cells may still stand in halos")
     arguments = parser.parse_args()
+    release = RELEASES[arguments.release]
 
     kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
     lefs = [os.path.join(kit, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef")]
@@ -377,20 +440,20 @@ def main():
     sizes, pin_edges = read_lef_sizes(lefs)
 
     failures = Failures()
-    check_settings(os.path.join(arguments.flow, "pnr.mk"), failures)
+    check_settings(arguments.settings or os.path.join(arguments.flow, release["settings"]), release, failures)
     floorplan = read_def(arguments.floorplan)
     floorplan["site"] = sizes["site CoreSite"]
-    check_floorplan(floorplan, sizes, failures)
+    check_floorplan(floorplan, sizes, release, failures)
     placed = read_def(arguments.placed)
     placed["site"] = sizes["site CoreSite"]
     unplaced = [name for name, component in placed["components"].items() if component["place"] is None]
     failures.check(not unplaced, f"{len(unplaced)} instances are not placed")
-    macros = macro_boxes(placed, sizes, failures)
-    if len(macros) == len(SLOTS):
+    macros = macro_boxes(placed, sizes, release["slots"], failures)
+    if len(macros) == len(release["slots"]):
         check_macros(placed, sizes, pin_edges, macros, not arguments.global_placement, failures)
-        check_pins(placed, macros, failures)
+        check_pins(placed, macros, release["pins"], failures)
     check_layers(placed, arguments.flow, failures)
-    check_scan(placed, failures)
+    check_scan(placed, release["chain_spread"], failures)
 
     for failure in failures:
         print(f"FAIL: {failure}")
