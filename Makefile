@@ -33,12 +33,12 @@ SKY130_LIBS = $(SKY130_KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.li
 # Content stamps
 # A stamp is rewritten only when the sha256 of its inputs or its settings
 # change, so a stage reruns on new content and never on a new date alone.
+# Each make writes its own temporary copy, because makes run side by side.
 define content_stamp
 	@mkdir -p $(@D)
 	@test -n "$(DESIGN_FILES)" || { echo "no RTL files listed in $(DESIGN_JSON)"; exit 1; }
-	@sha256sum $(1) > $@.new
-	@echo '$(2)' >> $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+	@new=$@.$$$$.new; sha256sum $(1) > $$new && echo '$(2)' >> $$new && \
+	    if cmp -s $$new $@; then rm -f $$new; else mv -f $$new $@; fi
 endef
 
 FUNC_SDC = constraints/dmsc_func.sdc
@@ -99,6 +99,7 @@ FORCE:
 -include tb/sky130.mk
 include eco/eco.mk
 -include flow/eco.mk
+-include flow/compact.mk
 include scripts/checks.mk
 
 # Landing checks
@@ -106,11 +107,14 @@ include scripts/checks.mk
 SIGNOFF = signoff
 SIGNOFF_CONFIG = signoff/dmsc.toml
 SIGNOFF_ECO_CONFIG = signoff/dmsc_eco1.toml
+SIGNOFF_COMPACT_CONFIG = signoff/dmsc_compact.toml
 SIGNOFF_CORES = 4
 
 .PHONY: ci ci-function ci-layout
 
+# The patched sources are made first, because both halves read them
 ci:
+	$(MAKE) eco-source
 	$(MAKE) -j 2 ci-function ci-layout
 
 ci-function: eco-source
@@ -118,32 +122,46 @@ ci-function: eco-source
 		-j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-function
 	$(SIGNOFF) run $(SIGNOFF_ECO_CONFIG) --only lock,design,bench \
 		-j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-eco
+	$(SIGNOFF) run $(SIGNOFF_COMPACT_CONFIG) --only lock,design \
+		-j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-compact
 
 ci-layout: ci-place
 	$(MAKE) equiv EQUIV_NETLIST=$(PNR_RESULTS)/3_1_global.v
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PNR_RESULTS)/3_1_global.def \
 		-j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-early
+	$(MAKE) compact-ci-place
+	$(SIGNOFF) run $(SIGNOFF_COMPACT_CONFIG) --early $(COMPACT_PNR)/3_1_global.def \
+		-j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-compact-early
 
 # Whole sign-off
-# From a clean checkout: release 1.0's layout to GDS and the release 1.1 ECO
-# on it, the project's own checks on both, then every check of the sign-off
-# command on both configurations, side by side. The feed points must still
-# match the committed ones.
+# From a clean checkout: release 1.0's layout to GDS, the release 1.1 ECO on
+# it and release 2.0's own layout, the project's own checks on each, then
+# every check of the sign-off command on the three configurations, side by
+# side. The feed points must still match the committed ones, and release
+# 1.0's layout its signed-off checksums.
 .PHONY: signoff own-checks power-sources-check
 
-SIGNOFF_FULL_CORES = 7
+SIGNOFF_FULL_CORES = 5
 
-signoff: own-checks eco-own-checks
+signoff: own-checks eco-own-checks compact-own-checks release-1.0-check
 	@mkdir -p $(BUILD)/signoff
 	status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_FULL_CORES) --out $(BUILD)/signoff/dmsc \
 		> $(BUILD)/signoff/dmsc.log 2>&1 & first=$$!; \
 	$(SIGNOFF) run $(SIGNOFF_ECO_CONFIG) -j $(SIGNOFF_FULL_CORES) --out $(BUILD)/signoff/dmsc_eco1 \
 		> $(BUILD)/signoff/dmsc_eco1.log 2>&1 & second=$$!; \
+	$(SIGNOFF) run $(SIGNOFF_COMPACT_CONFIG) -j $(SIGNOFF_FULL_CORES) --out $(BUILD)/signoff/dmsc_compact \
+		> $(BUILD)/signoff/dmsc_compact.log 2>&1 & third=$$!; \
 	wait $$first || status=1; \
 	wait $$second || status=1; \
-	cat $(BUILD)/signoff/dmsc.log $(BUILD)/signoff/dmsc_eco1.log; \
+	wait $$third || status=1; \
+	cat $(BUILD)/signoff/dmsc.log $(BUILD)/signoff/dmsc_eco1.log $(BUILD)/signoff/dmsc_compact.log; \
 	exit $$status
+
+# Release 1.0's layout, byte for byte as signed off
+.PHONY: release-1.0-check
+release-1.0-check: final
+	sha256sum -c flow/release_1.0.sha256
 
 own-checks: final gds check-floorplan power-sources-check
 	$(MAKE) clock-report
@@ -152,5 +170,5 @@ own-checks: final gds check-floorplan power-sources-check
 	$(MAKE) bench-sky130
 
 power-sources-check: $(PNR_RESULTS)/2_floorplan.def
-	python3 scripts/power_sources.py $< -o $(BUILD)/dmsc_power.toml
-	cmp signoff/dmsc_power.toml $(BUILD)/dmsc_power.toml
+	python3 scripts/power_sources.py $< -o $(PNR_RESULTS)/power_sources.toml --target $(POWER_SOURCES_TARGET)
+	cmp $(POWER_SOURCES) $(PNR_RESULTS)/power_sources.toml

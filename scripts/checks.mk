@@ -42,7 +42,10 @@ four-state:
 	  echo "four-state: FAIL: exit $$code, see $(FOUR_STATE_WORK)/run.log"; exit 1; \
 	fi
 
-# Supply feed points of the sign-off, from the floorplan's TopMetal1 straps
+# Supply feed points of the sign-off, from the floorplan's TopMetal1 straps.
+# Each release has its own file; release 1.0's is the default.
+POWER_SOURCES ?= signoff/dmsc_power.toml
+POWER_SOURCES_TARGET ?= power-sources
 .PHONY: power-sources
 power-sources: $(or $(PNR_RESULTS),build/pnr)/2_floorplan.def
-	python3 scripts/power_sources.py $< -o signoff/dmsc_power.toml
+	python3 scripts/power_sources.py $< -o $(POWER_SOURCES) --target $(POWER_SOURCES_TARGET)
