@@ -134,6 +134,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True, help="the routed block's DEF")
     parser.add_argument("-o", "--output", help="the .rst to write; standard output if left out")
+    parser.add_argument("--title", default="DMSC pin positions", help="the page's title")
     args = parser.parse_args()
 
     units, die, texts = read_def(args.def_file)
@@ -149,15 +150,18 @@ def main():
 
     counts = [f"{count} on the {edge} edge" for edge, count in edge_counts.items() if count]
     counts = ", ".join(counts[:-1]) + " and " + counts[-1] if len(counts) > 1 else counts[0]
+    command = f"python3 scripts/pin_table.py --def {args.def_file} -o {args.output or 'FILE'}"
+    if args.title != parser.get_default("title"):
+        command += f" --title '{args.title}'"
     introduction = (
         "This page is generated from the routed block's DEF by ``scripts/pin_table.py``"
-        " (``python3 scripts/pin_table.py --def build/pnr/final.def -o doc/pins.rst``)"
+        f" (``{command}``)"
         " and is not edited by hand. "
         f"The die is {die_width:,.2f} x {die_height:,.2f} um, and every position below is"
         " the centre of a pin shape in um from the lower left corner of the die. "
         f"The block has {len(pins)} signal pins, {counts}. Each pin shape reaches the die edge."
     )
-    lines = ["DMSC pin positions", "==================", ""]
+    lines = [args.title, "=" * len(args.title), ""]
     lines += textwrap.wrap(introduction, 78, break_on_hyphens=False, break_long_words=False)
     lines.append("")
     size_rows = [[layer, f"{width:.2f} x {height:.2f}",
