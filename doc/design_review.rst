@@ -7,7 +7,10 @@ more cases (S1 to S3), and a review of the signed-off block a fourth (S4),
 which changed the RTL after its freeze. The plan of release 1.1, the
 COLOUR_OFF register added by ECO, was reviewed twice: once as a plan (E1 to
 E5), and once more with the interface page and the detailed ECO plan before
-the ECO was run (E6 to E8). Each finding below names the failing case, its
+the ECO was run (E6 to E8). The plan of release 2.0, the compact outline, was
+reviewed as a plan (C1 to C10), and its derivation in the specification was
+read once more, with the layout scripts and checks, before the first layout
+(D1 to D11). Each finding below names the failing case, its
 severity, the change made to the specification and the bench run, assertion
 or flow run that covers it. Bench runs are named by their ``+test=`` value.
 
@@ -243,3 +246,163 @@ or flow run that covers it. Bench runs are named by their ``+test=`` value.
      - Each new flop joins the nearest chain among those that are shortest at
        that moment, so the chains end at 630 and 629. The plan now says so.
      - the floorplan check and the scan shift simulation on the ECO layout
+   * - C1
+     - The floorplan check held utilization to 53% within a point and took
+       its slots and pin regions from release 1.0's boxes, so it failed
+       every 2.0 floorplan.
+     - moderate
+     - The check reads slots, utilization, aspect, pin regions, die bound and
+       chain balance per release (``--release``), with 1.0's as default.
+       For 2.0 the die bound replaces the starting utilization.
+     - the floorplan check on both layouts in ``make signoff``, and seen to
+       fail on 2.0's floorplan read with 1.0's figures (run 16)
+   * - C2
+     - A density read at placement passes an arrangement that the plan
+       rejects, because the placer spreads cells into channels and the
+       other band.
+     - moderate
+     - Each floorplan is judged by planned load (measured unit areas over
+       placeable area, against release 1.0's band S worked the same way)
+       and at placement by each unit's share of cells inside its region
+       (``scripts/region_load.py``).
+     - the specification's section "Release 2.0: compact outline", and the
+       region figures of each floorplan tried (run 16)
+   * - C3
+     - Band S can't keep both the line and the tile memories at 2.0's size,
+       and the new crossings were not counted.
+     - moderate
+     - The tile memories, the solver and the sharpener move to band N; the
+       specification counts the 292 nets that cross regions against the
+       934 vertical tracks of the two channels.
+     - global route with no overflow (run 16), and the crossing table
+   * - C4
+     - The 2.0 die bound would sit in an editable configuration.
+     - moderate
+     - The bound is 2.0's own goal in ``signoff/dmsc_compact.toml``; the
+       locked limits keep release 1.0's bound. It is quoted in the release
+       notes.
+     - the release bars of 2.0 (run 17)
+   * - C5
+     - Locking ``tb/`` alone left release 1.1's bench open through its
+       patches and the model.
+     - moderate
+     - The bench code, the model, the run list and the release 1.1 bench
+       and model patches are locked together; nothing in them changed.
+     - the lock check of all three configurations (run 17)
+   * - C6
+     - The plan's die example was over the bound, and its free-area density
+       counted halos twice.
+     - minor
+     - Core 2,727.84 x 1,704.78 um, die 2,748.00 x 1,727.46 um (4,747,060
+       um2), derived in the specification.
+     - the floorplan check's die figure and the sign-off's die goal (run 17)
+   * - C7
+     - Release 1.0's feed points fall outside the 2.0 die.
+     - minor
+     - 2.0 has its own feed points, generated from its floorplan
+       (``signoff/dmsc_compact_power.toml``, ``make compact-power-sources``),
+       and ``make signoff`` compares them with a fresh copy.
+     - the power-sources comparison in ``make signoff`` and the IR check of
+       2.0 (run 17)
+   * - C8
+     - "Setup within 0.3 ns of 1.0's" would also reject a better floorplan.
+     - minor
+     - The bar is setup slack of at least +0.7 ns at slow at global route.
+     - the global-route figures of each floorplan (run 16)
+   * - C9
+     - The judging left out the memory clock lead.
+     - minor
+     - The lead at both corners is read after the tree, and 2.0 aims at
+       1.15 and 0.50 ns (1.05 and 0.45 in 1.0) for more margin after
+       routing.
+     - the tree stage's lead report (run 16) and the clock report on the
+       routed layout (run 17)
+   * - C10
+     - The units' cell estimates were low.
+     - minor
+     - The regions' loads use the measured units of release 1.1's netlist.
+     - the specification's load table
+   * - D1
+     - No budget for the paths that the new arrangement makes longer: tile0's
+       read data to the solver, the pan delay output to the sharpener and
+       the statistics writes to row A, 1 to 1.5 mm each. At 0.4 to 0.6 ns a
+       buffered millimetre the first two land near the +0.7 ns bar.
+     - major
+     - The specification budgets the three flows ("Longer paths") and names
+       them as the paths to read first at global route.
+     - the global-route timing of each floorplan (run 16: +0.921 ns, worst
+       endpoint a pan macro's ``A_MEN``)
+   * - D2
+     - "292 crossings in 934 tracks" assumed that both channels share the
+       load. By the short way the channel between W and M carries about
+       265 of its 467 tracks, and the mouths, full in release 1.0, were not
+       counted.
+     - moderate
+     - The crossing table gives each flow its channel and each channel its
+       share, and the mouths are read in the congestion map.
+     - global route without overflow and the congestion report of each
+       floorplan (run 16: tightest gcell 92%, no gcell over capacity)
+   * - D3
+     - The flows along band S (line macros across the whole width, pan1 to
+       pan3 on a shared bus) were new and not counted.
+     - moderate
+     - The specification counts them against band S's Metal3 and Metal5
+       tracks.
+     - global route without overflow (run 16)
+   * - D4
+     - Band N in column W is 185 um high and faces tile0 and pan0, whose
+       traffic leaves it eastward.
+     - moderate
+     - The specification counts that traffic against Metal3 in the band and
+       Metal5 over both macros. The placement left that band sparse.
+     - global route without overflow, and the placement picture (run 16)
+   * - D5
+     - The unit script put the 96 output data registers into the clock
+       multiplexer, so region S carried 6,096 um2 that belong at the east
+       pins, in both releases' figures.
+     - moderate
+     - The top level's output registers are a unit of their own (``top``),
+       planned in region N and judged; both releases' loads were worked
+       again.
+     - ``scripts/region_load.py`` on both floorplans (run 16)
+   * - D6
+     - The lead margin of about 130 ps was an estimate from release 1.0's
+       loss, the figure for ``A_MEN`` assumed a 0.90 ns lead, and the fast
+       margin was not stated.
+     - moderate
+     - The specification marks the margin as an expectation, corrects the
+       ``A_MEN`` budget to 7.57 ns at the aim, and the leads are measured
+       at both corners after the tree and on the routed layout.
+     - the clock report (run 16: 1.152 ns at slow, 0.515 ns at fast)
+   * - D7
+     - The crossing table left out the scan links and the clock tree, and
+       16 of the 76 statistics nets are constant.
+     - minor
+     - Rows for scan and clock, and the constant bits noted.
+     - the crossing table
+   * - D8
+     - Arithmetic: 224 um, not 183, over the least core height; 50 rows, not
+       51, in band S; rows B and C 41.54 um apart once snapped; 330 Metal4
+       tracks, not 331; the straps' via stacks take tracks too.
+     - minor
+     - Corrected.
+     - the floorplan stage's own figures (run 16)
+   * - D9
+     - The regions' loads were worked by hand, and "88%" mixed methods.
+     - minor
+     - The load table is ``scripts/region_load.py``'s output on both
+       floorplans, and the text compares like with like.
+     - run 16
+   * - D10
+     - The 2.0 configuration named a feed-point file that did not exist, so
+       CI's lock and design run on it would fail.
+     - moderate
+     - The file is generated from 2.0's floorplan and committed with the
+       configuration, and ``make signoff`` compares it with a fresh copy.
+     - CI and ``make signoff`` (run 17)
+   * - D11
+     - The macro script checked the requested band height, not the one
+       snapped to the rows.
+     - minor
+     - It checks the snapped heights of both bands.
+     - the floorplan stage (run 16)

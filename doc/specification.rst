@@ -721,6 +721,273 @@ nets whose wires differ                    about  the sign-off's count on a tria
 The bounds are 400 added cells (361 counted), 190 removed (181), no moved or
 resized cell, and 1,100 nets whose wires differ.
 
+Release 2.0: compact outline
+----------------------------
+
+Release 2.0 is release 1.1's function, the same netlist synthesized from the
+patched sources, laid out anew on a die of at most 4,750,000 um2, 15% below
+release 1.0's 5,592,242 um2. The ratio stays 1.6:1, and every interface
+keeps its edge, its port names, its clocks and its modes. For 2.0 this die
+bound replaces the 53% starting utilization. The flow of release 1.0 stays
+as it is; 2.0 has its own macro slots, pins, memory clock lead and feed
+points (``flow/compact.mk``). The figures below are derived from the macro
+sizes, the kit's tracks and release 1.1's synthesized netlist. They are the
+plan; the layout's own figures are in the run records.
+
+Why 1.0's arrangement does not shrink
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In release 1.0 band S carries the decoder, the infill, the statistics, the
+tile memory's control and the solver, 0.406 mm2 of cells by release 1.0's
+netlist, and faces six macros (three line and three tile macros). On a core
+8% lower and 8% narrower its rows shrink while its load stays. Worked by the
+method of the load table below, from the slot geometry, region S of that
+arrangement would be loaded to about 69% of its placeable rows (81% of its
+band), against 41% (51%) in release 1.0; the plan counts about 88% of the
+band's rows alone. A unit moved to the other band, or a memory group split,
+adds crossings that 1.0 does not have. So the floorplan is designed again
+from the data flow.
+
+Arrangement
+~~~~~~~~~~~
+
+The largest flows of the block are the tile memory's solver port (coefficient
+reads and writes, 283 wires) and its sharpener port (143 wires). Both stay
+inside one region if the tile memories, the solver and the sharpener share a
+band. The line macros serve only the infill, and three pan macros serve only
+the pan delay's control. So:
+
+===============  ===========  ================  ========  ========  ========
+row              orientation  pins face         W         M         E
+===============  ===========  ================  ========  ========  ========
+A (north edge)   R0 (N)       south, band N     tile0     tile1     tile2
+B                MX (FS)      north, band N     pan0      free      free
+C                R0 (N)       south, band S     pan1      pan2      pan3
+D (south edge)   MX (FS)      north, band S     line0     line1     line2
+===============  ===========  ================  ========  ========  ========
+
+Region N holds the tile memory's control, the solver, the sharpener, the
+output registers and pan0's read register; region S holds the decoder, the
+infill, the statistics and the pan delay's control. Rows B and C stand back
+to back in column W, 40 um apart, as in release 1.0. The free slots B M and
+B E open band N down to row C, so the solver and the sharpener have 563 um
+of height there, beside the east pins. A fourth pan macro can only go to row
+B, because rows C and D have no slot left; it faces band N, and its port is
+the one memory port that crosses regions.
+
+Minimum core and outline
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Across, the three macros of a row take 2,353.44 um, and two channels of at
+least 80 um between 40 um halos add 320 um: at least 2,673.44 um. Down, rows
+A to C are 336.46 um and row D 191.34 um, 1,200.72 um in all, the gap between
+B and C adds 40 um, and two bands of at least 120 um between macro edges (two
+halos and 40 um of rows, for the pin registers of the macros that face them)
+add 240 um: at least 1,480.72 um. At 1.6:1 the width governs, so the least
+core is 2,673.44 x 1,670.90 um, 4.467 mm2, and the least die with the flow's
+margins (10.08 um and 11.34 um a side) is 4.562 mm2.
+
+We take the plan's example, which keeps 54 um of width over the least for
+the channels and 224 um of height over the least for the bands:
+
+================  ========================  ==========  ================
+item              size (um)                 area (um2)  note
+================  ========================  ==========  ================
+core              2,727.84 x 1,704.78       4,650,367   5,683 sites x 451 rows
+die               2,748.00 x 1,727.46       4,747,060   bound 4,750,000
+macros                                      2,297,930
+cells (1.1)                                 608,423     as scan flops
+start                                       62.5%       cells and macros
+================  ========================  ==========  ================
+
+Columns W and E sit on the core's west and east edges and column M halfway,
+which leaves two channels of 187.04 um between macros (107.04 um clear of
+the halos). Row D sits on the south edge and row A under the north edge. Band
+S gets 273.6 um between the line and pan macros (50 rows between the halos),
+because it runs the full width and carries four units. Rows B and C stand
+41.54 um apart once snapped to the rows. Band N gets the rest: 185.18 um
+between pan0 and tile0 in column W (27 rows between the halos), and 563.18 um
+between row C and row A in columns M and E. Above row A, 3.74 um of core stay
+empty, less than a row.
+
+Planned load of each region
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The regions split at the middle of the gap between rows B and C. A region's
+placeable area is its cell rows between the halos; its channel part lies
+beside macros, with a macro on either side, and the rest is band. The cell
+area of each unit is measured on release 1.1's synthesized netlist, with
+flops counted as the scan flops that replace them, by instance name, and a
+cell that synthesis named anew joins the unit of its loads
+(``scripts/unit_areas.py``). The output registers of the top level are a unit
+of their own. ``scripts/region_load.py`` works the regions from a floorplan;
+the figures below are its output on 2.0's floorplan (run 16) and on release
+1.0's. The statistics read the infill's tile sums and write the tile
+memories, so they sit where those two flows meet, at the mouth of the channel
+between M and E, in either region. Their cells count in region S here.
+
+====================================  =========  ==========
+unit (release 1.1 netlist)            region     cells um2
+====================================  =========  ==========
+solver                                N          221,872
+sharpener                             N          135,525
+tile memory control                   N          27,425
+output registers and colour gates     N          7,332
+pan0's read register                  N          4,090
+infill                                S          115,454
+pan delay control, pan1 to pan3       S          56,929
+decoder                               S          32,623
+statistics                            S or N     7,027
+clock multiplexer, reset              S          147
+====================================  =========  ==========
+
+==================================  ==========  ==========  ==========  ==========
+region (um2)                        placeable   band        cells       load,
+                                                                        band alone
+==================================  ==========  ==========  ==========  ==========
+release 2.0 region S                650,901     538,118     212,180     33% (39%)
+release 2.0 region N                1,083,206   1,011,508   396,243     37% (39%)
+release 1.0 region S                996,276     803,271     406,435     41% (51%)
+==================================  ==========  ==========  ==========  ==========
+
+Release 1.0's band S counts the pockets over the short line macros as band.
+The plan quotes about 57% for it, worked another way; by the method here it
+is 51% on its band alone. Both 2.0 regions plan below 1.0's band S by every
+measure, so the spread that the placer needed in release 1.0 is there in 2.0
+too, and neither region leans on its channels.
+
+Crossing flows
+~~~~~~~~~~~~~~
+
+Every flow between the regions, counted from the module ports of the top
+level (release 1.1's patched RTL), with the channel that its shortest way
+takes. The decoder sits at the west pins and pan0 in column W, so their
+flows take the channel between W and M.
+
+=============================================  =====  =======  =========================
+flow                                           nets   channel  from, to
+=============================================  =====  =======  =========================
+pan0's port (request, write, address, write    140    W-M      pan delay control to pan0
+data, read data)
+frame and line number, line start,             46     W-M      decoder to solver,
+``var_epsilon``, ``colour_off``                                sharpener, output registers
+``stat_err`` sources                           3      W-M      decoder to output registers
+statistics writes (write, macro, address,      76     W-M      statistics to tile memory
+data; 16 data bits are constant)
+pan delay output (valid, data)                 25     M-E      pan delay to sharpener
+internal reset, scan enable                    2      both     buffer trees
+scan chain links                               about  both     chains stitched by place
+                                               10
+clock: register tree branches, four memory     about  M-E      root at the south pins
+lead chains (tile0 to tile2, pan0)             10
+all                                            about
+                                               312
+=============================================  =====  =======  =========================
+
+Column W has no way between the regions (row C and row B stand back to back),
+and columns W and E reach the core's edges, so every crossing runs up one of
+the two channels, beside row C, on the vertical layers. Metal2 and Metal4
+have 389 tracks each across a 187.04 um channel at 0.48 um. After the
+router's adjustments (Metal2 keeps 35%, Metal4 85%) a channel has 136 + 330 =
+466 tracks, less about a tenth for the via stacks of the TopMetal1 straps.
+The channel between W and M carries about 270 crossings, 58% of its tracks,
+and the channel between M and E about 40, 9%. Where the statistics sit at
+the channel's mouth rather than in band S, their 118 input nets from the
+infill cross in place of the 76 writes, and the channel between W and M
+comes to about 67%. The rest is left to the channels' own cells. The mouths,
+where a channel meets a band and the crossing nets turn onto Metal3, are
+the places to read in the global route's congestion map: in release 1.0 the
+mouth of the channel between M and E ran at full capacity until the placer
+was made routability-driven (run 9), which 2.0's flow keeps. In release 1.0
+about 220 nets crossed between the bands through two channels of 305 um.
+
+Inside band N, column W is 185.18 um high and faces both tile0 and pan0. Its
+traffic to the east (tile0's read data and write port, and pan0's port from
+the channel) is about 350 to 450 nets. Metal3 gives 220 tracks there after
+adjustment, and Metal5 over tile0 and pan0, which runs west to east, about
+510 each, so the band's east-west runs have about 1,240 tracks.
+
+Inside band S, the line macros span the whole width, and pan1 to pan3 share
+a 74-bit write and address bus and give 3 x 64 read data nets. These run
+west to east along the band, which has 325 Metal3 tracks after adjustment and
+about 550 on Metal5 over the line and pan macros.
+
+No flow has to cross a macro. Metal5 runs west to east and is the only
+signal layer over a memory; over a 1024x64 macro it has 801 tracks at 0.42
+um, of which the memory's supply straps take about a quarter and the router's
+adjustment 15% of the rest, about 510.
+
+Longer paths
+~~~~~~~~~~~~
+
+The new arrangement makes three flows longer. tile0's read data reaches the
+solver over 1 to 1.5 mm (worst solver path in release 1.0: +1.30 ns), the pan
+delay output reaches the sharpener from band S over about 1.5 mm (+1.51 ns
+from the same register in 1.0), and the statistics writes reach row A over
+1.3 to 1.5 mm (+2.56 ns). At about 0.4 to 0.6 ns a buffered millimetre at
+slow, the first two come out near +0.7 ns, the bar at global route, so they
+are the paths to read first in each floorplan's timing report. Every one of
+them starts at a register and ends at one, with no logic on the long wire, so
+the repair can buffer it without touching the logic.
+
+Pins, grid and feed points
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The pins stay on their 1.0 edges, each between the macros that bound its
+region, 10 um in from their corners:
+
+==============================  =====  ================================  ====
+ports                           edge   position (um from the die's       pins
+                                       south-west corner)
+==============================  =====  ================================  ====
+``s_axis_*``                    west   band S, y 212.68 to 466.28        27
+``m_axis_*``, ``stat_err``      east   band N, y 822.74 to 1,365.92      102
+clocks, ``rst_n``, ``scan_*``   south  between D M and D E,              21
+                                       x 1,776.08 to 1,943.12
+==============================  =====  ================================  ====
+
+The east pins now face the free slot B E and band N, where the sharpener and
+the output registers are; 102 pins at two tracks apart take 86 um of the 543
+um.
+
+The power grid is release 1.0's (above): Metal1 rails, TopMetal1 straps 4.0
+um wide every 100 um as the block's supply pins, and Metal5 straps over each
+memory. The chip's TopMetal2 rails feed the straps where they cross them,
+every 200 um along each strap, so the feed points follow the new outline and
+2.0 has its own list (``signoff/dmsc_compact_power.toml``, generated from
+2.0's floorplan). Release 1.0's list would put feed points outside the 2.0
+die.
+
+Memory clock lead
+~~~~~~~~~~~~~~~~~
+
+The clock root stays at the south pins, in the channel between columns M and
+E. The lead chains of the tile macros and of pan0 now run up to rows A and
+B, about 1,300 um up and up to about 1,500 um across, with a buffer every 300
+um, as in release 1.0. Release 1.0's tree aimed at 1.05 ns at slow and 0.45
+ns at fast; its routed layout leads by 0.830 ns and 0.403 ns (clock report,
+functional mode), 30 ps and 53 ps over the limits of 0.80 and 0.35 ns.
+Release 2.0's tree aims at 1.15 ns and 0.50 ns. As in release 1.0 the fast
+aim binds, and the tree needs 13 delay buffers under its root, against 12.
+We expect the routed leads to come out about 0.1 ns over release 1.0's, so
+that at least 100 ps stay at each corner; run 16 measures them. The lead
+stays under 2 ns, where a fast read would race its capture register. The
+input side pays for it: a path into ``A_MEN`` keeps 9.8 - 0.30 - 1.15 - 0.37
+- 0.41 = 7.57 ns for logic and wire at the aim, and about 7.4 ns at the
+largest lead that the chains give.
+
+Judging a floorplan
+~~~~~~~~~~~~~~~~~~~
+
+Each floorplan is judged at global placement and global route, before any
+detailed route: no overflow at global route; at least 80% of each unit's
+cell area inside its planned region (the clock multiplexer and the reset
+synchronizer, which drive the whole block, are not judged); setup slack at
+slow of at least +0.7 ns at global route; and after the tree the memory
+clock lead at both corners above the limits with the margin above. A
+floorplan that misses is changed at its cause, and the reason goes into the
+run record.
+
 Reference model
 ---------------
 
