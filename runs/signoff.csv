@@ -13,6 +13,19 @@ dmsc,setup_slack_ns,1.30054
 dmsc,synth_cells,35683
 dmsc,timed_endpoints,28198
 dmsc,wire_length_um,2.83531e+06
+dmsc_compact,bench_latency_extra_clocks,58
+dmsc_compact,bench_pixels_per_clock,2
+dmsc_compact,cell_area_um2,680231
+dmsc_compact,core_area_um2,4.65037e+06
+dmsc_compact,die_area_um2,4.74706e+06
+dmsc_compact,excepted_endpoints,0
+dmsc_compact,exceptions,3
+dmsc_compact,hold_slack_ns,0.113623
+dmsc_compact,period_ns,9.8
+dmsc_compact,power_mw,50.4671
+dmsc_compact,setup_slack_ns,1.42876
+dmsc_compact,synth_cells,35358
+dmsc_compact,wire_length_um,3.13214e+06
 dmsc_eco1,bench_latency_extra_clocks,58
 dmsc_eco1,bench_pixels_per_clock,2
 dmsc_eco1,cell_area_um2,689922
