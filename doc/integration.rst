@@ -8,10 +8,17 @@ are on three edges, its supply pins are TopMetal1 straps, and it leaves
 TopMetal2 to the chip. The ports and their behaviour are specified in
 *DMSC interface*.
 
+Releases 1.0 and 1.1 share one outline, pins and supply, which the sections
+from "Outline" to "Clocks" give. Release 2.0 has the same function as release
+1.1 on a smaller die, with the same ports on the same edges but at new
+positions; its outline, pins, feed points and clock arrivals are in the
+section "Release 2.0". Port timing, reset, programming and scan are the same
+for all three.
+
 Outline
 -------
 
-The outline is fixed. It was derived at RTL freeze from the measured cell
+The outline of releases 1.0 and 1.1 is fixed. It was derived at RTL freeze from the measured cell
 area (*DMSC specification*, section "Outline"). The core is 1.6:1 at 53%
 utilization of 609,655 um2 of cells, counted with scan flops, and 2,297,930
 um2 of macros. The margins are whole sites (0.48 um) across and whole rows
@@ -241,14 +248,78 @@ A test runs as follows:
 ``rst_n`` must be low across every change of ``scan_mode``, because the reset
 bypass switches then (*DMSC specification*, section "Scan").
 
+Release 2.0
+-----------
+
+Release 2.0 lays release 1.1's netlist out anew on a die 15% smaller
+(*DMSC specification*, section "Release 2.0: compact outline"). The chip must
+take its new abstract, because the outline, the pin positions and the feed
+points change. The margins are those of release 1.0.
+
+=====================  ===================  ========================================
+item                   size (um)            position (um)
+=====================  ===================  ========================================
+die                    2,748.00 x 1,727.46  (0, 0) to (2,748.00, 1,727.46),
+                                            4,747,060 um2
+core                   2,727.84 x 1,704.78  (10.08, 11.34) to (2,737.92, 1,716.12)
+=====================  ===================  ========================================
+
+The ports keep their edges, layers and names:
+
+=============================  =====  ======  ====  ==============================
+ports                          edge   layer   pins  pin centres along the edge (um)
+=============================  =====  ======  ====  ==============================
+``s_axis_*``                   west   Metal3  27    y = 233.5 to 348.6
+``m_axis_*``, ``stat_err``     east   Metal3  102   y = 823.2 to 1,198.7
+clocks, ``rst_n``, ``scan_*``  south  Metal2  21    x = 1,777.0 to 1,943.0
+=============================  =====  ======  ====  ==============================
+
+Every pin is listed in *DMSC pin positions, release 2.0*, generated from the
+layout's DEF (run 16).
+
+The supply straps are as in release 1.0, 4 um TopMetal1 straps of
+alternating nets 50 um apart, over the smaller core. The feed points follow
+the same rule, a crossing at least every 200 um along each strap, and are
+listed in ``signoff/dmsc_compact_power.toml``:
+
+========  ========================  ======  =======================  ===========
+net       strap centres, x (um)     straps  rail centres, y (um)     feed points
+========  ========================  ======  =======================  ===========
+``VSS``   35.08 + 100 n, n = 0..27  28      161.1 + 200 k, k = 0..7  224
+``VDD``   85.08 + 100 n, n = 0..26  27      61.1 + 200 k, k = 0..8   243
+========  ========================  ======  =======================  ===========
+
+Release 1.0's feed points do not fit this die, and a chip grid at release
+1.0's rail positions feeds release 2.0 only where its rails cross the smaller
+block.
+
+The clock tree is built as in release 1.0, with a longer lead of the memory
+clocks. The late arrivals at the register clock pins, with the routed
+parasitics (``make compact-clock-report``, run 16):
+
+======  ======  ===========  ===========  ===========  ===========
+mode    corner  min (ns)     mean (ns)    max (ns)     spread (ns)
+======  ======  ===========  ===========  ===========  ===========
+func    slow    3.014        3.136        3.298        0.284
+func    fast    1.370        1.421        1.500        0.130
+shift   slow    3.027        3.149        3.311        0.284
+shift   fast    1.405        1.456        1.535        0.130
+======  ======  ===========  ===========  ===========  ===========
+
+The memories' clocks arrive at 1.51 to 1.59 ns at slow and 0.68 to 0.71 ns at
+fast, and lead their driving registers by at least 1.151 ns and 0.515 ns.
+The views of release 2.0 carry the arrivals in their arcs, and its
+stand-alone SDCs give the port delays measured on its own tree.
+
 Views
 -----
 
-``make views`` writes the hand-off views of release 1.1, from the ECO's
-layout, into ``build/views/`` and checks them. ``make views-1.0`` does the
-same for release 1.0 into ``build/views_1.0/``. Both releases have the same
-outline, pins and supply, so only the netlist, parasitics, timing models and
-GDS differ.
+``make views`` writes the hand-off views of release 2.0 into
+``build/views/`` and checks them. ``make views-1.1`` does the same for
+release 1.1, from the ECO's layout, into ``build/views_1.1/``, and ``make
+views-1.0`` for release 1.0 into ``build/views_1.0/``. Releases 1.0 and 1.1
+have the same outline, pins and supply, so only their netlist, parasitics,
+timing models and GDS differ; release 2.0 differs in all its views.
 
 =============================  ==================================================
 view                           content

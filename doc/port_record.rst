@@ -119,6 +119,30 @@ smaller than 1.0's although they hold more. The IHP layout of release 1.1 is
 not this netlist but release 1.0's layout with the ECO on it (*DMSC
 specification*, "Release 1.1 ECO").
 
+Release 2.0 lays this same IHP netlist out anew on the compact outline, so
+its synthesized counts are those of the table above, beside the same sky130
+reference of the patched RTL. The layout swaps every flop for its scan twin
+and adds the clock tree, the repair buffers, the ties beside their loads and
+the antenna diodes. The routed netlists of releases 1.0 and 2.0 (fill left
+out) compare as follows (run 16 for 2.0, the rebuilt release 1.0 layout of
+the same session for 1.0):
+
+=============  ================  ================  ================  ================
+kind           1.0 instances     1.0 area (um2)    2.0 instances     2.0 area (um2)
+=============  ================  ================  ================  ================
+macros         10                2,297,930.2       10                2,297,930.2
+flops          5,032             319,851.5         5,037             320,063.8
+clock gates    49                1,511.4           49                1,511.4
+ties           1,887             13,695.1          1,890             13,716.9
+buffers        5,029             52,984.1          4,851             51,133.4
+logic          31,099            296,799.6         31,072            291,840.8
+diodes         598               3,255.0           361               1,965.0
+cells only     43,694            688,096.7         43,260            680,231.3
+=============  ================  ================  ================  ================
+
+Release 2.0 has 178 fewer buffers and 237 fewer antenna diodes than release
+1.0, and 0.70 mm2 less filler. Its sky130 reference is not laid out.
+
 Netlist simulation
 ------------------
 

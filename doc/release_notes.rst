@@ -1,6 +1,55 @@
 DMSC release notes
 ==================
 
+Release 2.0
+-----------
+
+Release 2.0 is release 1.1's function, COLOUR_OFF included, laid out anew on
+a die 15% smaller, so that the image processor's four blocks take less of
+the chip. The netlist is the same synthesis of release 1.1's sources; the
+ports, clocks, modes, timing budgets and every limit of release 1.0 stay.
+
+Footprint change
+~~~~~~~~~~~~~~~~
+
+The chip must take release 2.0's abstract and feed points. Its outline, its
+pin positions and the positions of its supply straps change, so it is not a
+drop-in replacement for release 1.0 or 1.1, hence the major number.
+
+=====================  ==================================  ==================================
+item                   releases 1.0 and 1.1                release 2.0
+=====================  ==================================  ==================================
+die                    2,982.72 x 1,874.88 um,             2,748.00 x 1,727.46 um,
+                       5,592,242 um2                       4,747,060 um2 (bound 4,750,000)
+core                   2,962.56 x 1,852.20 um              2,727.84 x 1,704.78 um
+``s_axis_*`` pins      west, y = 546.0 to 567.8 um         west, y = 233.5 to 348.6 um
+``m_axis_*``,          east, y = 1,302.8 to 1,391.9 um     east, y = 823.2 to 1,198.7 um
+``stat_err`` pins
+clock, reset and       south, x = 1,894.1 to 2,127.4 um    south, x = 1,777.0 to 1,943.0 um
+test pins
+supply straps          VSS 30, VDD 29, TopMetal1,          VSS 28, VDD 27, TopMetal1,
+                       every 100 um                        every 100 um
+feed points            ``signoff/dmsc_power.toml``         ``signoff/dmsc_compact_power.toml``
+=====================  ==================================  ==================================
+
+The layers of the pins and straps, the free TopMetal2 and the clock
+definitions are unchanged. The memory clocks lead their driving registers by
+more than in release 1.0, and the insertion delay at the registers is about
+0.08 ns shorter at slow (*DMSC integration notes*, section "Release 2.0").
+The die bound of 4,750,000 um2 is release 2.0's own target, checked by its
+sign-off configuration; the locked limits keep release 1.0's bound.
+
+The memories are placed anew: the three tile memories in the north row, one
+pan delay memory and two free slots in the second, the other three pan
+delay memories in the third and the three line memories in the south row
+(*DMSC specification*, section "Release 2.0: compact outline").
+
+Hand-off changes in release 2.0:
+
+* ``make views`` builds release 2.0's views, ``make views-1.1`` those of
+  release 1.1 and ``make views-1.0`` those of release 1.0.
+* *DMSC pin positions, release 2.0* lists every pin of the new layout.
+
 Release 1.1
 -----------
 
