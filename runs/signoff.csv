@@ -25,6 +25,7 @@ dmsc_compact,period_ns,9.8
 dmsc_compact,power_mw,50.4671
 dmsc_compact,setup_slack_ns,1.42876
 dmsc_compact,synth_cells,35358
+dmsc_compact,timed_endpoints,28231
 dmsc_compact,wire_length_um,3.13214e+06
 dmsc_eco1,bench_latency_extra_clocks,58
 dmsc_eco1,bench_pixels_per_clock,2
