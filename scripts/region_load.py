@@ -9,8 +9,9 @@ side in the same row; the rest is band. The planned load is the cell area of
 the units that the release plans for the region over its placeable area, and
 over its band alone. Units are found by instance name, and a cell that the
 synthesis named anew joins its loads' or drivers' unit (scripts/unit_areas.py).
-With a placed layout, each unit's share of cell area whose origin lies inside
-its planned region is given too, and a share under --min-share fails.
+With a placed layout, the cell area that stands in each region and each
+unit's share of cell area whose origin lies inside its planned region are
+given too, and a share under --min-share fails.
 """
 import argparse
 import collections
@@ -109,6 +110,7 @@ def main():
         placed = {name.replace("\\", ""): component for name, component in placed.items()}
     unit_area = collections.Counter()
     inside = collections.Counter()
+    placed_area = collections.Counter()
     unknown = 0
     for index, (name, cell, pins) in enumerate(instances):
         # Fill and the router's antenna diodes belong to no unit
@@ -127,17 +129,22 @@ def main():
             if component is None or component["place"] is None:
                 sys.exit(f"region_load: {name} is not placed in {args.placed}")
             y = component["place"][1] + row_height / 2
-            if ("N" if y >= split else "S") == plan[unit]:
+            standing = "N" if y >= split else "S"
+            placed_area[standing] += cell_area
+            if standing == plan[unit]:
                 inside[unit] += cell_area
 
     print(f"region_load: release {args.release}, regions split at y {split:.2f} um, {unknown} cells of no unit")
     print(f"{'region':6} {'placeable um2':>13} {'band um2':>10} {'channel um2':>11} {'cells um2':>10} "
-          f"{'load %':>6} {'band load %':>11}")
+          f"{'load %':>6} {'band load %':>11}" + (f" {'placed um2':>10} {'placed %':>8}" if placed is not None else ""))
     for region in ("S", "N"):
         cells = sum(value for unit, value in unit_area.items() if plan[unit] == region)
         band, channel = area[(region, "band")], area[(region, "channel")]
-        print(f"{region:6} {band + channel:13,.0f} {band:10,.0f} {channel:11,.0f} {cells:10,.0f} "
-              f"{100 * cells / (band + channel):6.1f} {100 * cells / band:11.1f}")
+        line = (f"{region:6} {band + channel:13,.0f} {band:10,.0f} {channel:11,.0f} {cells:10,.0f} "
+                f"{100 * cells / (band + channel):6.1f} {100 * cells / band:11.1f}")
+        if placed is not None:
+            line += f" {placed_area[region]:10,.0f} {100 * placed_area[region] / (band + channel):8.1f}"
+        print(line)
     print(f"{'unit':20} {'region':6} {'cells um2':>10}" + (f" {'inside %':>8}" if placed is not None else ""))
     for unit in sorted(unit_area, key=lambda u: -unit_area[u]):
         line = f"{unit:20} {plan[unit]:6} {unit_area[unit]:10,.0f}"
