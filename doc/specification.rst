@@ -851,8 +851,9 @@ release 1.0 region S                996,276     803,271     406,435     41% (51%
 ==================================  ==========  ==========  ==========  ==========
 
 Release 1.0's band S counts the pockets over the short line macros as band.
-The plan quotes about 57% for it, worked another way; by the method here it
-is 51% on its band alone. Both 2.0 regions plan below 1.0's band S by every
+On its synthesized netlist its band is loaded to 51%; on its routed layout,
+whose netlist adds the clock tree, the repair buffers and the ties, the same
+method gives 56.5%, the plan's figure of about 57%. Both 2.0 regions plan below 1.0's band S by every
 measure, so the spread that the placer needed in release 1.0 is there in 2.0
 too, and neither region leans on its channels.
 

@@ -43,6 +43,15 @@ run  commit   stage reached         WNS (ns)           TNS (ns)  hold (ns)  over
 15   6c7d996  release 1.1:           --                 --        --         --                  --   run 14's build; 6 registers
               equivalence check                                                                      undecided, as run 14
               alone, tried again
+16   6cf838d  release 2.0: two       +0.921 and +0.764  0         +0.100     0                   0    680,231 um2 of cells, 64.0%
+     to       lead aims judged at    (at global route)                                               of a 4,747,060 um2 die
+     34c680c  global route; whole
+              sign-off, PASS but
+              record
+17   c3afda5  release 2.0: whole     +1.429             0         +0.114     0                   0    680,231 um2 of cells, 64.0%;
+              sign-off of the three                                                                  1.0 and 1.1 as run 14
+              releases, release
+              bars, views
 ===  =======  ====================  =================  ========  =========  ==================  ===  ============================
 
 Records: ``001_synthesis.rst`` (cell count and the solver's lane count),
@@ -63,6 +72,11 @@ of release 1.1 on one commit, and the equivalence item after it),
 ``014_release_1_1_tool_row.rst`` (the same with the ECO's cone proof and the
 equivalence item as a limit of the sign-off),
 ``015_equivalence_retry.rst`` (the equivalence check of release 1.1 run
-again on run 14's build).
-``signoff.csv`` holds run 10's main figures for release 1.0 and run 12's
-for release 1.1, which the sign-off's record check compares later runs with.
+again on run 14's build), ``016_compact_floorplan.rst`` (release 2.0's
+floorplan judged at placement and global route, two lead aims, and its first
+whole sign-off), ``017_release_2_0.rst`` (the three releases signed off side
+by side from a clean checkout, release 2.0's release bars and views, and the
+comparison of releases 1.0 and 2.0).
+``signoff.csv`` holds run 10's main figures for release 1.0, run 12's for
+release 1.1 and run 16's for release 2.0, which the sign-off's record check
+compares later runs with.
