@@ -43,13 +43,13 @@ run  commit   stage reached         WNS (ns)           TNS (ns)  hold (ns)  over
 15   6c7d996  release 1.1:           --                 --        --         --                  --   run 14's build; 6 registers
               equivalence check                                                                      undecided, as run 14
               alone, tried again
-16   6cf838d  release 2.0: two       +0.921 and +0.764  0         +0.100     0                   0    680,231 um2 of cells, 64.0%
-     to       lead aims judged at    (at global route)                                               of a 4,747,060 um2 die
+16   6cf838d  release 2.0: two      +0.921 and +0.764   0         +0.100     0                   0    680,231 um2 of cells, 64.0%
+     to       lead aims judged at   (at global route)                                                of a 4,747,060 um2 die
      34c680c  global route; whole
               sign-off, PASS but
               record
-17   c3afda5  release 2.0: whole     +1.429             0         +0.114     0                   0    680,231 um2 of cells, 64.0%;
-              sign-off of the three                                                                  1.0 and 1.1 as run 14
+17   154449e  release 2.0: whole     +1.429             0         +0.114     0                   0    680,231 um2 of cells, 64.0%;
+              sign-off of three                                                                      1.0 and 1.1 as run 14
               releases, release
               bars, views
 ===  =======  ====================  =================  ========  =========  ==================  ===  ============================
