@@ -77,6 +77,14 @@ Liberty models within 6.4 ps of the flat block)::
 releases' views in the working tree of the same commit's code, and both
 checks passed.
 
+CI
+--
+
+``.ci/run`` with an empty HOME on a clean checkout of commit 2188599 (the
+record of this run on top of 154449e) passed in 4 minutes, release 2.0's
+floorplan through global placement, its floorplan check and its early
+sign-off included.
+
 Releases 1.0 and 2.0
 --------------------
 
