@@ -42,12 +42,16 @@ define content_stamp
 endef
 
 FUNC_SDC = constraints/dmsc_func.sdc
+# Pixel clock period of a build (ns). Empty keeps the constraints' own
+# 9.8 ns; release 2.1's build sets 8.0.
+CLK_PIX_PERIOD ?=
+export clk_pix_period = $(CLK_PIX_PERIOD)
 
 # IHP netlist
 SYNTH_DIR = $(BUILD)/synth
 
 $(SYNTH_DIR)/inputs.stamp: FORCE
-	$(call content_stamp,$(DESIGN_FILES) $(FUNC_SDC) $(SYNTH_SCRIPTS) $(IHP_SLOW_LIBS),$(SYNTH_RUN) $(DESIGN_TOP) $(DESIGN_INC) $(DESIGN_DEFINES) $(SYNTH_VERSION))
+	$(call content_stamp,$(DESIGN_FILES) $(FUNC_SDC) $(SYNTH_SCRIPTS) $(IHP_SLOW_LIBS),$(SYNTH_RUN) $(DESIGN_TOP) $(DESIGN_INC) $(DESIGN_DEFINES) $(SYNTH_VERSION) $(CLK_PIX_PERIOD))
 
 $(SYNTH_DIR)/dmsc.v: $(SYNTH_DIR)/inputs.stamp
 	rm -rf $@ $(SYNTH_DIR)/stages

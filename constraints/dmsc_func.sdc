@@ -6,8 +6,15 @@ if {![info exists ::clock_tree_built]} {
     set ::clock_tree_built 0
 }
 
-# Pixel clock
-create_clock -name clk_pix -period 9.8 [get_ports clk_pix]
+# Pixel clock. Releases 1.0 to 2.0 run at 9.8 ns; a faster grade sets
+# clk_pix_period, as a Tcl variable or in the environment (release 2.1: 8.0).
+if {![info exists ::clk_pix_period]} {
+    set ::clk_pix_period 9.8
+    if {[info exists ::env(clk_pix_period)] && $::env(clk_pix_period) ne ""} {
+        set ::clk_pix_period $::env(clk_pix_period)
+    }
+}
+create_clock -name clk_pix -period $::clk_pix_period [get_ports clk_pix]
 set_clock_uncertainty -setup 0.30 [get_clocks clk_pix]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_pix]
 if {$::clock_tree_built} {

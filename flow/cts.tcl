@@ -233,18 +233,47 @@ foreach memory $memories {
 detailed_placement
 estimate_parasitics -placement
 
+# Lead aims at slow and fast. Each release sets its own (pnr.mk), and may
+# give a macro size an aim of its own (PNR_LEAD_AIMS: master, slow, fast).
+# A memory with a smaller aim than the largest is clocked later by the
+# difference.
+set lead_aims {}
+foreach memory $memories {
+    dict set lead_aims [$memory getName] [list $::env(PNR_LEAD_AIM) $::env(PNR_FAST_LEAD_AIM)]
+}
+if {[info exists ::env(PNR_LEAD_AIMS)]} {
+    foreach {master slow_aim fast_aim} $::env(PNR_LEAD_AIMS) {
+        if {$master ni $sram_masters} {
+            error "lead aim for $master, which is no memory of the design"
+        }
+        foreach memory $memories {
+            if {[[$memory getMaster] getName] eq $master} {
+                dict set lead_aims [$memory getName] [list $slow_aim $fast_aim]
+            }
+        }
+    }
+}
+set largest_aim 0
+foreach memory $memories {
+    set largest_aim [expr {max($largest_aim, [lindex [dict get $lead_aims [$memory getName]] 0])}]
+}
+proc later_by {memory} {
+    global lead_aims largest_aim
+    expr {$largest_aim - [lindex [dict get $lead_aims [$memory getName]] 0]}
+}
+
 # Short chains get more buffers next to the pin, so that the memories come
 # out within lead_spread of the latest one. The specification keeps every
 # lead under about 2 ns, where a fast read would race its capture register.
 set lead_spread 0.15
 set latest 0
 foreach memory $memories {
-    set latest [expr {max($latest, [arrival $memory A_CLK max])}]
+    set latest [expr {max($latest, [arrival $memory A_CLK max] - [later_by $memory])}]
 }
 foreach memory $memories {
     set prefix [string range [$memory getName] 0 [string last . [$memory getName]]]
     set pads 0
-    while {$latest - [arrival $memory A_CLK max] > $lead_spread} {
+    while {$latest + [later_by $memory] - [arrival $memory A_CLK max] > $lead_spread} {
         incr pads
         insert_buffer -buffer_cell $lead_buffer -load_pins [list [$memory getName]/A_CLK] \
             -buffer_name ${prefix}clock_lead_pad_$pads -net_name ${prefix}clock_lead_pad_net_$pads
@@ -257,26 +286,24 @@ detailed_placement
 estimate_parasitics -placement
 
 # Register delay. Buffers go in under the root until every memory leads its
-# earliest driving register by lead_aim at slow and fast_lead_aim at fast,
-# late against late and early against early. Both aims are above the
+# earliest driving register by its slow aim at slow and its fast aim at
+# fast, late against late and early against early. The aims are above the
 # specification's 0.8 and 0.35 ns, for the derates and the routed wires.
-# Each release sets its own aims (pnr.mk).
-set lead_aim $::env(PNR_LEAD_AIM)
-set fast_lead_aim $::env(PNR_FAST_LEAD_AIM)
 proc worst_leads {} {
-    global memories driving_registers worst_lead_pin
+    global memories driving_registers lead_aims worst_lead_pin
     set worst_slow 1e30
     set worst_fast 1e30
     foreach memory $memories {
+        lassign [dict get $lead_aims [$memory getName]] slow_aim fast_aim
         set memory_slow [arrival $memory A_CLK max]
         set memory_fast [arrival $memory A_CLK min]
         foreach pin [dict get $driving_registers [$memory getName]] {
-            set lead [expr {[get_property $pin arrival_max_rise] - $memory_slow}]
-            if {$lead < $worst_slow} {
-                set worst_slow $lead
+            set over [expr {[get_property $pin arrival_max_rise] - $memory_slow - $slow_aim}]
+            if {$over < $worst_slow} {
+                set worst_slow $over
                 set worst_lead_pin "[get_full_name $pin] before [$memory getName]"
             }
-            set worst_fast [expr {min($worst_fast, [get_property $pin arrival_min_rise] - $memory_fast)}]
+            set worst_fast [expr {min($worst_fast, [get_property $pin arrival_min_rise] - $memory_fast - $fast_aim)}]
         }
     }
     return [list $worst_slow $worst_fast]
@@ -284,9 +311,9 @@ proc worst_leads {} {
 set delay_stages 0
 while {1} {
     lassign [worst_leads] worst_slow worst_fast
-    puts [format "register delay of %d buffers: worst lead %.3f ns at slow, %.3f ns at fast, %s" \
+    puts [format "register delay of %d buffers: worst lead %+.3f ns from its aim at slow, %+.3f ns at fast, %s" \
         $delay_stages $worst_slow $worst_fast $worst_lead_pin]
-    if {$worst_slow >= $lead_aim && $worst_fast >= $fast_lead_aim} break
+    if {$worst_slow >= 0 && $worst_fast >= 0} break
     if {$delay_stages >= 24} {
         write_db $results/4_1_tree_failed.odb
         error "memory clock lead not reached with $delay_stages delay buffers"
@@ -362,6 +389,7 @@ report_checks -path_delay max -corner slow -group_path_count 5 -format end
 report_checks -path_delay min -corner fast -group_path_count 5 -format end
 report_checks -path_delay min -corner slow -group_path_count 5 -format end
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+write_endpoint_slacks $results/4_2_cts.slacks.tsv
 
 write_db $results/4_2_cts.odb
 write_def $results/4_2_cts.def

@@ -32,6 +32,7 @@ report_tns -max -digits 3
 report_checks -path_delay max -corner slow -group_path_count 5 -format end
 report_checks -path_delay max -corner slow -fields {slew capacitance fanout}
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+write_endpoint_slacks $results/3_3_place.slacks.tsv
 
 write_db $results/3_3_place.odb
 write_def $results/3_3_place.def

@@ -16,13 +16,17 @@ PNR_RELEASE ?= 1.0
 # aims at, at slow and fast (ns)
 PNR_LEAD_AIM ?= 1.05
 PNR_FAST_LEAD_AIM ?= 0.45
+# Aims of a macro size of its own: master, slow and fast aim, for each
+PNR_LEAD_AIMS ?=
+# 1 leaves scan_en's setup at the pixel clock out of the layout's timing
+PNR_SCAN_EN_HOLD_ONLY ?= 0
 
 export PNR_THREADS PNR_NETLIST PNR_SDC PNR_RESULTS PNR_UTILIZATION PNR_ASPECT PNR_CORE_SIZE PNR_MACROS PNR_PINS \
-	PNR_LEAD_AIM PNR_FAST_LEAD_AIM
+	PNR_LEAD_AIM PNR_FAST_LEAD_AIM PNR_LEAD_AIMS PNR_SCAN_EN_HOLD_ONLY
 
 # The settings above, as content: a stage reruns when one of them changes
 PNR_SETTINGS = $(PNR_NETLIST) $(PNR_SDC) $(PNR_UTILIZATION) $(PNR_ASPECT) $(PNR_CORE_SIZE) $(PNR_MACROS) \
-	$(PNR_PINS) $(PNR_RELEASE) $(PNR_LEAD_AIM) $(PNR_FAST_LEAD_AIM)
+	$(PNR_PINS) $(PNR_RELEASE) $(PNR_LEAD_AIM) $(PNR_FAST_LEAD_AIM) $(PNR_LEAD_AIMS) $(PNR_SCAN_EN_HOLD_ONLY) $(CLK_PIX_PERIOD)
 
 $(PNR_RESULTS)/settings.stamp: FORCE
 	$(call content_stamp,$(PNR_MACROS) $(PNR_PINS),$(PNR_SETTINGS))
@@ -76,6 +80,15 @@ FLOW_NETLISTS += $(PNR_RESULTS)/4_2_cts.v $(PNR_RESULTS)/final.v
 cts: $(PNR_RESULTS)/4_2_cts.odb
 
 route: $(PNR_RESULTS)/5_3_route_hold.odb
+
+# Global route alone, where a layout is judged before detailed routing
+.PHONY: global-route
+global-route: $(PNR_RESULTS)/5_1_global_route.odb
+
+$(PNR_RESULTS)/5_1_global_route.odb: $(PNR_RESULTS)/4_2_cts.odb $(PNR_COMMON) flow/route.tcl
+	@mkdir -p $(PNR_RESULTS)
+	PNR_GLOBAL_ONLY=1 $(PNR_RUN) flow/route.tcl > $(PNR_RESULTS)/5_1_global_route.log 2>&1 \
+		|| { tail -60 $(PNR_RESULTS)/5_1_global_route.log; exit 1; }
 
 final: $(PNR_RESULTS)/final.odb $(PNR_RESULTS)/dmsc_routed.png
 

@@ -76,9 +76,15 @@ foreach corner {slow fast} {
 report_checks -path_delay max -corner slow -group_path_count 5 -format end
 report_checks -path_delay min -corner fast -group_path_count 5 -format end
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+write_endpoint_slacks $results/5_1_global_route.slacks.tsv
 
 write_db $results/5_1_global_route.odb
 write_def $results/5_1_global_route.def
+
+# A layout is judged here before any detailed route (make global-route)
+if {[info exists ::env(PNR_GLOBAL_ONLY)] && $::env(PNR_GLOBAL_ONLY)} {
+    exit
+}
 
 # Detailed route
 detailed_route -output_drc $results/5_2_route_drc.rpt -verbose 1

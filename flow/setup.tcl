@@ -83,6 +83,14 @@ proc set_flow_limits {} {
 proc read_flow_constraints {} {
     read_sdc $::env(PNR_SDC)
     unset_case_analysis [get_ports scan_en]
+
+    # A faster grade leaves scan_en's setup at the pixel clock out. Sign-off
+    # holds it low in functional mode and times its setup at clk_scan in
+    # shift mode, while its 4.9 ns outside delay leaves an 8.0 ns pixel clock
+    # too little for the tree to the memory enables. Its hold stays timed.
+    if {[info exists ::env(PNR_SCAN_EN_HOLD_ONLY)] && $::env(PNR_SCAN_EN_HOLD_ONLY)} {
+        set_false_path -setup -from [get_ports scan_en]
+    }
 }
 
 # Global-route capacity, set before global placement as well, so that the
@@ -125,3 +133,17 @@ proc set_extraction_via_resistance {} {
     puts "via resistance of $cuts cut layers from the technology LEF"
 }
 
+
+# Worst setup slack of each endpoint at slow, with its start, for the path
+# classes of a stage (scripts/flow_classes.py)
+proc write_endpoint_slacks {file} {
+    set handle [open $file w]
+    puts $handle "slack\tstart\tend"
+    foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 100000 \
+            -endpoint_path_count 1 -sort_by_slack] {
+        set start [get_full_name [get_property $path startpoint]]
+        set end [get_full_name [get_property $path endpoint]]
+        puts $handle [format "%.3f\t%s\t%s" [get_property $path slack] $start $end]
+    }
+    close $handle
+}
