@@ -102,8 +102,10 @@ FORCE:
 -include tb/bench.mk
 -include tb/sky130.mk
 include eco/eco.mk
+include fast/fast.mk
 -include flow/eco.mk
 -include flow/compact.mk
+-include flow/fast.mk
 include scripts/checks.mk
 
 # Landing checks
@@ -112,13 +114,14 @@ SIGNOFF = signoff
 SIGNOFF_CONFIG = signoff/dmsc.toml
 SIGNOFF_ECO_CONFIG = signoff/dmsc_eco1.toml
 SIGNOFF_COMPACT_CONFIG = signoff/dmsc_compact.toml
+SIGNOFF_FAST_CONFIG = signoff/dmsc_fast.toml
 SIGNOFF_CORES = 4
 
 .PHONY: ci ci-function ci-layout
 
 # The patched sources are made first, because both halves read them
 ci:
-	$(MAKE) eco-source
+	$(MAKE) eco-source fast-source
 	$(MAKE) -j 2 ci-function ci-layout
 
 ci-function: eco-source
@@ -128,6 +131,8 @@ ci-function: eco-source
 		-j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-eco
 	$(SIGNOFF) run $(SIGNOFF_COMPACT_CONFIG) --only lock,design \
 		-j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-compact
+	$(SIGNOFF) run $(SIGNOFF_FAST_CONFIG) --only lock,design \
+		-j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-fast
 
 ci-layout: ci-place
 	$(MAKE) equiv EQUIV_NETLIST=$(PNR_RESULTS)/3_1_global.v
@@ -136,34 +141,42 @@ ci-layout: ci-place
 	$(MAKE) compact-ci-place
 	$(SIGNOFF) run $(SIGNOFF_COMPACT_CONFIG) --early $(COMPACT_PNR)/3_1_global.def \
 		-j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-compact-early
+	$(MAKE) fast-ci-place
+	$(MAKE) fast-abstract-check FAST_ABSTRACT_STAGE=3_1_global
+	$(SIGNOFF) run $(SIGNOFF_FAST_CONFIG) --early $(FAST_PNR)/3_1_global.def \
+		-j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-fast-early
 
 # Whole sign-off
 # From a clean checkout: release 1.0's layout to GDS, the release 1.1 ECO on
-# it and release 2.0's own layout, the project's own checks on each, then
-# every check of the sign-off command on the three configurations, side by
-# side. The feed points must still match the committed ones, and release
-# 1.0's layout its signed-off checksums.
+# it, release 2.0's and release 2.1's own layouts, the project's own checks
+# on each, then every check of the sign-off command on the four
+# configurations, side by side. The feed points must still match the
+# committed ones, and the layouts of releases 1.0, 1.1 and 2.0 their
+# signed-off checksums.
 .PHONY: signoff own-checks power-sources-check
 
-SIGNOFF_FULL_CORES = 5
+SIGNOFF_FULL_CORES = 4
+SIGNOFF_NAMES = dmsc dmsc_eco1 dmsc_compact dmsc_fast
 
-signoff: own-checks eco-own-checks compact-own-checks release-1.0-check
+signoff: own-checks eco-own-checks compact-own-checks fast-own-checks release-checks
 	@mkdir -p $(BUILD)/signoff
-	status=0; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_FULL_CORES) --out $(BUILD)/signoff/dmsc \
-		> $(BUILD)/signoff/dmsc.log 2>&1 & first=$$!; \
-	$(SIGNOFF) run $(SIGNOFF_ECO_CONFIG) -j $(SIGNOFF_FULL_CORES) --out $(BUILD)/signoff/dmsc_eco1 \
-		> $(BUILD)/signoff/dmsc_eco1.log 2>&1 & second=$$!; \
-	$(SIGNOFF) run $(SIGNOFF_COMPACT_CONFIG) -j $(SIGNOFF_FULL_CORES) --out $(BUILD)/signoff/dmsc_compact \
-		> $(BUILD)/signoff/dmsc_compact.log 2>&1 & third=$$!; \
-	wait $$first || status=1; \
-	wait $$second || status=1; \
-	wait $$third || status=1; \
-	cat $(BUILD)/signoff/dmsc.log $(BUILD)/signoff/dmsc_eco1.log $(BUILD)/signoff/dmsc_compact.log; \
+	status=0; pids=""; \
+	for config in $(SIGNOFF_CONFIG) $(SIGNOFF_ECO_CONFIG) $(SIGNOFF_COMPACT_CONFIG) $(SIGNOFF_FAST_CONFIG); do \
+		name=$$(basename $$config .toml); \
+		$(SIGNOFF) run $$config -j $(SIGNOFF_FULL_CORES) --out $(BUILD)/signoff/$$name \
+			> $(BUILD)/signoff/$$name.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for name in $(SIGNOFF_NAMES); do cat $(BUILD)/signoff/$$name.log; done; \
 	exit $$status
 
-# Release 1.0's layout, byte for byte as signed off
-.PHONY: release-1.0-check
+# The layouts of releases 1.0 (and its floorplan), 1.1 and 2.0, byte for
+# byte as signed off
+.PHONY: release-checks release-1.0-check
+release-checks: release-1.0-check
+	$(MAKE) eco-final compact-final
+	sha256sum -c flow/releases.sha256
+
 release-1.0-check: final
 	sha256sum -c flow/release_1.0.sha256
 

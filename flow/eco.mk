@@ -92,13 +92,14 @@ eco-own-checks: eco-final eco-gds eco-frozen-check eco-cones eco-prove
 	$(MAKE) four-state DESIGN_JSON=$(ECO_DESIGN) CHECKS_BUILD=$(ECO_DIR)/checks
 	$(MAKE) eco-bench-sky130
 
-# Hand-off views: release 2.0 from its own layout, release 1.1 from the ECO's
-# and release 1.0 from its own, each with its sky130 reference
-.PHONY: views views-1.1 views-1.0
+# Hand-off views of the earlier releases: release 2.0 from its own layout,
+# release 1.1 from the ECO's and release 1.0 from its own, each with its
+# sky130 reference. make views builds release 2.1's (fast.mk).
+.PHONY: views-2.0 views-1.1 views-1.0
 
-views: $(ECO_SKY130_DIR)/dmsc.v
+views-2.0: $(ECO_SKY130_DIR)/dmsc.v
 	$(MAKE) compact-final compact-gds
-	$(MAKE) views-layout VIEWS_PNR=$(COMPACT_PNR) VIEWS_SKY130=$(ECO_SKY130_DIR)/dmsc.v VIEWS_OUT=$(BUILD)/views
+	$(MAKE) views-layout VIEWS_PNR=$(COMPACT_PNR) VIEWS_SKY130=$(ECO_SKY130_DIR)/dmsc.v VIEWS_OUT=$(BUILD)/views_2.0
 
 views-1.1: $(ECO_PNR)/final.odb $(ECO_PNR)/final.gds $(ECO_SKY130_DIR)/dmsc.v
 	$(MAKE) views-layout VIEWS_PNR=$(ECO_PNR) VIEWS_SKY130=$(ECO_SKY130_DIR)/dmsc.v VIEWS_OUT=$(BUILD)/views_1.1

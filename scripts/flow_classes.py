@@ -40,25 +40,39 @@ def classify(start, end):
     return UNITS.get(unit(end), "top")
 
 
+def read_slacks(path, signoff):
+    """Setup slack, start and end of each endpoint."""
+    rows = []
+    with open(path, newline="") as handle:
+        if signoff:
+            for row in csv.reader(handle, delimiter="\t"):
+                if row and row[0] == "slack" and row[1] == "max" and row[2] == "setup":
+                    if len(row) < 7:
+                        sys.exit(f"{path}: short slack row {row}")
+                    rows.append((float(row[4]), row[6], row[5]))
+        else:
+            for row in csv.DictReader(handle, delimiter="\t"):
+                try:
+                    rows.append((float(row["slack"]), row["start"], row["end"]))
+                except (TypeError, ValueError, KeyError):
+                    sys.exit(f"{path}: unreadable row {row}")
+    return rows
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("slacks", help="endpoint slacks of a stage (start and end of each)")
-    parser.add_argument("--period", type=float, help="clock period, for the share of the period")
+    parser.add_argument("--signoff", action="store_true",
+                        help="the file is a sign-off run's table of a mode and corner (sta.tsv)")
     args = parser.parse_args()
 
     worst = {}
     count = {}
-    with open(args.slacks, newline="") as handle:
-        reader = csv.DictReader(handle, delimiter="\t")
-        for row in reader:
-            try:
-                slack = float(row["slack"])
-            except (TypeError, ValueError):
-                sys.exit(f"{args.slacks}: unreadable row {row}")
-            name = classify(row["start"], row["end"])
-            count[name] = count.get(name, 0) + (slack < 0)
-            if name not in worst or slack < worst[name][0]:
-                worst[name] = (slack, row["start"], row["end"])
+    for slack, start, end in read_slacks(args.slacks, args.signoff):
+        name = classify(start, end)
+        count[name] = count.get(name, 0) + (slack < 0)
+        if name not in worst or slack < worst[name][0]:
+            worst[name] = (slack, start, end)
     if not worst:
         sys.exit(f"{args.slacks}: no endpoints")
     rows = sorted(worst.items(), key=lambda item: item[1][0])
