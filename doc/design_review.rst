@@ -10,7 +10,10 @@ E5), and once more with the interface page and the detailed ECO plan before
 the ECO was run (E6 to E8). The plan of release 2.0, the compact outline, was
 reviewed as a plan (C1 to C10), and its derivation in the specification was
 read once more, with the layout scripts and checks, before the first layout
-(D1 to D11). Each finding below names the failing case, its
+(D1 to D11). The plan of release 2.1, the 125 MHz grade, was reviewed as a
+plan (G1 to G4), and its specification section, derived from the measured
+layout of release 2.0's sources at 8.0 ns, was read once more before its
+layout was taken (H1 to H7). Each finding below names the failing case, its
 severity, the change made to the specification and the bench run, assertion
 or flow run that covers it. Bench runs are named by their ``+test=`` value.
 
@@ -406,3 +409,108 @@ or flow run that covers it. Bench runs are named by their ``+test=`` value.
      - minor
      - It checks the snapped heights of both bands.
      - the floorplan stage (run 16)
+   * - G1
+     - A memory clock lead moves slack one for one between a 1024x64 read
+       and the inputs of its macro, so for pan0 at 8.0 ns (read about -0.16
+       ns, ``A_MEN`` about -0.37 ns, scaled from runs 10 and 16) no lead
+       passes both.
+     - critical
+     - Measured before any RTL change: at 8.0 ns the sum of each 1024x64
+       macro's worst read and worst input slack is +2.1 to +2.5 ns at
+       sign-off, and every memory path passes (reads +0.95 ns, inputs +1.14
+       ns). The scaled estimate came from run 10, whose read register was
+       clocked much closer to its memory. No memory input gets a pin
+       register, since no report shows an input path's logic as a cause;
+       the lead is set per macro size from the measured reads, and
+       ``scan_en`` still gates ``A_MEN``.
+     - run 18 (the sign-off timer on release 2.0's sources at 8.0 ns, and
+       the clock report's leads of release 2.1 at both corners); run 19
+   * - G2
+     - A stage in the infill or the colour product delays the statistics
+       or the coefficient operand and moves K; the margin was put at 4
+       clocks (3 at odd line periods).
+     - high
+     - The specification keeps a clock-by-clock ledger at line periods of
+       1,024 and 1,025, measured on the bench at smaller K: the smallest K
+       is 52 and 53, so the margin is 6 and 5 clocks; two clocks on the
+       statistics side are free. Each possible stage has its cost and the
+       statistics-side clocks it uses. No stage is built.
+     - the specification's ledger; the ``lines`` and ``periods`` runs at
+       K = 58 on release 2.1's RTL and netlists (run 19)
+   * - G3
+     - A register at a solver lane's input delays each of five dependent
+       products.
+     - high
+     - No stage at a lane's input (3 clocks of margin by reading the op
+       table, not built); the solver's RTL is unchanged.
+     - the specification's ledger; the locked bench at K = 58 (run 19)
+   * - G4
+     - Lanes synthesized for speed put the sign-off's equivalence proof at
+       risk.
+     - medium
+     - The sign-off's equivalence and RTL checks ran on the first 8.0 ns
+       netlist and on its placed netlist before any detailed route of
+       release 2.1's layout and passed; see H1 for what the RTL check left
+       to random cycles.
+     - run 18
+   * - H1
+     - The section said the RTL check proved the netlists; it proved 17,521
+       of 18,067 compare points and left 546 (209 on lane registers) to
+       20,000 random cycles, where release 2.0 left 277 (172).
+     - high
+     - The section says what each check did. The project's own
+       equivalence proof (``make equiv``) proved the placed netlist equal
+       to the RTL in full, lanes included, so the lanes keep their 8.0 ns
+       structure.
+     - run 18 (``make equiv`` on the placed netlist)
+   * - H2
+     - Global-route slack overstated sign-off by up to 1.3 ns on single
+       memory inputs and 0.44 ns on a scan input path, so a memory input at
+       +0.3 ns at global route could miss at sign-off; scan and reset
+       inputs' 2.47 ns was not in the budgets.
+     - medium
+     - The section shows the per-endpoint differences and the 2.47 ns
+       budget. Each layout is still judged at global route by the issue's
+       bars, and the taken layout's timing is read again by the sign-off
+       timer before it is taken.
+     - run 18 (global route and sign-off of the same layouts)
+   * - H3
+     - The fast aim binds, so a slow aim 0.1 ns higher hardly moved the
+       1024x64 leads; slow leads came out up to 0.34 ns over the aim; input
+       paths see up to 1.85 ns, not 1.6; a 512x64 fast aim of 0.40 ns
+       left little over the 0.35 ns limit.
+     - medium
+     - The section says the aims are floors, gives the leads measured after
+       the tree and the input budget at 1.85 ns. Fast aims 0.05 ns higher
+       were tried and left one gcell edge a track over at global route, so
+       the lower ones stay; the routed 512x64 fast lead measures 0.47 to
+       0.51 ns.
+     - run 18 (the trials' trees), clock report of run 19
+   * - H4
+     - The stage rules allowed an infill stage, a late statistics write and
+       a read-word stage together, which put the statistics write of column
+       0 after its read (the bench fails).
+     - medium
+     - The cost table has a column of statistics-side clocks, two in all.
+     - the specification's ledger (the bench run of the combination)
+   * - H5
+     - The 8.0 ns claim rested on a run of the slack and clock checks only;
+       that layout had 9 pins over the slew limit.
+     - medium
+     - Release 2.1's own layout has the whole sign-off.
+     - runs 18 and 19 (whole sign-off of release 2.1)
+   * - H6
+     - "Latency K" and the ledger disagree, the holding register's wait at
+       1,025 was counted as 0 without the reason, and the line schedule
+       ended the solver's row a line time early.
+     - low
+     - "Latency K" points to the ledger, which says why the wait costs no
+       clock; the line schedule gives the solver 4T+7 to 4T+11.
+     - the specification
+   * - H7
+     - Rows of the class table mixed paths of different classes, and a
+       figure came from a pass whose logs were replaced.
+     - low
+     - The table is one classifier's output on each stage of the same run;
+       the replaced pass is named as such.
+     - run 18

@@ -217,7 +217,7 @@ unit             line time               work
 ===============  ======================  ======================================
 infill           n                       dense pan row n-2, from rows n-4 to n
 statistics       4T+3                    tile row T, one word every 2 clocks
-solver           4T+7 to 4T+10           coefficient row T, a tile every 8
+solver           4T+7 to 4T+11           coefficient row T, a tile every 8
                                          clocks
 pan delay        n to n+10               row n-2 is held ten line periods
 sharpening       y+12                    output row y, starting K clocks after
@@ -253,6 +253,8 @@ time. So K must cover O + p2 + p3 - 5 plus the tile memory's wait:
 * one clock of wait in the tile memory's holding register.
 
 That gives about 54, and we set K = 58, within the specification's limit of 64.
+The ledger under "Release 2.1: the 125 MHz grade" counts it clock by clock:
+the smallest K that passes is 52 at a line period of 1,024 and 53 at 1,025.
 
 Memories
 --------
@@ -988,6 +990,289 @@ slow of at least +0.7 ns at global route; and after the tree the memory
 clock lead at both corners above the limits with the margin above. A
 floorplan that misses is changed at its cause, and the reason goes into the
 run record.
+
+Release 2.1: the 125 MHz grade
+------------------------------
+
+Release 2.1 is a faster grade of the block for sensors that are read out
+faster. It has release 2.0's function (release 1.1's, with COLOUR_OFF) at a
+``clk_pix`` of 8.0 ns at the slow corner, on release 2.0's die, pins, pin
+layers and feed points, so that the chip can take it in place of 2.0 without
+touching its floorplan. Everything else is as in the sections above: 0.30 ns
+setup and 0.05 ns hold uncertainty, 5% OCV, hold at both corners, the port
+budgets of 3.9 ns in and 4.9 ns out (the logic outside does not get faster),
+``clk_scan`` at 40 ns in shift mode, two pixels a clock, K = 58, 3% of IR
+drop and signals up to Metal5. Release 2.0 stays the 102 MHz grade.
+
+Budgets at 8.0 ns
+~~~~~~~~~~~~~~~~~
+
+The figures come from the tables under "Timing budgets", with 1.8 ns less
+period.
+
+=====================================================  ========  ========
+budget at slow (ns)                                    9.8 ns    8.0 ns
+=====================================================  ========  ========
+register to register, for logic and wire (derated)     8.80      7.00
+1024x64 read, before the memory clock lead             +1.45     -0.35
+512x64 read, before the lead                           +2.36     +0.56
+path into ``A_MEN`` at a lead L                        8.72 - L  6.92 - L
+input port, left for the wire                          5.27      3.47
+output port, left for the wire                         4.11      2.31
+=====================================================  ========  ========
+
+A 1024x64 read therefore needs the lead at its capture register to be more
+than 0.35 ns, and every input of that memory pays for the lead. At the
+largest lead that release 2.0's chains give (about 1.6 ns at slow), a path
+into ``A_MEN`` keeps 5.3 ns for logic and wire.
+
+Where release 2.0 stands at 8.0 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We synthesized release 2.0's sources for 8.0 ns (37,155 cells, against
+35,358 at 9.8 ns) and laid them out on release 2.0's floorplan with its lead
+aims, through placement and global route, then to a routed layout so that
+the sign-off's timer could read it (run 18). The worst setup slack of each
+class at slow, by ``scripts/flow_classes.py`` on each stage's endpoints
+(each endpoint's worst path, classed by the units of its start and end; a
+long flow crosses between the two regions):
+
+==============================================  =========  ======  =========
+class                                           placement  global  sign-off
+                                                (ideal     route
+                                                clocks)
+==============================================  =========  ======  =========
+solver                                          +0.018     +0.733  +0.947
+memory read                                     -0.312     +0.915  +0.951
+infill                                          +0.067     +0.736  +0.923
+sharpener                                       +0.463     +0.930  +1.355
+long flow, tile memory to sharpener             +1.453     +0.744  +1.061
+long flow, pan delay to sharpener               +0.255     +0.800  +1.137
+long flow, infill to statistics                 +1.043     +1.158  +1.629
+memory writes (data and mask)                   +1.451     +1.229  +1.138
+memory enables and addresses                    +1.135     +0.966  +1.201
+ports                                           +0.940     +1.237  +0.906
+clock-gate enables                              +3.487     +3.134  +2.323
+==============================================  =========  ======  =========
+
+Every class meets 8.0 ns with 0.9 ns or more at sign-off, and with 0.7 ns
+or more at global route. Synthesis at 8.0 ns spent 5% more cells, mostly on
+the solver's and the infill's paths, which at 9.8 ns had been built for
+area. The memory read misses only at placement, where the clocks are still
+ideal and there is no lead. The order of the classes changes between the
+stages, and single endpoints move far more than the worst of a class: the
+memory inputs lost up to 1.3 ns from global route to sign-off (pan3's
+``A_ADDR[6]`` went from +2.55 to +1.24 ns), and the worst port path, from
+``scan_in[2]`` through a 0.97 ns hold delay cell into a solver flop's scan
+input, from +1.35 to +0.91 ns. A scan or reset input has 8.0 - 4.9 - 0.30 -
+0.33 = 2.47 ns for its wire and cells. So a layout is judged at global route
+by the bars below, and its timing is read again at sign-off before it is
+taken.
+
+In the flow's own timing of the first pass of run 18 the worst path was
+``scan_en`` into the tile memories' ``A_MEN`` (-0.48 ns at global route),
+because the layout timed ``scan_en`` at the pixel clock with its 4.9 ns
+outside delay. The sign-off holds ``scan_en`` low in functional mode and
+times it at ``clk_scan`` in shift mode, where it has +24.6 ns, so release
+2.1's layout leaves its setup at the pixel clock out and keeps its hold
+(see "Layout"). The second pass, with that setting, gave the figures above
+and replaced the first pass's logs.
+
+The plan expected the 1024x64 read and the memory enables to miss together,
+because a lead moves slack one for one between them. Measured, the sum of
+each 1024x64 macro's worst read and worst input slack is +2.1 ns (pan0) to
++2.5 ns, not below zero. The read register's clock comes 1.21 ns after the
+memory's (pan2), and the access takes 7.69 ns derated at that clock slew and
+load. The estimate had been scaled from release 1.0's run 10, in which the
+read had +1.32 ns at 9.8 ns with the capture register clocked much closer to
+its memory.
+
+Memory inputs
+~~~~~~~~~~~~~
+
+No memory input gets a register at its pin. A register computed a clock
+earlier would be free in the latency ledger below, but no report shows a
+memory input path whose logic is the cause of a miss: the worst input of
+each group has 1.14 ns (1024x64) and 2.46 ns (512x64) at sign-off. ``A_MEN``
+stays gated by ``scan_en`` in the memory wrapper, as in every release.
+
+Memory clock lead per macro group
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lead is now set per macro size. In run 18, at release 2.0's aims of 1.15
+and 0.50 ns, the 1024x64 reads had +0.95 to +1.10 ns and their inputs +1.14
+ns and more; the 512x64 reads had +1.17 ns and more and their inputs +2.46
+ns. So the 1024x64 group aims 0.1 ns higher and the 512x64 group 0.15 ns
+lower, which moves lead from the line memories' reads, where it is not
+needed, to their inputs.
+
+=====================  =========  =========  =================================
+macro group            slow aim   fast aim   window
+=====================  =========  =========  =================================
+1024x64 (pan, tile)    1.25       0.50       at least 0.80 slow and 0.35 fast,
+512x64 (line)          1.00       0.40       and under about 2 ns at the read
+                                             capture register
+=====================  =========  =========  =================================
+
+The aims are floors for the tree builder, on placement wires, not the leads
+of the routed layout. Both groups share the register delay under the tree's
+root, which goes in in steps of about 0.1 ns at slow and 0.04 ns at fast
+until every memory meets both its aims. The fast aim of the 1024x64 group
+binds, so on placement wires that group's slow leads came out 0.1 to 0.26 ns
+over their aim, and its slow aim hardly moves them. The 512x64 chains get
+buffers until they arrive about 0.25 ns after the 1024x64 ones. Routed, the
+leads come out 0.1 to 0.2 ns lower than after the tree (clock report of
+release 2.1's layout, run 18):
+
+=====================  ===============  ===============
+macro group            slow lead (ns)   fast lead (ns)
+=====================  ===============  ===============
+1024x64                1.18 to 1.33     0.53 to 0.59
+512x64                 1.03 to 1.11     0.47 to 0.51
+=====================  ===============  ===============
+
+These leads are measured from the earliest register that drives a memory.
+A later driving register sees more: an input path into ``A_MEN`` is budgeted
+at the largest lead that a macro's inputs see, about 1.85 ns at slow for
+pan0, which leaves 6.92 - 1.85 = 5.07 ns for logic and wire. With a fast aim
+0.05 ns higher in both groups (1.25/0.55 and 1.00/0.45 ns) the tree's
+buffers crowded Metal2 below tile1 to one track over its capacity at global
+route (run 18), so the lower fast aims were kept; the 512x64 group's routed
+fast lead still keeps 0.12 ns over the limit. The upper end of the window is
+judged at the read capture registers, where a fast read would race its
+register: the fast read takes 2.39 ns (512x64) and 2.71 ns (1024x64)
+before derating, and the routed leads are checked at both corners by the
+clock report.
+
+Latency ledger
+~~~~~~~~~~~~~~
+
+K stays 58. Every clock of the coefficient path, counted from the RTL and
+checked by simulation (the bench at smaller K on a copy of the sources, with
+each change behind a define), at line periods of 1,024 and 1,025 clocks:
+
+========================================  ======  ======  ==============================================
+item                                      1,024   1,025   from
+========================================  ======  ======  ==============================================
+decoder, pins to the line start           3       3       ``dmsc_seq`` pin, beat and pixel registers
+O, line start to the solver's column 0    12      16      ``dmsc_solver`` ``row_wait``, ``phase``
+read
+512 slots of 8 clocks (tile 511 is        4,096   4,096   ``dmsc_solver`` slot counter
+solved in slot 512)
+p2, slot start to the coefficient write   26      26      op table, write at phase 2
+wait in the tile memory's holding         0       0       ``dmsc_tile_mem`` ``held``
+register
+write to a read that sees it              1       1       the macro stores at the end of the write's clock
+p3, coefficient read to the output pin    7       7       read register, ``vertical``, ``column``,
+                                                          ``blend``, ``product_high``, ``colour``, output
+three line periods                        -3,072  -3,075  read in line time 4T+14, row started in 4T+11
+first beat served by column 511           -1,021  -1,021  ``READ_LEAD`` = K - 11
+smallest K                                52      53      measured: 51 fails at 1,024 and 52 at 1,025
+margin at K = 58                          6       5
+========================================  ======  ======  ==============================================
+
+p1, from the line start to the statistics word of column 0 written, is 10
+clocks (13 from the pins). It does not enter the sum, because the solver
+starts its rows from its own counters, but it bounds O from below. The
+solver reads column 0 in clock 12. A statistics write wins its macro, and a
+solver read that meets it waits one clock in the holding register and then
+sees the new word, so the write may come as late as clock 12: two clocks on
+the statistics side are free (moving the write by 1 and 2 clocks passes, by
+3 fails at tiles 0 and 1). At an odd line period every other row waits 4
+clocks for the solver's slot phase, of which the longer period gives back 3,
+so 1,025 has one clock less margin than 1,024. The holding register's wait
+is counted as 0, although at 1,025 the last write of an odd row meets the
+sharpener's read of column 508 and lands a clock later (clock 1,064 of line
+time 4T+14). The sharpener reads every other clock, so a write that waits
+lands on the free clock before its next read, and it can only be late if it
+was asked for in the clock of the column 511 read itself. This ledger replaces the
+estimate of about 54 under "Latency K", which left out the slot of tile 511
+and the clock between a write and the read that sees it.
+
+What a stage would cost, measured at K = 58 unless marked. The statistics
+side has two free clocks in all (above), and some stages draw on them:
+
+===============================================  ============  ===============
+change                                           margin spent  statistics-side
+                                                               clocks used
+===============================================  ============  ===============
+registers at the tile memory's pins, computed    0             0
+a clock earlier
+the same registers placed after the present      2 (read       2
+arbitration                                      only)
+registers at the pan delay's pins                0             0
+registers at the line buffer's pins              0             0
+a stage in the infill (p1 and pan a clock        0             1
+later)
+a stage inside the colour product (slope and     1             0
+pan operands)
+a stage on the solver's read word, with the      0             1
+read a clock earlier
+a register at a solver lane's input              3 (read       0
+                                                 only)
+===============================================  ============  ===============
+
+So stages may go on the statistics side, the solver's read word included,
+up to two clocks in all: an infill stage, a late statistics write and a
+read-word stage together put the write of column 0 after its read, and
+tiles 0 and 1 then read old statistics (the bench fails). A stage may also
+go on the infill's read side (one), and on the pan operand alone, with the
+pan delay's read offset taking it back. A stage inside the colour product
+is paid on p3. No stage goes at a lane's input: it delays each of the five
+dependent products in series (SP x SP, M x S0, S0 x ERR, CN x S1, SL x SP)
+and needs a new op table. No multicycle path is set on the read word,
+because the tile read register also feeds the sharpener. Long flows between
+the regions are buffered, not registered. None of these stages is needed at
+8.0 ns, so none is built.
+
+RTL
+~~~
+
+Release 2.1's RTL is release 1.1's patched sources, unchanged. Its sources
+are built as a patch set on top of release 1.1's copy (``fast/``), as the ECO's
+are on the committed sources, and the one patch sets the pixel clock of the
+copy's design description to 8.0 ns. A patch set keeps the sources of
+releases 1.0, 1.1 and 2.0 as they are, so their netlists, and with them their
+signed-off layouts, rebuild byte for byte. Parameters with release 1.0's
+defaults would have changed the committed files that those netlists come
+from. The constraints take the period from a variable (``clk_pix_period``,
+9.8 ns unless set), which synthesis, the layout and the sign-off set to 8.0
+ns for release 2.1.
+
+The synthesized netlist (37,155 cells) and its placed netlist went through
+the sign-off's equivalence and RTL checks before any detailed route of
+release 2.1's layout (run 18), and both passed. The equivalence check proved
+each netlist equal to the synthesized one. The RTL check matched them to the
+RTL by proof for 17,521 of 18,067 compare points and over 20,000 random
+cycles for the other 546 (release 2.0's netlist left 277 so), 209 of them
+partial-product registers of the solver lanes, which synthesis drew anew for
+8.0 ns (172 in release 2.0). The project's own equivalence proof
+(``make equiv``) then proved the placed netlist equal to the RTL in full,
+the lanes included, so the lanes keep their new structure.
+
+Layout
+~~~~~~
+
+Release 2.1 is laid out by release 2.0's flow on release 2.0's floorplan,
+pins and feed points, with its own settings: the period of 8.0 ns, the lead
+aims per macro group above, and ``scan_en``'s setup at the pixel clock left
+out of the layout's own timing. That last setting touches only the flow:
+the sign-off reads the committed constraints, which hold ``scan_en`` low in
+functional mode and time it at ``clk_scan`` in shift mode. Its hold stays
+timed in the flow, so that the shift paths are repaired as before.
+
+A layout is judged at placement and global route before any detailed route:
+no overflow at global route, each unit's cells inside its region as for
+release 2.0, setup at slow of at least +0.3 ns at global route (release
+2.0's sign-off came out 0.5 ns above its global route), and after the tree
+the memory leads inside their windows at both corners. The floorplan
+changes only for a cause that the reports show. A project check compares
+release 2.1's die, pins (name, layer, shape and position) and feed points
+with release 2.0's.
+
+Power is reported at the 125 MHz workload. Release 2.0's 50.5 mW scaled by
+frequency gives about 62 mW, and the static drop is checked again at that
+current.
 
 Reference model
 ---------------
