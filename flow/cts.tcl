@@ -29,8 +29,11 @@ puts "[llength $memories] memories on clock net [$root_net getName]"
 
 # Port buffers. Every output whose net also feeds logic or a scan chain, and
 # every input that reaches more than buffers, gets a buffer of its own beside
-# the pin. The inputs of the clock multiplexer are left to the tree.
+# the pin. The inputs of the clock multiplexer are left to the tree. A
+# release may buffer every output (PNR_BUFFER_EVERY_OUTPUT), so that no
+# output pin ends a long wire, which a timing model reads less exactly.
 set port_buffer sg13g2_buf_4
+set every_output [expr {[info exists ::env(PNR_BUFFER_EVERY_OUTPUT)] && $::env(PNR_BUFFER_EVERY_OUTPUT)}]
 set clock_select ""
 foreach iterm [$root_net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -42,7 +45,7 @@ foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL"} continue
     set direction [$bterm getIoType]
-    set needs_buffer 0
+    set needs_buffer [expr {$every_output && $direction eq "OUTPUT"}]
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
