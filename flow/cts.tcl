@@ -376,6 +376,7 @@ write_def $results/4_1_tree.def
 # Setup, then hold at both corners. Hold into the memories needs a margin
 # of about 0.1 ns, so every end gets it.
 repair_timing -setup
+repair_design_after_timing -placement
 repair_timing -hold -hold_margin 0.1
 detailed_placement
 check_placement

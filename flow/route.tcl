@@ -51,6 +51,7 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 global_route -start_incremental
 repair_timing -setup
+repair_design_after_timing -global_routing
 repair_timing -hold -hold_margin 0.1
 detailed_placement
 global_route -end_incremental -verbose

@@ -147,3 +147,39 @@ proc write_endpoint_slacks {file} {
     }
     close $handle
 }
+
+# Slew, load and fanout again after a setup repair. At 8.0 ns the setup
+# repair strings rebuffer cells that drive up to 12 pins (the kit allows 8),
+# so release 2.1 repairs them, then takes back setup by sizing alone, which
+# adds no such buffers (PNR_REPAIR_DESIGN_AFTER_TIMING). The repair also
+# builds trees of single-strength inverters into the flops' reset pins,
+# whose long nets the sign-off's extraction reads up to 2% over the slew
+# limit, so each driver of a reset pin gets at least double strength.
+proc repair_design_after_timing {parasitics} {
+    if {![info exists ::env(PNR_REPAIR_DESIGN_AFTER_TIMING)] || !$::env(PNR_REPAIR_DESIGN_AFTER_TIMING)} {
+        return
+    }
+    repair_design -slew_margin 20 -cap_margin 20
+    repair_timing -setup -skip_buffering -skip_gate_cloning
+
+    set db [ord::get_db]
+    set resized 0
+    foreach net [[ord::get_db_block] getNets] {
+        set driver ""
+        set reset_loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } elseif {[[$iterm getMTerm] getName] eq "RESET_B"} {
+                incr reset_loads
+            }
+        }
+        if {$driver eq "" || !$reset_loads || [$driver isDoNotTouch]} continue
+        if {[regexp {^sg13g2_(inv|buf)_1$} [[$driver getMaster] getName] -> kind]} {
+            $driver swapMaster [$db findMaster sg13g2_${kind}_2]
+            incr resized
+        }
+    }
+    puts "$resized single-strength drivers of reset pins made double"
+    estimate_parasitics $parasitics
+}
