@@ -483,8 +483,8 @@ or flow run that covers it. Bench runs are named by their ``+test=`` value.
      - The section says the aims are floors, gives the leads measured after
        the tree and the input budget at 1.85 ns. Fast aims 0.05 ns higher
        were tried and left one gcell edge a track over at global route, so
-       the lower ones stay; the routed 512x64 fast lead measures 0.47 to
-       0.51 ns.
+       the lower ones stay; the routed 512x64 fast lead measures 0.49 to
+       0.53 ns.
      - run 18 (the trials' trees), clock report of run 19
    * - H4
      - The stage rules allowed an infill stage, a late statistics write and

@@ -311,15 +311,54 @@ fast, and lead their driving registers by at least 1.151 ns and 0.515 ns.
 The views of release 2.0 carry the arrivals in their arcs, and its
 stand-alone SDCs give the port delays measured on its own tree.
 
+Release 2.1
+-----------
+
+Release 2.1 is the 125 MHz grade of release 2.0: the same function at a
+``clk_pix`` of 8.0 ns (*DMSC specification*, section "Release 2.1: the 125
+MHz grade"). The chip takes it in place of release 2.0 without touching its
+floorplan. It keeps:
+
+* the die (2,748.00 x 1,727.46 um) and the core,
+* every pin, with its layer, size and position (each pin is placed where
+  release 2.0's layout has it, and ``make fast-abstract-check`` compares
+  them),
+* the supply straps and the feed points of ``signoff/dmsc_compact_power.toml``,
+* the port budgets in ns (3.9 ns in, 4.9 ns out, counted from the mean clock
+  arrival), the modes, ``clk_scan`` at 40 ns and the reset and scan rules.
+
+What changes for the chip is the clock and the timing: ``clk_pix`` may run
+at 8.0 ns, the block's netlist, parasitics, timing models and stand-alone
+SDCs are 2.1's own, and the tree's arrivals differ. The late arrivals at the
+register clock pins, with the routed parasitics (``make fast-clock-report``,
+run 18):
+
+======  ======  ===========  ===========  ===========  ===========
+mode    corner  min (ns)     mean (ns)    max (ns)     spread (ns)
+======  ======  ===========  ===========  ===========  ===========
+func    slow    3.108        3.210        3.320        0.213
+func    fast    1.407        1.454        1.521        0.115
+shift   slow    3.038        3.140        3.251        0.213
+shift   fast    1.382        1.430        1.497        0.115
+======  ======  ===========  ===========  ===========  ===========
+
+The mean arrival is 0.07 ns later than release 2.0's at slow, so the chip's
+port timing must be taken from 2.1's views, not 2.0's. The memories' clocks
+lead their driving registers by 1.17 to 1.32 ns (1024x64) and 1.06 to 1.15
+ns (512x64) at slow, and by 0.49 ns or more at fast.
+
 Views
 -----
 
-``make views`` writes the hand-off views of release 2.0 into
-``build/views/`` and checks them. ``make views-1.1`` does the same for
-release 1.1, from the ECO's layout, into ``build/views_1.1/``, and ``make
-views-1.0`` for release 1.0 into ``build/views_1.0/``. Releases 1.0 and 1.1
-have the same outline, pins and supply, so only their netlist, parasitics,
-timing models and GDS differ; release 2.0 differs in all its views.
+``make views`` writes the hand-off views of release 2.1 into
+``build/views/`` and checks them, with its timing views and SDCs at the 8.0
+ns pixel clock. ``make views-2.0`` does the same for release 2.0 into
+``build/views_2.0/``, ``make views-1.1`` for release 1.1, from the ECO's
+layout, into ``build/views_1.1/``, and ``make views-1.0`` for release 1.0
+into ``build/views_1.0/``. Releases 1.0 and 1.1 have the same outline, pins
+and supply, so only their netlist, parasitics, timing models and GDS differ,
+and the same holds between releases 2.0 and 2.1. Release 2.0 differs from
+1.0 in all its views.
 
 =============================  ==================================================
 view                           content

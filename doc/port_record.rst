@@ -143,6 +143,33 @@ cells only     43,694            688,096.7         43,260            680,231.3
 Release 2.0 has 178 fewer buffers and 237 fewer antenna diodes than release
 1.0, and 0.70 mm2 less filler. Its sky130 reference is not laid out.
 
+Release 2.1 is the same patched RTL synthesized for a pixel clock of 8.0 ns
+on both kits, with the same settings otherwise (run 18). Synthesis at the
+faster clock draws the solver's and the infill's paths for speed, so both
+netlists grow:
+
+=============  ===============  ===============  ================  ================
+kind           IHP instances    IHP area (um2)   sky130 instances  sky130 area (um2)
+=============  ===============  ===============  ================  ================
+macros         10               2,297,930.3      34                9,674,307.9
+flops          5,037            246,836.4        5,054             115,334.4
+clock gates    49               1,511.4          49                919.6
+ties           2                14.5             2                 7.5
+buffers        4,805            29,747.1         4,835             22,622.9
+logic          27,252           273,512.1        30,781            220,131.1
+total          37,155           2,849,551.9      40,755            10,033,323.5
+cells only     37,145           551,621.6        40,721            359,015.6
+=============  ===============  ===============  ================  ================
+
+The IHP cells take 3.0% more area than at 9.8 ns, and the sky130 cells
+21.5% more, since sky130's slower cells leave its paths further from the
+clock. By synthesis' own estimate of the layout, the sky130 netlist misses
+8.0 ns by 0.55 ns (the latest path from the tile memory's selects into the
+sharpener), where the IHP one misses by 0.04 ns before its layout and meets
+8.0 ns with 0.8 ns to spare after it. The sky130 timing rests on the
+macros' typical view and is an estimate; no sky130 layout is made. Neither
+netlist has unmapped cells.
+
 Netlist simulation
 ------------------
 
@@ -167,7 +194,9 @@ tall        pass
 The eight runs take about a minute, after a build of about two minutes.
 The sky130 netlist of release 1.1 passes the nine runs of the patched bench
 (the eight above and ``colour``) in the same way, with the same latency.
-``make eco-bench-sky130`` runs them.
+``make eco-bench-sky130`` runs them. The sky130 netlist of release 2.1
+passes the same nine runs with the same latency (``make
+fast-bench-sky130``, run 18).
 
 The simulation has zero delay, so it checks the sequence of every register and
 macro access but not the timing of the half-cycle read. The cells' flops and

@@ -1,6 +1,35 @@
 DMSC release notes
 ==================
 
+Release 2.1
+-----------
+
+Release 2.1 is the 125 MHz grade of release 2.0, for sensors that are read
+out faster. Its function is release 2.0's, COLOUR_OFF included, at a
+``clk_pix`` of 8.0 ns at the slow corner, with two pixels a clock and K = 58.
+Every other limit stays: the uncertainty, the derates, hold at both corners,
+the port budgets of 3.9 ns in and 4.9 ns out, ``clk_scan`` at 40 ns, 3% of
+IR drop and signals up to Metal5. Release 2.0 stays the 102 MHz grade.
+
+The chip takes release 2.1 in place of release 2.0 without touching its
+floorplan: the die, the pins with their layers and positions, the supply
+straps and the feed points are release 2.0's. It must take 2.1's netlist,
+parasitics, timing models and stand-alone SDCs, whose clock arrivals differ
+(*DMSC integration notes*, section "Release 2.1").
+
+No RTL changed. The sources are release 1.1's, synthesized for 8.0 ns, and
+laid out on release 2.0's floorplan with a memory clock lead per macro size
+(*DMSC specification*, section "Release 2.1: the 125 MHz grade"). The
+period bound of 8.0 ns is release 2.1's own target, checked by its sign-off
+configuration (``signoff/dmsc_fast.toml``); the locked limits keep 9.8 ns.
+
+Hand-off changes in release 2.1:
+
+* ``make views`` builds release 2.1's views, with its timing views and SDCs
+  at 8.0 ns; ``make views-2.0`` builds release 2.0's.
+* The pin table of release 2.0 (*DMSC pin positions, release 2.0*) holds for
+  release 2.1 too.
+
 Release 2.0
 -----------
 
@@ -46,8 +75,9 @@ delay memories in the third and the three line memories in the south row
 
 Hand-off changes in release 2.0:
 
-* ``make views`` builds release 2.0's views, ``make views-1.1`` those of
-  release 1.1 and ``make views-1.0`` those of release 1.0.
+* ``make views`` built release 2.0's views, ``make views-1.1`` those of
+  release 1.1 and ``make views-1.0`` those of release 1.0. Since release
+  2.1, release 2.0's are ``make views-2.0``.
 * *DMSC pin positions, release 2.0* lists every pin of the new layout.
 
 Release 1.1

@@ -1121,14 +1121,14 @@ until every memory meets both its aims. The fast aim of the 1024x64 group
 binds, so on placement wires that group's slow leads came out 0.1 to 0.26 ns
 over their aim, and its slow aim hardly moves them. The 512x64 chains get
 buffers until they arrive about 0.25 ns after the 1024x64 ones. Routed, the
-leads come out 0.1 to 0.2 ns lower than after the tree (clock report of
+leads come out 0.1 to 0.3 ns lower than after the tree (clock report of
 release 2.1's layout, run 18):
 
 =====================  ===============  ===============
 macro group            slow lead (ns)   fast lead (ns)
 =====================  ===============  ===============
-1024x64                1.18 to 1.33     0.53 to 0.59
-512x64                 1.03 to 1.11     0.47 to 0.51
+1024x64                1.17 to 1.32     0.52 to 0.59
+512x64                 1.06 to 1.15     0.49 to 0.53
 =====================  ===============  ===============
 
 These leads are measured from the earliest register that drives a memory.
@@ -1138,7 +1138,7 @@ pan0, which leaves 6.92 - 1.85 = 5.07 ns for logic and wire. With a fast aim
 0.05 ns higher in both groups (1.25/0.55 and 1.00/0.45 ns) the tree's
 buffers crowded Metal2 below tile1 to one track over its capacity at global
 route (run 18), so the lower fast aims were kept; the 512x64 group's routed
-fast lead still keeps 0.12 ns over the limit. The upper end of the window is
+fast lead still keeps 0.13 ns over the limit. The upper end of the window is
 judged at the read capture registers, where a fast read would race its
 register: the fast read takes 2.39 ns (512x64) and 2.71 ns (1024x64)
 before derating, and the routed leads are checked at both corners by the
@@ -1253,13 +1253,24 @@ the lanes included, so the lanes keep their new structure.
 Layout
 ~~~~~~
 
-Release 2.1 is laid out by release 2.0's flow on release 2.0's floorplan,
-pins and feed points, with its own settings: the period of 8.0 ns, the lead
-aims per macro group above, and ``scan_en``'s setup at the pixel clock left
-out of the layout's own timing. That last setting touches only the flow:
-the sign-off reads the committed constraints, which hold ``scan_en`` low in
-functional mode and time it at ``clk_scan`` in shift mode. Its hold stays
-timed in the flow, so that the shift paths are repaired as before.
+Release 2.1 is laid out by release 2.0's flow on release 2.0's floorplan
+and feed points, with its own settings:
+
+* the period of 8.0 ns, and the lead aims per macro group above;
+* each signal pin placed where release 2.0's layout has it, because the
+  router's pin placer follows the netlist and would move them;
+* a buffer beside every output pin, so that no output ends a long wire,
+  which a timing model reads less exactly;
+* slew, load and fanout repaired again after each setup repair, setup then
+  taken back by sizing alone, and every single-strength driver of a reset
+  pin made double, because at 8.0 ns the setup repair builds buffers over
+  the fanout limit and weak trees into the reset pins;
+* ``scan_en``'s setup at the pixel clock left out of the layout's own timing.
+
+That last setting touches only the flow: the sign-off reads the committed
+constraints, which hold ``scan_en`` low in functional mode and time it at
+``clk_scan`` in shift mode. Its hold stays timed in the flow, so that the
+shift paths are repaired as before. Run 18 shows why each setting is there.
 
 A layout is judged at placement and global route before any detailed route:
 no overflow at global route, each unit's cells inside its region as for
