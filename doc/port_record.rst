@@ -166,7 +166,7 @@ The IHP cells take 3.0% more area than at 9.8 ns, and the sky130 cells
 clock. By synthesis' own estimate of the layout, the sky130 netlist misses
 8.0 ns by 0.55 ns (the latest path from the tile memory's selects into the
 sharpener), where the IHP one misses by 0.04 ns before its layout and meets
-8.0 ns with 0.8 ns to spare after it. The sky130 timing rests on the
+8.0 ns with 0.66 ns to spare after it. The sky130 timing rests on the
 macros' typical view and is an estimate; no sky130 layout is made. Neither
 netlist has unmapped cells.
 

@@ -52,6 +52,10 @@ run  commit   stage reached         WNS (ns)           TNS (ns)  hold (ns)  over
               sign-off of three                                                                      1.0 and 1.1 as run 14
               releases, release
               bars, views
+18   11457e9  release 2.1: 2.0's    +0.906 (2.0's      0         +0.118     0                   0    37,155 cells at 8.0 ns;
+     to       sources at 8.0 ns,    sources); +0.659                                                 seven layouts; 699,007 um2
+     f86bb7c  seven layouts, whole  (2.1)                                                            of cells, 64.4%
+              sign-off, PASS
 ===  =======  ====================  =================  ========  =========  ==================  ===  ============================
 
 Records: ``001_synthesis.rst`` (cell count and the solver's lane count),
@@ -76,7 +80,9 @@ again on run 14's build), ``016_compact_floorplan.rst`` (release 2.0's
 floorplan judged at placement and global route, two lead aims, and its first
 whole sign-off), ``017_release_2_0.rst`` (the three releases signed off side
 by side from a clean checkout, release 2.0's release bars and views, and the
-comparison of releases 1.0 and 2.0).
+comparison of releases 1.0 and 2.0), ``018_fast_grade.rst`` (release 2.0's
+sources at 8.0 ns by path class, the equivalence checks of the first 8.0 ns
+netlists, the seven layouts of release 2.1 and its first whole sign-off).
 ``signoff.csv`` holds run 10's main figures for release 1.0, run 12's for
-release 1.1 and run 16's for release 2.0, which the sign-off's record check
+release 1.1, run 16's for release 2.0 and run 18's for release 2.1, which the sign-off's record check
 compares later runs with.

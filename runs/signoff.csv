@@ -41,3 +41,17 @@ dmsc_eco1,setup_slack_ns,1.29834
 dmsc_eco1,synth_cells,35358
 dmsc_eco1,timed_endpoints,28231
 dmsc_eco1,wire_length_um,2.87419e+06
+dmsc_fast,bench_latency_extra_clocks,58
+dmsc_fast,bench_pixels_per_clock,2
+dmsc_fast,cell_area_um2,699007
+dmsc_fast,core_area_um2,4.65037e+06
+dmsc_fast,die_area_um2,4.74706e+06
+dmsc_fast,excepted_endpoints,0
+dmsc_fast,exceptions,3
+dmsc_fast,hold_slack_ns,0.114705
+dmsc_fast,period_ns,8
+dmsc_fast,power_mw,62.6383
+dmsc_fast,setup_slack_ns,0.65875
+dmsc_fast,synth_cells,37145
+dmsc_fast,timed_endpoints,28231
+dmsc_fast,wire_length_um,3.20967e+06
