@@ -71,6 +71,7 @@ fast-own-checks: $(FAST_NETLIST)
 	$(MAKE) clock-report $(FAST_SETTINGS)
 	$(MAKE) scan-shift SCAN_NETLIST=$(FAST_PNR)/final.v $(FAST_SETTINGS)
 	$(MAKE) four-state DESIGN_JSON=$(FAST_DESIGN) CHECKS_BUILD=$(FAST_DIR)/checks
+	$(MAKE) fast-bench-sky130
 
 # Hand-off views of release 2.1, with the sky130 reference of its sources.
 # Its timing views and SDCs are at the 8.0 ns pixel clock.
