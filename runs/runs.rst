@@ -56,6 +56,10 @@ run  commit   stage reached         WNS (ns)           TNS (ns)  hold (ns)  over
      to       sources at 8.0 ns,    sources); +0.659                                                 seven layouts; 699,007 um2
      f86bb7c  seven layouts, whole  (2.1)                                                            of cells, 64.4%
               sign-off, PASS
+19   ccc60d1  release 2.1: whole    +0.659             0         +0.115     0                   0    699,007 um2 of cells, 64.4%;
+              sign-off of four                                                                       1.0, 1.1 and 2.0 as signed
+              releases, release                                                                      off
+              bars, views
 ===  =======  ====================  =================  ========  =========  ==================  ===  ============================
 
 Records: ``001_synthesis.rst`` (cell count and the solver's lane count),
@@ -82,7 +86,10 @@ whole sign-off), ``017_release_2_0.rst`` (the three releases signed off side
 by side from a clean checkout, release 2.0's release bars and views, and the
 comparison of releases 1.0 and 2.0), ``018_fast_grade.rst`` (release 2.0's
 sources at 8.0 ns by path class, the equivalence checks of the first 8.0 ns
-netlists, the seven layouts of release 2.1 and its first whole sign-off).
+netlists, the seven layouts of release 2.1 and its first whole sign-off),
+``019_release_2_1.rst`` (the four releases signed off side by side from a
+clean checkout, release 2.1's release bars and views, and the comparison of
+releases 2.0 and 2.1).
 ``signoff.csv`` holds run 10's main figures for release 1.0, run 12's for
 release 1.1, run 16's for release 2.0 and run 18's for release 2.1, which the sign-off's record check
 compares later runs with.
