@@ -103,9 +103,11 @@ FORCE:
 -include tb/sky130.mk
 include eco/eco.mk
 include fast/fast.mk
+include lowpower/lowpower.mk
 -include flow/eco.mk
 -include flow/compact.mk
 -include flow/fast.mk
+-include flow/lowpower.mk
 include scripts/checks.mk
 
 # Landing checks

@@ -1285,6 +1285,267 @@ Power is reported at the 125 MHz workload. Release 2.0's 50.5 mW scaled by
 frequency gives about 62 mW, and the static drop is checked again at that
 current.
 
+Release 2.2: the low-power grade
+--------------------------------
+
+Release 2.2 is release 2.1 at 10% less power: at most 56.3 mW at the 125 MHz
+workload, against release 2.1's 62.64 mW. The camera carries four blocks and
+the image processor's thermal budget asks for the power back. Everything else
+is release 2.1's: the function with COLOUR_OFF, K = 58, ``clk_pix`` at 8.0 ns
+at the slow corner under every limit of the sections above, ``clk_scan`` at
+40 ns in shift mode, full scan and clock gating, and release 2.0's die, pins,
+pin layers and feed points. Release 2.1 stays as released.
+
+The figure is the sign-off's power check: the locked bench's workload run
+(three frames of 16 lines, a frame every 28 line periods and 58 clocks,
+86,270 clocks) on the final netlist with extracted parasitics, at 8.0 ns and
+the typical corner. It counts memory accesses, clock edges and real toggles,
+not glitches, so only measures that remove those are built. A lower supply,
+other threshold voltages (the kit's cells have one), power switches and a
+slower clock are out of scope.
+
+Where release 2.1's power goes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 20 rebuilt release 2.1's layout (its final DEF equal to the released one)
+and ran the power check on it: 62.64 mW, as in run 19.
+``scripts/power_table.py`` reads the check's per-instance table and the
+activity that it used. Macros and registers carry their unit's name; the
+synthesized netlist is flat, so logic and repair buffers can't be given a
+unit and are counted in one row. A register's clock-pin power is its clock
+edges times 18.8 fJ an edge, fitted by least squares over the table's 5,036
+registers (their internal power against the toggle rates of their clock,
+data and output pins; rms error 0.34 uW of 3.22 uW); the rest of its power
+is under register data.
+
+======================  ======  ======  =========  ========  ======  =======  =======
+unit (mW)               macros  clock   register   register  logic   leakage  total
+                                tree    clock      data
+                                        pins
+======================  ======  ======  =========  ========  ======  =======  =======
+infill                  13.246  0.064   2.336      0.930     0.332   0.002    16.910
+statistics              0       0.003   0.024      0.035     0       0        0.062
+pan delay               5.055   0.028   2.368      0.313     0.343   0.004    8.111
+tile memory             9.426   0.006   1.153      0.252     0.264   0.003    11.103
+solver                  0       0.094   1.336      1.517     0       0.001    2.948
+sharpener               0       0       3.589      0.703     0       0.001    4.292
+decoder and sequencer   0       0       1.698      0.329     0       0        2.027
+output registers,       0       0       0.492      0.118     9.705   0.005    10.320
+logic and buffers
+clock buffers           0       6.865   0          0         0       0        6.865
+total                   27.727  7.060   12.997     4.196     10.643  0.016    62.638
+======================  ======  ======  =========  ========  ======  =======  =======
+
+The clock-tree column of a unit is its clock gates; the check's own clock
+figure, 8.37 mW, also counts the wires of the clock nets. The memories and
+the register clock pins are two thirds of the total.
+
+Memory accesses
+^^^^^^^^^^^^^^^
+
+Each macro's reads and writes over the workload, counted by a monitor bound
+into the memory wrappers of the bench build (``tests/power/access_count.sv``,
+``make access-count``), against its power in the check and as counted
+accesses times the Liberty energies of the kit (typical corner; 512x64: 80.0
+pJ a write, 68.9 pJ a read, 0.35 to 0.55 pJ disabled; 1024x64: 110.9, 91.8
+and 0.44 to 0.50 pJ):
+
+==================  ======  ======  =======  ======  =======
+macro               reads   writes  a clock  check   counted
+                                             (mW)    (mW)
+==================  ======  ======  =======  ======  =======
+line0               24,576  24,576  0.570    4.456   5.325
+line1               24,576  24,576  0.570    4.439   5.325
+line2               24,576  24,576  0.570    4.352   5.325
+pan0 to pan3, each  4,608   4,608   0.107    1.265   1.404
+tile0               18,432  4,608   0.267    3.081   3.233
+tile1               23,040  4,608   0.320    3.652   3.843
+tile2               16,896  3,072   0.231    2.695   2.784
+all ten                             2.956    27.733  31.451
+==================  ======  ======  =======  ======  =======
+
+The line buffer makes 1.709 accesses a clock, the pan delay 0.427 and the
+tile memory 0.819. No macro is enabled in blanking, the pan delay writes and
+reads each word of a row once, the tile memory reads a shared or clamped
+row once, and every word read is used, so the only accesses to remove are
+the line buffer's.
+
+The check weights each of the macro's Liberty states of ``A_MEN``,
+``A_WEN`` and ``A_REN`` by the product of the three pins' duties, as if they
+were independent; that is why it reads 27.7 mW where the counted accesses
+give 31.5. A change in how the wrappers drive ``A_WEN`` and ``A_REN`` alone
+would move the check's figure without saving an access (with ``A_WEN`` and
+``A_REN`` both qualified by the request, the check's macro figure would fall
+by more than half). Release 2.2's wrappers keep release 2.1's encoding
+(``A_WEN`` the write bit, ``A_REN`` its complement, ``A_MEN`` the request
+with ``scan_en`` low), and every memory measure below is estimated in both
+forms.
+
+Registers clocked on every edge
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+2,318 of the 5,036 registers see every clock edge, for 10.64 mW of clock-pin
+power. The solver's steps and lanes, the statistics word, the infill's
+windows and the pan delay's beat slots are already behind gates. The groups,
+largest first:
+
+=============================================  =========  ===========  =======================
+group                                          registers  clock pins   loads a new value
+                                                          (mW)
+=============================================  =========  ===========  =======================
+read capture registers of the ten IHP          637        2.876        on the clock after a
+memory wrappers                                                        read (2 to 27% of
+                                                                       clocks)
+pan delay's row start table                    160        0.727        on a row's first beat
+sharpener: horizontal blends, products,        420        1.967        on a row's beats (57%)
+colours and pan
+sharpener: vertical blends, column pairs and   249        1.166        on column events (29%)
+steps
+decoder and sequencer: register set, shadow    205        0.963        at a start of frame or
+set and staged packet values                                           a packet's beats
+decoder and sequencer: pin, beat and pixel     72         0.339        on every input beat
+data
+``m_axis_tdata``                               96         0.450        every clock (0 outside
+                                                                       a row)
+counters, line attributes and the rest         479        2.156
+=============================================  =========  ===========  =======================
+
+The clock buffers spend 6.87 mW on 5,046 sinks, about 1.36 uW a sink, most
+of it in the leaves; a leaf that moves behind a gate stops with its
+registers.
+
+Measures and their expected savings
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In order of saving, from the tables above:
+
+====  =======================================  =========  =========  ==================
+#     measure                                  check      counted    keeps
+                                               (mW)       (mW)
+====  =======================================  =========  =========  ==================
+1     line buffer writes, whole row slots      3.17       4.27       K, the ledger, the
+                                                                     sky130 byte masks
+2     gates on the IHP read capture            2.45                  the read path
+      registers                                                      untouched
+3     line buffer read skip                    2.11       2.45       K
+4     gates on the sharpener's pipeline        1.68                  K, the coefficient
+                                                                     path's clocks
+5     the tree's leaves behind the new gates   about 1.4
+6     gate on the pan delay's start table      0.73                  K
+      total                                    11.5
+====  =======================================  =========  =========  ==================
+
+Release 2.1's 62.64 mW needs 6.34 mW less. The six measures give about
+11.5 mW in the check, less about 0.15 mW for the gates and their enable
+registers, so the sum covers the target with about 5 mW to spare, and the
+three memory-free measures (2, 4 and 6 with 5) alone give about 6.3 mW. The
+register measures are clock edges only, the same in both forms. Every
+measure keeps K, timing at 8.0 ns (no measure adds a clock on the pixel or
+coefficient path, or logic between a macro and its capture register), scan
+(each gate takes ``scan_en`` as its test enable) and the sky130 reference,
+whose wrappers take the same per-macro requests and byte masks.
+
+Not built, with their savings: gates on the decoder's register, shadow and
+staged sets (0.96 mW) and on its pin registers (0.34 mW),
+``m_axis_tdata`` (0.45 mW clocked, at most 0.19 mW gated, since it loads 0
+on every clock outside a row, and its gate would have to be open in reset
+and on the clock after a row's last beat), a tree built anew for power, and
+operand isolation (the table shows no unit whose logic toggles on dropped
+results: logic is 10.6 mW in all, mostly the solver's and the sharpener's
+arithmetic on live data). They stay for a later release if the figure falls
+short.
+
+Line buffer: whole row slots
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Release 2.1 keeps four bits of every pixel in each of the three 512x64
+macros, so a row write (48 bits every other clock) enables all three.
+Release 2.2 keeps each row slot whole: the row in slot s sits at bits 48s to
+48s+47 of the 192-bit word of the three macros side by side, pixel p at
+48s+12p. Slots 0 and 3 then lie in one macro each (line0, line2) and slots 1
+and 2 in two (line0 and line1, line1 and line2), and every slot edge is on a
+byte, so the sky130 wrappers' byte masks still hold. A row write enables 1.5
+macros on average instead of 3, which removes 36,864 of the workload's
+73,728 writes (0.427 a clock).
+
+The slot of a line's row is fixed for the line, so each macro's write select
+is a register loaded on the line-start edge from the line index, as
+``line_phase`` is. At a line period of 1,024 the last write of a line falls
+on the edge of the next line start, and it still uses the select loaded at
+its own line start. ``A_WEN`` stays the write bit of the schedule for all
+three macros; only ``A_MEN`` is per macro.
+
+Line buffer: read skip
+^^^^^^^^^^^^^^^^^^^^^^
+
+In line time n the buffer reads rows n-4 to n-1 into the window, and the
+infill fills output row n-2. Rows 4T and 4T+3 hold no colour site; in the
+line times that output them (n mod 4 = 2 and 1) neither site unit runs
+(the main site runs in line times n mod 4 = 0 and 3, the lower site only in
+4T+3), and the pan pass-through reads only the window row of slot
+(n+2) mod 4, that is row n-2 itself. So those line times read only the
+macros that hold that slot: line0 for slot 0 (n mod 4 = 2) and line2 for
+slot 3 (n mod 4 = 1). Line time 3, whose row -1 takes row 0, and the bottom
+line time (n = FRAME_LINES), whose incoming row takes row FRAME_LINES-1 from
+slot 3, read every macro whatever their phase. The read select is a
+register loaded at the line start beside the write select.
+
+Over a 16-line frame, reads run in line times 2 to 17; eight of them (2, 5,
+6, 9, 10, 13, 14 and 17) skip two macros each, 1,024 reads, so 8,192 reads
+a frame and 24,576 over the workload (0.285 a clock). The words of the
+skipped macros keep their last value in the window, where nothing uses them.
+
+Clock gates
+^^^^^^^^^^^
+
+* Each IHP memory wrapper clocks its read capture register through a gate
+  that opens on the clock after a read of that macro, from a register of
+  the wrapper's own request, write bit and ``scan_en``, as the sky130
+  wrapper already loads its register. The macro holds its output until the
+  next read, so the register holds the same word as in release 2.1 on every
+  clock that a later stage reads it, and nothing new sits between the macro
+  and the register.
+* The pan delay's row start table (16 starts of 10 bits) is clocked only on
+  a row's first beat.
+* The sharpener's column pipeline is clocked in groups, each only on the
+  edges that load a value a later stage uses: the slope and offset vertical
+  blends on their column reads, the column pairs and steps on their column
+  events, the slope blends on a row's beats, the offset blends, products and
+  the held pan a clock later, the colours and the output pan a clock after
+  that. The output beat is the same on every valid clock; between rows these
+  registers keep their last values, which ``m_axis_tdata`` never shows,
+  since it loads 0 on every clock without a beat.
+
+Every gate is the kit's latch-based gate behind the wrapper of the sections
+above, beside its registers in their unit's region, with ``scan_en`` as its
+test enable so that the scan chains shift through it. Its enable comes from
+registers of the same clock and is timed at 8.0 ns. ``scan_en`` still holds
+``A_MEN`` low. A gate or enable left open is invisible at the ports, so the
+sign-off's mutant check can leave such mutants alive; each survivor goes
+through the project's survivor procedure (a unit-bench assertion seen to
+fail on it, or a proof), and the pan delay and the tile memory have unit
+benches, with per-macro access counts and a capture-gate assertion, before
+any gate goes into them.
+
+Sources and layout
+~~~~~~~~~~~~~~~~~~
+
+Release 2.2's sources are a patch set, ``lowpower/``, applied in name order
+to a copy of release 2.1's sources (themselves release 1.1's with the
+``fast/`` patch), one patch a measure. The committed sources and the earlier
+patch sets stay as they are, so releases 1.0, 1.1, 2.0 and 2.1 build byte for
+byte, which ``make signoff`` checks by their DEF checksums; and each measure
+can be read, reverted or carried to a later release on its own. The same
+form served releases 1.1 and 2.1.
+
+The layout is release 2.1's: release 2.0's floorplan, pins and feed points,
+with release 2.1's settings unless a report calls for a change. It is judged
+at placement and global route as release 2.1 was (no overflow, units in
+their regions, setup at slow at least +0.3 ns at global route, the memory
+leads inside their windows at both corners after the tree), and the power
+check runs on a routed layout before the whole sign-off, its table read
+against the estimates above.
+
 Reference model
 ---------------
 
