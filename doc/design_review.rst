@@ -13,7 +13,10 @@ read once more, with the layout scripts and checks, before the first layout
 (D1 to D11). The plan of release 2.1, the 125 MHz grade, was reviewed as a
 plan (G1 to G4), and its specification section, derived from the measured
 layout of release 2.0's sources at 8.0 ns, was read once more before its
-layout was taken (H1 to H7). Each finding below names the failing case, its
+layout was taken (H1 to H7). The plan of release 2.2, the low-power grade,
+was reviewed as a plan (P1 to P6), and its specification section, measured
+from release 2.1's power check, was read once more before the RTL changed
+(L1 to L8). Each finding below names the failing case, its
 severity, the change made to the specification and the bench run, assertion
 or flow run that covers it. Bench runs are named by their ``+test=`` value.
 
@@ -514,3 +517,115 @@ or flow run that covers it. Bench runs are named by their ``+test=`` value.
      - The table is one classifier's output on each stage of the same run;
        the replaced pass is named as such.
      - run 18
+   * - P1
+     - The power check weights each macro's Liberty states of ``A_MEN``,
+       ``A_WEN`` and ``A_REN`` by independent pin duties, so qualifying
+       ``A_WEN`` and ``A_REN`` by the request would cut the check's macro
+       figure from about 26.8 to 11.4 mW while saving about 0.4 mW.
+     - critical
+     - The wrappers keep release 2.1's encoding; only ``A_MEN`` is per
+       macro. Every memory measure is estimated and reported in the check's
+       model and as counted accesses times the Liberty energies
+       (``scripts/power_table.py``, ``make access-count``).
+     - the specification's tables; the 2.1 against 2.2 power record (run 20)
+   * - P2
+     - The plan's access rates were not the workload's, so measure 1's
+       saving was overstated, and at a 1,024-clock line period the last
+       write of a line falls on the next line start.
+     - high
+     - Savings come from accesses counted on the bench's workload (2.956 a
+       clock; measure 1 removes 0.427). The write select is a register
+       loaded on the line-start edge, as ``line_phase`` is.
+     - the specification's tables; the ``workload`` run (line period
+       1,024) and the ``periods`` run (1,025 and up) on 2.2's RTL and
+       netlists
+   * - P3
+     - "Memory enables elsewhere" had nothing to remove.
+     - high
+     - Measure 2 is the read skip of whole slots, derived from the line
+       schedule: line times 4T+1 and 4T+2 read one macro, 8,192 reads a
+       16-line frame, 24,576 over the workload (counted).
+     - the access count of 2.2's workload run; the locked bench
+   * - P4
+     - Measure 3 named groups that are already gated, and the planned
+       measures fell short of the target.
+     - high
+     - The specification lists the 2,318 registers clocked on every edge by
+       group with their clock-pin power, and the measures' sum (11.5 mW in
+       the check) before any was built.
+     - the specification's tables; the power check of 2.2's routed layout
+   * - P5
+     - A gate on ``m_axis_tdata`` closed in reset fails the locked bench's
+       resets run.
+     - medium
+     - ``m_axis_tdata`` stays ungated in release 2.2 (at most 0.19 mW to
+       gain).
+     - the ``resets`` run on 2.2's RTL and netlists
+   * - P6
+     - A gate or enable left open is invisible at the ports, so the
+       sign-off's mutant check can't kill it.
+     - medium
+     - Each survivor gets a unit-bench assertion that is seen to fail on
+       it, or a proof, in the bench's survivor table; the pan delay and the
+       tile memory got unit benches with per-macro access counts and a
+       capture-gate assertion before any gate went into them.
+     - the mutant check on 2.2's RTL; the unit benches; ``tb/README.rst``
+   * - L1
+     - The line buffer's selects have no test that sees them: a read select
+       stuck at all three macros or a write select enabling all three (an
+       empty mask on the extra ones) changes no port and costs 2.1 or 3.2
+       mW.
+     - medium
+     - The infill's unit bench counts each line macro's reads and writes per
+       frame against the schedule (line0 6,144 and 4,096, line1 4,096 and
+       4,096, line2 6,144 and 4,096 a 16-line frame) and checks the line
+       wrappers' capture gate.
+     - the infill unit bench and its survivor entries
+   * - L2
+     - The 637 read capture registers move a gate deeper in the tree, so
+       the paths that start at them could lose slack, unbudgeted.
+     - medium
+     - The layout is judged on their clock arrival and on the slack of the
+       classes they feed, against release 2.1's, at global route.
+     - run 20 (the classes at global route and sign-off)
+   * - L3
+     - With whole slots each bit of the incoming row reaches two or three
+       line macros, which costs wire power and tracks at band S.
+     - low
+     - The estimate counts about 0.2 mW for it; the congestion map at band
+       S is read.
+     - run 20
+   * - L4
+     - The section said the register measures alone reach the target; after
+       their costs they fall about 0.2 mW short.
+     - low
+     - The section says at least one line buffer measure is needed.
+     - the specification
+   * - L5
+     - The read capture registers' load rates were given as 2 to 27%.
+     - low
+     - 5.3 to 28.5% in release 2.1, 5.3 to 26.7% after the read skip.
+     - the specification
+   * - L6
+     - The read skip's exceptions for line time 3 and the bottom line time
+       can never apply, since frames are whole tile rows, so that logic
+       would be untestable.
+     - low
+     - The read select is a function of the line phase alone, and the
+       section says why the two line times read every macro.
+     - the ``edges`` and ``tall`` runs on 2.2's RTL
+   * - L7
+     - The reason given for building no operand isolation rested on a
+       per-unit logic figure that the flat netlist can't give.
+     - low
+     - The section names the infill's site inputs as a measure held back
+       and says why the table can't size it.
+     - the specification
+   * - L8
+     - The interface page gave only the 9.8 ns clock, and said nothing is
+       read from a memory in a new frame before it is written, while line
+       time 3 reads row -1 and drops it.
+     - low
+     - The page gives 8.0 ns from release 2.1 on, and says that no value
+       read before it is written reaches an output.
+     - the interface page

@@ -18,7 +18,7 @@ Ports
 =================  ===  =====  =====  ==========================================
 port               dir  width  edge   meaning
 =================  ===  =====  =====  ==========================================
-clk_pix            in   1      south  pixel clock, 9.8 ns (102.04 MHz)
+clk_pix            in   1      south  pixel clock, 9.8 ns (8.0 ns from 2.1 on)
 rst_n              in   1      south  reset, active low
 s_axis_tvalid      in   1      west   input beat present
 s_axis_tdata       in   24     west   raw pixel x in [11:0], pixel x+1 in [23:12]
@@ -229,7 +229,8 @@ two consecutive clock edges.
 
 Reset returns both register sets to their reset values and drops any frame in
 progress; its remaining rows never leave. The memories keep their contents,
-but nothing is read from them in a new frame before it is written. There is
+and no value read from them in a new frame before it is written reaches an
+output. There is
 one clock domain in functional mode, so this is the only reset case.
 
 ``rst_n`` must be low across every change of ``scan_mode``.

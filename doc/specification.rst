@@ -1394,8 +1394,9 @@ group                                          registers  clock pins   loads a n
                                                           (mW)
 =============================================  =========  ===========  =======================
 read capture registers of the ten IHP          637        2.876        on the clock after a
-memory wrappers                                                        read (2 to 27% of
-                                                                       clocks)
+memory wrappers                                                        read (5.3 to 28.5% of
+                                                                       clocks; 5.3 to 26.7%
+                                                                       after the read skip)
 pan delay's row start table                    160        0.727        on a row's first beat
 sharpener: horizontal blends, products,        420        1.967        on a row's beats (57%)
 colours and pan
@@ -1437,9 +1438,12 @@ In order of saving, from the tables above:
 
 Release 2.1's 62.64 mW needs 6.34 mW less. The six measures give about
 11.5 mW in the check, less about 0.15 mW for the gates and their enable
-registers, so the sum covers the target with about 5 mW to spare, and the
-three memory-free measures (2, 4 and 6 with 5) alone give about 6.3 mW. The
-register measures are clock edges only, the same in both forms. Every
+registers and about 0.2 mW for the longer row wires of measure 1 (each bit
+of the incoming row now goes to two or three macros instead of one), so the
+sum covers the target with about 5 mW to spare. The register measures
+alone (2, 4, 5 and 6) give about 6.1 mW after their costs, about 0.2 mW
+short, so at least one line buffer measure is needed. The register
+measures are clock edges only, the same in both forms. Every
 measure keeps K, timing at 8.0 ns (no measure adds a clock on the pixel or
 coefficient path, or logic between a macro and its capture register), scan
 (each gate takes ``scan_en`` as its test enable) and the sky130 reference,
@@ -1450,10 +1454,12 @@ staged sets (0.96 mW) and on its pin registers (0.34 mW),
 ``m_axis_tdata`` (0.45 mW clocked, at most 0.19 mW gated, since it loads 0
 on every clock outside a row, and its gate would have to be open in reset
 and on the clock after a row's last beat), a tree built anew for power, and
-operand isolation (the table shows no unit whose logic toggles on dropped
-results: logic is 10.6 mW in all, mostly the solver's and the sharpener's
-arithmetic on live data). They stay for a later release if the figure falls
-short.
+operand isolation. The infill's site units, for one, compute on every
+window word of the 16 read line times while the main site's result is used
+in 8 and the lower site's in 4; isolating their inputs would save part of
+their logic power. The table can't give that figure, because the netlist's
+logic carries no unit name (10.6 mW of logic and buffers in all). These
+measures stay for a later release if the figure falls short.
 
 Line buffer: whole row slots
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -1485,10 +1491,12 @@ line times that output them (n mod 4 = 2 and 1) neither site unit runs
 4T+3), and the pan pass-through reads only the window row of slot
 (n+2) mod 4, that is row n-2 itself. So those line times read only the
 macros that hold that slot: line0 for slot 0 (n mod 4 = 2) and line2 for
-slot 3 (n mod 4 = 1). Line time 3, whose row -1 takes row 0, and the bottom
-line time (n = FRAME_LINES), whose incoming row takes row FRAME_LINES-1 from
-slot 3, read every macro whatever their phase. The read select is a
-register loaded at the line start beside the write select.
+slot 3 (n mod 4 = 1). Frames are whole tile rows (FRAME_LINES a multiple of
+4, which the decoder enforces), so line time 3, whose row -1 takes row 0,
+and the bottom line time (n = FRAME_LINES), whose incoming row takes row
+FRAME_LINES-1 from slot 3, fall in phases 3 and 0 and read every macro. The
+read select is therefore a function of n mod 4 alone, a register loaded at
+the line start beside the write select.
 
 Over a 16-line frame, reads run in line times 2 to 17; eight of them (2, 5,
 6, 9, 10, 13, 14 and 17) skip two macros each, 1,024 reads, so 8,192 reads
@@ -1544,7 +1552,12 @@ at placement and global route as release 2.1 was (no overflow, units in
 their regions, setup at slow at least +0.3 ns at global route, the memory
 leads inside their windows at both corners after the tree), and the power
 check runs on a routed layout before the whole sign-off, its table read
-against the estimates above.
+against the estimates above. The read capture registers now sit behind a
+gate, a level deeper in the tree than in release 2.1, so their clock
+arrival after the tree and the slack of the classes that start at them
+(solver, infill, tile memory to sharpener) are read against release 2.1's
+at global route, and the congestion map at the mouths of band S, where each
+bit of the incoming row now reaches two or three line macros.
 
 Reference model
 ---------------
