@@ -109,6 +109,7 @@ include lowpower/lowpower.mk
 -include flow/fast.mk
 -include flow/lowpower.mk
 include scripts/checks.mk
+include tests/unit/units.mk
 
 # Landing checks
 # Function and layout run side by side; each takes four cores.

@@ -1,0 +1,20 @@
+# Unit benches of the pan delay and the tile memory, with the kit's memory
+# models behind the IHP wrappers. UNIT_RTL names the sources; the release
+# 2.2 targets also check each wrapper's read capture clock.
+
+UNIT_RTL ?= rtl
+UNIT_BUILD ?= $(or $(BUILD),build)/unit
+
+.PHONY: unit-memories unit-memories-self-test lowpower-unit-memories
+
+unit-memories:
+	python3 tests/unit/pan_delay/run.py all --rtl $(UNIT_RTL) --work $(UNIT_BUILD)/pan_delay $(UNIT_OPTIONS)
+	python3 tests/unit/tile_mem/run.py all --rtl $(UNIT_RTL) --work $(UNIT_BUILD)/tile_mem $(UNIT_OPTIONS)
+
+unit-memories-self-test:
+	python3 tests/unit/pan_delay/run.py --self-test --rtl $(UNIT_RTL) --work $(UNIT_BUILD)/pan_delay_self_test
+	python3 tests/unit/tile_mem/run.py --self-test --rtl $(UNIT_RTL) --work $(UNIT_BUILD)/tile_mem_self_test
+
+lowpower-unit-memories: $(LOWPOWER_DESIGN)
+	$(MAKE) unit-memories unit-memories-self-test UNIT_RTL=$(LOWPOWER_SRC)/rtl UNIT_BUILD=$(LOWPOWER_DIR)/unit \
+		UNIT_OPTIONS=--check-capture-clock
