@@ -118,13 +118,14 @@ SIGNOFF_CONFIG = signoff/dmsc.toml
 SIGNOFF_ECO_CONFIG = signoff/dmsc_eco1.toml
 SIGNOFF_COMPACT_CONFIG = signoff/dmsc_compact.toml
 SIGNOFF_FAST_CONFIG = signoff/dmsc_fast.toml
+SIGNOFF_LOWPOWER_CONFIG = signoff/dmsc_lowpower.toml
 SIGNOFF_CORES = 4
 
 .PHONY: ci ci-function ci-layout
 
 # The patched sources are made first, because both halves read them
 ci:
-	$(MAKE) eco-source fast-source
+	$(MAKE) eco-source fast-source lowpower-source
 	$(MAKE) -j 2 ci-function ci-layout
 
 ci-function: eco-source
@@ -136,6 +137,8 @@ ci-function: eco-source
 		-j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-compact
 	$(SIGNOFF) run $(SIGNOFF_FAST_CONFIG) --only lock,design \
 		-j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-fast
+	$(SIGNOFF) run $(SIGNOFF_LOWPOWER_CONFIG) --only lock,design \
+		-j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-lowpower
 
 ci-layout: ci-place
 	$(MAKE) equiv EQUIV_NETLIST=$(PNR_RESULTS)/3_1_global.v
@@ -148,23 +151,27 @@ ci-layout: ci-place
 	$(MAKE) fast-abstract-check FAST_ABSTRACT_STAGE=3_1_global
 	$(SIGNOFF) run $(SIGNOFF_FAST_CONFIG) --early $(FAST_PNR)/3_1_global.def \
 		-j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-fast-early
+	$(MAKE) lowpower-ci-place
+	$(MAKE) lowpower-abstract-check LOWPOWER_ABSTRACT_STAGE=3_1_global
+	$(SIGNOFF) run $(SIGNOFF_LOWPOWER_CONFIG) --early $(LOWPOWER_PNR)/3_1_global.def \
+		-j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-lowpower-early
 
 # Whole sign-off
 # From a clean checkout: release 1.0's layout to GDS, the release 1.1 ECO on
-# it, release 2.0's and release 2.1's own layouts, the project's own checks
-# on each, then every check of the sign-off command on the four
+# it, the own layouts of releases 2.0, 2.1 and 2.2, the project's own checks
+# on each, then every check of the sign-off command on the five
 # configurations, side by side. The feed points must still match the
-# committed ones, and the layouts of releases 1.0, 1.1 and 2.0 their
+# committed ones, and the layouts of releases 1.0, 1.1, 2.0 and 2.1 their
 # signed-off checksums.
 .PHONY: signoff own-checks power-sources-check
 
-SIGNOFF_FULL_CORES = 4
-SIGNOFF_NAMES = dmsc dmsc_eco1 dmsc_compact dmsc_fast
+SIGNOFF_FULL_CORES = 3
+SIGNOFF_NAMES = dmsc dmsc_eco1 dmsc_compact dmsc_fast dmsc_lowpower
 
-signoff: own-checks eco-own-checks compact-own-checks fast-own-checks release-checks
+signoff: own-checks eco-own-checks compact-own-checks fast-own-checks lowpower-own-checks release-checks
 	@mkdir -p $(BUILD)/signoff
 	status=0; pids=""; \
-	for config in $(SIGNOFF_CONFIG) $(SIGNOFF_ECO_CONFIG) $(SIGNOFF_COMPACT_CONFIG) $(SIGNOFF_FAST_CONFIG); do \
+	for config in $(SIGNOFF_CONFIG) $(SIGNOFF_ECO_CONFIG) $(SIGNOFF_COMPACT_CONFIG) $(SIGNOFF_FAST_CONFIG) $(SIGNOFF_LOWPOWER_CONFIG); do \
 		name=$$(basename $$config .toml); \
 		$(SIGNOFF) run $$config -j $(SIGNOFF_FULL_CORES) --out $(BUILD)/signoff/$$name \
 			> $(BUILD)/signoff/$$name.log 2>&1 & pids="$$pids $$!"; \
@@ -173,11 +180,11 @@ signoff: own-checks eco-own-checks compact-own-checks fast-own-checks release-ch
 	for name in $(SIGNOFF_NAMES); do cat $(BUILD)/signoff/$$name.log; done; \
 	exit $$status
 
-# The layouts of releases 1.0 (and its floorplan), 1.1 and 2.0, byte for
-# byte as signed off
+# The layouts of releases 1.0 (and its floorplan), 1.1, 2.0 and 2.1, byte
+# for byte as signed off
 .PHONY: release-checks release-1.0-check
 release-checks: release-1.0-check
-	$(MAKE) eco-final compact-final
+	$(MAKE) eco-final compact-final fast-final
 	sha256sum -c flow/releases.sha256
 
 release-1.0-check: final

@@ -94,7 +94,7 @@ eco-own-checks: eco-final eco-gds eco-frozen-check eco-cones eco-prove
 
 # Hand-off views of the earlier releases: release 2.0 from its own layout,
 # release 1.1 from the ECO's and release 1.0 from its own, each with its
-# sky130 reference. make views builds release 2.1's (fast.mk).
+# sky130 reference. make views builds release 2.2's (lowpower.mk).
 .PHONY: views-2.0 views-1.1 views-1.0
 
 views-2.0: $(ECO_SKY130_DIR)/dmsc.v

@@ -74,11 +74,12 @@ fast-own-checks: $(FAST_NETLIST)
 	$(MAKE) fast-bench-sky130
 
 # Hand-off views of release 2.1, with the sky130 reference of its sources.
-# Its timing views and SDCs are at the 8.0 ns pixel clock.
-.PHONY: views
-views: $(FAST_SKY130_DIR)/dmsc.v
+# Its timing views and SDCs are at the 8.0 ns pixel clock. make views builds
+# release 2.2's (lowpower.mk).
+.PHONY: views-2.1
+views-2.1: $(FAST_SKY130_DIR)/dmsc.v
 	$(MAKE) fast-final fast-gds
-	$(MAKE) views-layout VIEWS_PNR=$(FAST_PNR) VIEWS_SKY130=$(FAST_SKY130_DIR)/dmsc.v VIEWS_OUT=$(BUILD)/views \
+	$(MAKE) views-layout VIEWS_PNR=$(FAST_PNR) VIEWS_SKY130=$(FAST_SKY130_DIR)/dmsc.v VIEWS_OUT=$(BUILD)/views_2.1 \
 		CLK_PIX_PERIOD=$(FAST_PERIOD)
 
 # The README's picture of the routed layout
