@@ -54,3 +54,26 @@ mutant-equiv-%:
 		$(foreach lib,$(IHP_SLOW_LIBS),--lib $(lib)) \
 		--clock clk_pix --clock clk_scan --hold scan_en=0 --remove-port scan_out \
 		--reset rst_n=0 --reset-cycles 2 --stages $(MUTANT_BUILD)/$@/synth/stages --work $(MUTANT_BUILD)/$@/equiv
+
+# Survivors of the draw on release 2.2's sources: a select or capture gate
+# held open, which no port shows. The infill unit bench at whole slots, with
+# the kit's memories and the capture-clock check, passes on the sources and
+# fails on each copy with its own message.
+INFILL_WHOLE_SLOTS = --slots whole --kit-memories --check-capture-clock
+
+define lowpower_mutant_unit
+.PHONY: mutant-unit-$(1)
+mutant-unit-$(1): lowpower-source
+	python3 tests/unit/infill/run.py stripes1024 --rtl $$(LOWPOWER_SRC)/rtl --work $$(MUTANT_BUILD)/$$@/original $$(INFILL_WHOLE_SLOTS)
+	python3 tests/mutants/mutate.py $(1) --base $$(LOWPOWER_SRC)/rtl --out $$(MUTANT_BUILD)/$$@
+	! python3 tests/unit/infill/run.py stripes1024 --rtl $$(MUTANT_BUILD)/$$@/rtl --work $$(MUTANT_BUILD)/$$@/mutant \
+		$$(INFILL_WHOLE_SLOTS) > $$(MUTANT_BUILD)/$$@/mutant.log 2>&1
+	grep -q "$(2)" $$(MUTANT_BUILD)/$$@/mutant.log
+endef
+
+$(eval $(call lowpower_mutant_unit,line1_write_select_stuck,extra access: u_line1 write))
+$(eval $(call lowpower_mutant_unit,line1_read_done_stuck,capture clock of u_line1 rose with no read))
+$(eval $(call lowpower_mutant_unit,slot3_selects_line1,extra access: u_line1 write))
+
+.PHONY: lowpower-mutant-units
+lowpower-mutant-units: mutant-unit-line1_write_select_stuck mutant-unit-line1_read_done_stuck mutant-unit-slot3_selects_line1

@@ -200,21 +200,54 @@ MUTANTS = {
                   "    end\n"
                   "    pending_last <= row_line && last_line;\n"),
     },
+    # Survivors of the draw on release 2.2's sources, whose copy the build
+    # makes (--base). A select or gate enable held open changes no port.
+    "line1_write_select_stuck": {
+        "release": "2.2",
+        "file": "dmsc_infill.sv",
+        "line": 213,
+        "before": "  assign memory_request = {3{buffer_run}} & (buffer_count[0] ? write_select : read_select);\n",
+        "after": "  assign memory_request = {3{buffer_run}} & (buffer_count[0] ? write_select | 3'b010 : read_select);\n",
+    },
+    "line1_read_done_stuck": {
+        "release": "2.2",
+        "changes": [
+            {"file": "ihp/dmsc_sram_512x64.sv", "line": 3,
+             "before": "module dmsc_sram_512x64 (\n",
+             "after": "module dmsc_sram_512x64 #(parameter bit STUCK = 1'b0) (\n"},
+            {"file": "ihp/dmsc_sram_512x64.sv", "line": 44,
+             "before": "    read_done <= request & ~write & ~scan_en;\n",
+             "after": "    read_done <= STUCK | (request & ~write & ~scan_en);\n"},
+            {"file": "dmsc_infill.sv", "line": 226,
+             "before": "  dmsc_sram_512x64 u_line1 (\n",
+             "after": "  dmsc_sram_512x64 #(.STUCK(1'b1)) u_line1 (\n"},
+        ],
+    },
+    "slot3_selects_line1": {
+        "release": "2.2",
+        "file": "dmsc_infill.sv",
+        "line": 52,
+        "before": "      default: slot_macros = 3'b100;\n",
+        "after": "      default: slot_macros = 3'b110;\n",
+    },
 }
 
 
-def mutate(name, output):
+def mutate(name, output, base=None):
     mutant = MUTANTS[name]
+    if "release" in mutant and base is None:
+        sys.exit(f"mutate: {name} is a mutant of release {mutant['release']}'s sources: give --base")
+    source = base or ROOT / "rtl"
     rtl = output / "rtl"
     shutil.rmtree(rtl, ignore_errors=True)
-    shutil.copytree(ROOT / "rtl", rtl)
+    shutil.copytree(source, rtl)
 
     # Every change is found in the unchanged file before any is made
     texts = {}
     for change in mutant.get("changes", [mutant]):
-        original = (ROOT / "rtl" / change["file"]).read_text()
+        original = (source / change["file"]).read_text()
         if original.count(change["before"]) != 1:
-            sys.exit(f"mutate: {name}: the text to change is not found exactly once in rtl/{change['file']}")
+            sys.exit(f"mutate: {name}: the text to change is not found exactly once in {source}/{change['file']}")
         line = original[:original.index(change["before"])].count("\n") + 1
         if line != change["line"]:
             sys.exit(f"mutate: {name}: the text to change starts at line {line}, not {change['line']}")
@@ -230,11 +263,12 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("name", choices=sorted(MUTANTS))
     parser.add_argument("--out", type=Path, required=True, help="folder that gets rtl/")
+    parser.add_argument("--base", type=Path, help="the sources to mutate, if not rtl/ (release 2.2's copy)")
     parser.add_argument("--files", action="store_true",
                         help="print design.json's file list with the mutated copy in place")
     arguments = parser.parse_args()
 
-    rtl = mutate(arguments.name, arguments.out)
+    rtl = mutate(arguments.name, arguments.out, arguments.base)
     if arguments.files:
         design = json.loads((ROOT / "design.json").read_text())
         files = [str(rtl / name[len("rtl/"):]) if name.startswith("rtl/") else name for name in design["files"]]

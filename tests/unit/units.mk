@@ -15,6 +15,22 @@ unit-memories-self-test:
 	python3 tests/unit/pan_delay/run.py --self-test --rtl $(UNIT_RTL) --work $(UNIT_BUILD)/pan_delay_self_test
 	python3 tests/unit/tile_mem/run.py --self-test --rtl $(UNIT_RTL) --work $(UNIT_BUILD)/tile_mem_self_test
 
-lowpower-unit-memories: $(LOWPOWER_DESIGN)
+lowpower-unit-memories: lowpower-source
 	$(MAKE) unit-memories unit-memories-self-test UNIT_RTL=$(LOWPOWER_SRC)/rtl UNIT_BUILD=$(LOWPOWER_DIR)/unit \
 		UNIT_OPTIONS=--check-capture-clock
+
+# The infill's bench: release 2.1's layout of the line buffer on rtl/, whole
+# slots on release 2.2's sources with the kit's memories and the capture
+# clock, and its self-test of planted faults
+.PHONY: unit-infill lowpower-unit-infill lowpower-units
+
+unit-infill:
+	python3 tests/unit/infill/run.py --rtl $(UNIT_RTL) --work $(UNIT_BUILD)/infill
+
+lowpower-unit-infill: lowpower-source
+	python3 tests/unit/infill/run.py --rtl $(LOWPOWER_SRC)/rtl --work $(LOWPOWER_DIR)/unit/infill \
+		--slots whole --kit-memories --check-capture-clock
+	python3 tests/unit/infill/run.py --self-test --rtl $(LOWPOWER_SRC)/rtl --work $(LOWPOWER_DIR)/unit/infill_self_test
+
+# Every unit check of release 2.2's memory measures, with its survivors
+lowpower-units: lowpower-unit-memories lowpower-unit-infill lowpower-mutant-units

@@ -1,9 +1,15 @@
 #!/usr/bin/env python3
-"""Unit test of the infill and the tile statistics against the reference model."""
+"""Unit test of the infill and the tile statistics against the reference model and the line buffer's schedule."""
 
 import argparse
+import os
+import re
+import shlex
+import shutil
 import subprocess
 import sys
+import time
+from bisect import bisect_right
 from pathlib import Path
 
 import numpy as np
@@ -25,8 +31,29 @@ WRITE_BOUND = 12
 RESET_CLOCKS = 6
 
 DESIGN = ["dmsc_infill_site.sv", "dmsc_infill.sv", "dmsc_stats.sv"]
-BENCH = [HERE / "models" / "dmsc_sram_512x64.sv", HERE / "models" / "dmsc_clock_gate.sv",
-         HERE / "tb_infill.sv"]
+PRIVATE_MODELS = [HERE / "models" / "dmsc_sram_512x64.sv", HERE / "models" / "dmsc_clock_gate.sv"]
+KIT_WRAPPERS = ["ihp/dmsc_sram_512x64.sv", "ihp/dmsc_clock_gate.sv"]
+SRAM_MODELS = Path("ihp-sg13g2") / "libs.ref" / "sg13g2_sram" / "verilog"
+KIT_MODELS = ["RM_IHPSG13_1P_core_behavioral_bm_bist.v", "RM_IHPSG13_1P_512x64_c2_bm_bist.v"]
+
+# Line buffer: three 512x64 macros side by side, four row slots of 48 bits
+LINE_MACROS = 3
+MACRO_BITS = 64
+SLOT_BITS = 48
+WORDS = 512
+
+# The infill takes the line start of drive record L on edge L + 1, reads
+# word w on edge L + 2 + 2w and writes it on the next edge, so at a line
+# period of 1,024 the last write falls on the edge that takes the next start.
+READ_LEAD = 2
+WRITE_LEAD = 3
+
+# Reads and writes of each macro over a 16-line frame: release 2.1 (a third
+# of the power workload's) and release 2.2
+FRAME16_TOTALS = {
+    "nibble": [(8192, 8192), (8192, 8192), (8192, 8192)],
+    "whole": [(6144, 4096), (4096, 4096), (6144, 4096)],
+}
 
 # Each case is a run of frames back to back at one line period.
 CASES = {
@@ -55,19 +82,46 @@ def image(kind, height, seed):
     return scenes.corrected(scenes.scene(kind, height, seed))
 
 
-def build(rtl, work):
+def simulator_command():
+    """The simulator's Verilator-style build command from the tool settings."""
+    result = subprocess.run(["make", "--no-print-directory", "-s", "-f", "tools/tools.mk",
+                             "--eval", "show-sim-verilate: ; @echo $(SIM_VERILATE)", "show-sim-verilate"],
+                            cwd=ROOT, capture_output=True, text=True)
+    if result.returncode != 0 or not result.stdout.strip():
+        raise SystemExit("cannot read SIM_VERILATE from tools/tools.mk")
+    return result.stdout.strip()
+
+
+def build(simulator, rtl, work, kit, capture_check, pdk_root):
+    """Build the bench; None if the build fails."""
     work.mkdir(parents=True, exist_ok=True)
-    sources = [rtl / name for name in DESIGN] + BENCH
-    command = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-j", "2", "-Wno-fatal",
-               "--x-assign", "unique", "--x-initial", "unique",
-               "--top-module", "tb_infill", "--Mdir", str(work / "obj"),
-               "-o", "tb_infill"] + [str(path) for path in sources]
+    options = []
+    if kit:
+        models = Path(pdk_root) / SRAM_MODELS
+        memories = [models / name for name in KIT_MODELS] + [ROOT / "tb" / "kit_cells.sv"]
+        memories += [rtl / name for name in KIT_WRAPPERS]
+        options = ["-Wno-lint", "-Wno-style", "-Wno-MODDUP", "-Wno-TIMESCALEMOD", "-Wno-ZERODLY",
+                   "-DFUNCTIONAL", "-DUNIT_DELAY=", "-DKIT_MEMORIES"]
+    else:
+        memories = PRIVATE_MODELS
+    if capture_check:
+        options.append("-DCHECK_CAPTURE_CLOCK")
+    sources = list(memories) + [rtl / name for name in DESIGN] + [HERE / "tb_infill.sv"]
+    for source in sources:
+        if not source.exists():
+            raise SystemExit("missing source %s" % source)
+    folder = work / ("obj" + ("_kit" if kit else "") + ("_capture" if capture_check else ""))
+    command = shlex.split(simulator) + [
+        "--binary", "--timing", "--timescale", "1ns/1ps", "--build-jobs", "4", "-Wno-fatal",
+        "--x-assign", "unique", "--x-initial", "unique"] + options + [
+        "--top-module", "tb_infill", "--Mdir", str(folder), "-o", "tb_infill"] + [str(path) for path in sources]
     result = subprocess.run(command, capture_output=True, text=True)
+    (work / "build.log").write_text(result.stdout + result.stderr)
     if result.returncode != 0:
-        print(result.stdout[-4000:])
-        print(result.stderr[-4000:])
-        raise SystemExit("testbench build failed")
-    return work / "obj" / "tb_infill"
+        errors = [line for line in (result.stdout + result.stderr).splitlines() if "%Error" in line]
+        print("\n".join(errors[:10]))
+        return None
+    return folder / "tb_infill"
 
 
 def drive(period, frames, seed):
@@ -130,11 +184,119 @@ def expected(frames, starts, period):
     return pan, strobes, writes
 
 
+def slot_macros(slot, layout):
+    """Line macros that hold row slot `slot`."""
+    if layout == "nibble":
+        return set(range(LINE_MACROS))
+    low = SLOT_BITS * slot
+    high = low + SLOT_BITS - 1
+    return {m for m in range(LINE_MACROS) if low < MACRO_BITS * (m + 1) and high >= MACRO_BITS * m}
+
+
+def line_macros(n, height, layout):
+    """Macros read and macros written in line time n of a frame."""
+    reads = set()
+    if 2 <= n <= height + 1:
+        if layout == "whole" and n % 4 in (1, 2):
+            # Output rows 4T - 1 and 4T hold no colour site and need only their own slot.
+            reads = slot_macros((n + 2) % 4, layout)
+        else:
+            reads = set(range(LINE_MACROS))
+    writes = slot_macros(n % 4, layout) if n < height else set()
+    return reads, writes
+
+
+def frame_totals(height, layout):
+    totals = [[0, 0] for _ in range(LINE_MACROS)]
+    for n in range(height + FLUSH_LINES):
+        for write, macros in enumerate(line_macros(n, height, layout)):
+            for m in macros:
+                totals[m][write] += WORDS
+    return [tuple(pair) for pair in totals]
+
+
+def access_schedule(frames, starts, period, layout):
+    """Accesses due, {(macro, write, clock): (frame, line time)}, and where each line time's accesses begin."""
+    due = {}
+    spans = []
+    for number, ((height, _), first) in enumerate(zip(frames, starts)):
+        for n in range(height + FLUSH_LINES):
+            start = first + n * period
+            spans.append((start + READ_LEAD, number, n))
+            reads, writes = line_macros(n, height, layout)
+            for write, macros, lead in ((0, reads, READ_LEAD), (1, writes, WRITE_LEAD)):
+                for m in macros:
+                    for w in range(WORDS):
+                        due[(m, write, start + lead + 2 * w)] = (number, n)
+    return due, spans
+
+
+def kind_name(write):
+    return "write" if write else "read"
+
+
+def check_accesses(seen, due, spans, period):
+    """Access misses, grouped by macro, kind and line time, and the counts per line time."""
+    begins = [span[0] for span in spans]
+
+    def place(cycle):
+        index = bisect_right(begins, cycle) - 1
+        if index >= 0 and cycle < begins[index] + period:
+            return spans[index][1:]
+        return None
+
+    groups = {}
+    for key in seen - set(due):
+        groups.setdefault(("extra", key[0], key[1], place(key[2])), []).append(key[2])
+    for key in set(due) - seen:
+        groups.setdefault(("missing", key[0], key[1], due[key]), []).append(key[2])
+    misses = []
+    for (verdict, macro, write, where), cycles in sorted(groups.items(), key=lambda item: min(item[1])):
+        text = "outside the line times" if where is None else "frame %d line time %d" % where
+        misses.append("%s access: u_line%d %s, %d clocks in %s (clocks %d to %d)"
+                      % (verdict, macro, kind_name(write), len(cycles), text, min(cycles), max(cycles)))
+
+    table = {}
+    for key, where in due.items():
+        table.setdefault(where, [0] * (4 * LINE_MACROS))[4 * key[0] + 2 * key[1] + 1] += 1
+    for key in seen:
+        where = place(key[2])
+        if where is not None:
+            table.setdefault(where, [0] * (4 * LINE_MACROS))[4 * key[0] + 2 * key[1]] += 1
+    return misses, table
+
+
+def check_capture(records):
+    groups = {}
+    for cycle, macro, rose in records:
+        groups.setdefault((macro, rose), []).append(cycle)
+    misses = []
+    for (macro, rose), cycles in sorted(groups.items()):
+        what = "rose with no read on the clock before" if rose else "did not rise after a read"
+        misses.append("capture clock of u_line%d %s: %d clocks from clock %d"
+                      % (macro, what, len(cycles), min(cycles)))
+    return misses
+
+
+def check_pins(records):
+    groups = {}
+    for cycle, macro, *values in records:
+        groups.setdefault((macro, tuple(values)), []).append(cycle)
+    misses = []
+    for (macro, values), cycles in sorted(groups.items()):
+        misses.append("u_line%d pins A_MEN %d A_WEN %d A_REN %d with request %d write %d scan_en %d: "
+                      "%d clocks from clock %d" % ((macro,) + values + (len(cycles), min(cycles))))
+    return misses
+
+
 def compare(log_path, pan, strobes, writes, corrupt):
     misses = []
     seen_pan = {}
     seen_strobes = {}
     seen_writes = {}
+    accesses = set()
+    capture = []
+    pins = []
     last_write = None
     last_strobe = None
     ended = False
@@ -158,6 +320,12 @@ def compare(log_path, pan, strobes, writes, corrupt):
                 misses.append("writes on consecutive clocks at %d" % cycle)
             last_write = cycle
             seen_writes[(int(fields[2]), int(fields[3]), cycle)] = int(fields[4], 16)
+        elif fields[0] == "A":
+            accesses.add((int(fields[2]), int(fields[3]), int(fields[1])))
+        elif fields[0] == "C":
+            capture.append((int(fields[1]), int(fields[2]), int(fields[3])))
+        elif fields[0] == "M":
+            pins.append(tuple(int(field) for field in fields[1:]))
         else:
             misses.append("unparsed log line: %s" % line.strip())
     if not ended:
@@ -210,7 +378,118 @@ def compare(log_path, pan, strobes, writes, corrupt):
                           % (macro, address, cycle, word, value))
     for key in set(seen_writes) - matched:
         misses.append("statistics write macro %d address %d at clock %d not due" % key)
-    return misses, len(seen_pan), len(seen_writes)
+    return misses, len(seen_pan), len(seen_writes), accesses, capture, pins
+
+
+def run_case(program, name, arguments, work):
+    """Run one case; its messages, the pan and statistics counts, ACCESSES lines and seconds taken."""
+    begin = time.time()
+    period, kinds = CASES[name]
+    frames = [(height, image(kind, height, arguments.seed + index))
+              for index, (height, kind) in enumerate(kinds)]
+    records, starts = drive(period, frames, arguments.seed)
+    folder = work / name
+    folder.mkdir(parents=True, exist_ok=True)
+    write_drive(folder / "drive.txt", records)
+    run = subprocess.run([str(program), "+drive=%s" % (folder / "drive.txt"),
+                          "+log=%s" % (folder / "log.txt"),
+                          "+verilator+rand+reset+2",
+                          "+verilator+seed+%d" % (arguments.seed + 17)],
+                         capture_output=True, text=True)
+    if run.returncode != 0:
+        return (["simulation failed: " + (run.stdout[-2000:] + run.stderr[-2000:]).strip()], 0, 0, [],
+                time.time() - begin)
+
+    pan, strobes, writes = expected(frames, starts, period)
+    misses, pan_count, write_count, accesses, capture, pins = compare(
+        folder / "log.txt", pan, strobes, writes, arguments.corrupt)
+    due, spans = access_schedule(frames, starts, period, arguments.slots)
+    access_misses, table = check_accesses(accesses, due, spans, period)
+    misses = access_misses + check_pins(pins) + check_capture(capture) + misses
+
+    # Counts per line time, seen then due
+    with open(folder / "accesses.txt", "w") as out:
+        out.write("# frame line, then reads and writes of u_line0 to u_line2, seen/due\n")
+        for (number, n), counts in sorted(table.items()):
+            cells = ["%d/%d" % (counts[i], counts[i + 1]) for i in range(0, len(counts), 2)]
+            out.write("%d %d  %s\n" % (number, n, "  ".join(cells)))
+
+    summary = []
+    for m in range(LINE_MACROS):
+        seen = [sum(1 for key in accesses if key[:2] == (m, write)) for write in (0, 1)]
+        scheduled = [sum(1 for key in due if key[:2] == (m, write)) for write in (0, 1)]
+        summary.append("ACCESSES u_line%d reads %d writes %d due reads %d writes %d"
+                       % (m, seen[0], seen[1], scheduled[0], scheduled[1]))
+    return misses, pan_count, write_count, summary, time.time() - begin
+
+
+# Self-test faults on release 2.2's sources: (name, file, text, replacement,
+# build with the kit's memories, check the capture clock, expected message).
+# The first run changes nothing and must pass.
+MUTANTS = [
+    ("unchanged", "dmsc_infill.sv", "", "", True, True, None),
+    ("read_all", "dmsc_infill.sv",
+     "read_select <= start_read ? (pan_only ? slot_macros(line_index[1:0] + 2'd2) : 3'b111) : 3'b000;",
+     "read_select <= start_read ? 3'b111 : 3'b000;",
+     False, False, r"^extra access: u_line\d read"),
+    ("write_all", "dmsc_infill.sv",
+     "write_select <= start_write ? slot_macros(line_index[1:0]) : 3'b000;",
+     "write_select <= start_write ? 3'b111 : 3'b000;",
+     False, False, r"^extra access: u_line\d write"),
+    ("write_short", "dmsc_infill.sv", "2'd1:    slot_macros = 3'b011;", "2'd1:    slot_macros = 3'b001;",
+     False, False, r"^missing access: u_line1 write"),
+    ("slot_shift", "dmsc_infill.sv", "<< (8'd48 * line_phase);", "<< (8'd48 * line_phase + 8'd12);",
+     False, False, r"^pan at clock"),
+    ("capture_open", "ihp/dmsc_sram_512x64.sv", ".enable      (read_done),", ".enable      (1'b1),",
+     True, True, r"^capture clock of u_line\d rose with no read"),
+    ("capture_early", "ihp/dmsc_sram_512x64.sv", ".enable      (read_done),",
+     ".enable      (request & ~write & ~scan_en),",
+     True, True, r"^capture clock of u_line\d did not rise after a read"),
+    ("enable_on_write", "ihp/dmsc_sram_512x64.sv", ".A_MEN       (request & ~scan_en),",
+     ".A_MEN       ((request | write) & ~scan_en),",
+     True, False, r"^u_line\d pins A_MEN 1"),
+]
+SELF_TEST_CASE = "stripes1024"
+
+
+def self_test(simulator, rtl, arguments, pdk_root):
+    """Plant one fault per check in a copy of release 2.2's sources and see the bench fail with its message."""
+    failures = []
+    arguments.slots = "whole"
+    for name, file_name, text, replacement, kit, capture_check, message in MUTANTS:
+        begin = time.time()
+        work = arguments.work / "self_test" / name
+        copy = work / "rtl"
+        if copy.exists():
+            shutil.rmtree(copy)
+        shutil.copytree(rtl, copy)
+        target = copy / file_name
+        source = target.read_text()
+        if text and source.count(text) != 1:
+            print("self-test %-16s text to change found %d times in %s, not once"
+                  % (name, source.count(text), file_name))
+            failures.append(name)
+            continue
+        target.write_text(source.replace(text, replacement) if text else source)
+        program = build(simulator, copy, work, kit, capture_check, pdk_root)
+        if program is None:
+            print("self-test %-16s build failed" % name)
+            failures.append(name)
+            continue
+        misses, _, _, _, _ = run_case(program, SELF_TEST_CASE, arguments, work)
+        if message is None:
+            ok = not misses
+            verdict = "passes as it should" if ok else "FAILS, but should pass"
+        else:
+            seen = [miss for miss in misses if re.search(message, miss)]
+            ok = bool(seen)
+            verdict = "caught, %d of %d messages: %s" % (len(seen), len(misses), seen[0]) if ok else "NOT caught"
+        print("self-test %-16s %s (%.0f s)" % (name, verdict, time.time() - begin))
+        if not ok:
+            failures.append(name)
+            for miss in misses[:5]:
+                print("    " + miss)
+    return failures
 
 
 def main():
@@ -219,44 +498,82 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--corrupt", action="store_true",
                         help="alter one expected pan beat and one statistics word")
-    parser.add_argument("--rtl", type=Path, default=ROOT / "rtl",
-                        help="folder of the design files (a modified copy, say)")
+    parser.add_argument("--rtl", type=Path, default=None,
+                        help="folder of the design files (default rtl/, and release 2.2's sources "
+                             "for --self-test)")
     parser.add_argument("--work", type=Path, default=BUILD,
                         help="folder for the build and the vectors")
+    parser.add_argument("--slots", choices=["nibble", "whole"], default="nibble",
+                        help="line buffer layout: four bits of every pixel in each macro (release 2.1) "
+                             "or whole row slots (release 2.2)")
+    parser.add_argument("--kit-memories", action="store_true",
+                        help="build with the IHP wrappers of the design folder and the kit's SRAM models")
+    parser.add_argument("--check-capture-clock", action="store_true",
+                        help="check each line wrapper's read capture clock (needs u_capture_gate)")
+    parser.add_argument("--self-test", action="store_true",
+                        help="run the bench on copies of release 2.2's sources with one fault each")
+    parser.add_argument("--simulator", help="Verilator-style build command (default: SIM_VERILATE)")
+    parser.add_argument("--pdk-root", default=None, help="kit folder (default: $PDK_ROOT or /opt/pdk)")
     arguments = parser.parse_args()
 
-    binary = build(arguments.rtl, arguments.work)
+    if arguments.check_capture_clock and not arguments.kit_memories:
+        parser.error("--check-capture-clock needs --kit-memories")
+    for name in arguments.cases:
+        if name not in CASES:
+            parser.error("unknown case %s; cases: %s" % (name, ", ".join(sorted(CASES))))
+    pdk_root = arguments.pdk_root or os.environ.get("PDK_ROOT", "/opt/pdk")
+    simulator = arguments.simulator or simulator_command()
+    arguments.work = arguments.work.resolve()
+
+    # Schedule against the published totals
+    for layout, totals in FRAME16_TOTALS.items():
+        if frame_totals(16, layout) != totals:
+            print("infill: FAIL, the %s schedule gives %s over a 16-line frame, the specification %s"
+                  % (layout, frame_totals(16, layout), totals))
+            return 1
+
+    if arguments.self_test:
+        rtl = arguments.rtl or ROOT / "build" / "lowpower" / "src" / "rtl"
+        failures = self_test(simulator, rtl.resolve(), arguments, pdk_root)
+        if failures:
+            print("infill self-test: FAIL (%s)" % ", ".join(failures))
+            return 1
+        print("infill self-test: PASS, %d runs on copies of %s" % (len(MUTANTS), rtl))
+        return 0
+
+    rtl = arguments.rtl or ROOT / "rtl"
+    print("schedule %s, a 16-line frame: %s" % (arguments.slots, ", ".join(
+        "u_line%d reads %d writes %d" % ((m,) + pair)
+        for m, pair in enumerate(frame_totals(16, arguments.slots)))))
+    begin = time.time()
+    program = build(simulator, rtl.resolve(), arguments.work, arguments.kit_memories,
+                    arguments.check_capture_clock, pdk_root)
+    if program is None:
+        print("infill: FAIL, bench build failed (see %s)" % (arguments.work / "build.log"))
+        return 1
+    print("build %.0f s" % (time.time() - begin))
+
     failed = False
     for name in arguments.cases:
-        period, kinds = CASES[name]
-        frames = [(height, image(kind, height, arguments.seed + index))
-                  for index, (height, kind) in enumerate(kinds)]
-        records, starts = drive(period, frames, arguments.seed)
-        folder = arguments.work / name
-        folder.mkdir(parents=True, exist_ok=True)
-        write_drive(folder / "drive.txt", records)
-        run = subprocess.run([str(binary), "+drive=%s" % (folder / "drive.txt"),
-                              "+log=%s" % (folder / "log.txt"),
-                              "+verilator+rand+reset+2",
-                              "+verilator+seed+%d" % (arguments.seed + 17)],
-                             capture_output=True, text=True)
-        if run.returncode != 0:
-            print("%s: simulation failed\n%s%s" % (name, run.stdout[-2000:], run.stderr[-2000:]))
-            failed = True
-            continue
-        pan, strobes, writes = expected(frames, starts, period)
-        misses, pan_count, write_count = compare(folder / "log.txt", pan, strobes, writes,
-                                                 arguments.corrupt)
-        kinds_text = ", ".join("%d lines %s" % frame for frame in kinds)
+        misses, pan_count, write_count, summary, seconds = run_case(program, name, arguments, arguments.work)
+        kinds_text = ", ".join("%d lines %s" % frame for frame in CASES[name][1])
         if misses:
             failed = True
-            print("%s: FAIL, %d mismatches (%s)" % (name, len(misses), kinds_text))
+            print("%s: FAIL, %d mismatches (%s), %.0f s" % (name, len(misses), kinds_text, seconds))
             for miss in misses[:20]:
                 print("  " + miss)
         else:
-            print("%s: pass, %d pan beats and %d statistics words (%s)"
-                  % (name, pan_count, write_count, kinds_text))
-    return 1 if failed else 0
+            print("%s: pass, %d pan beats and %d statistics words (%s), %.0f s"
+                  % (name, pan_count, write_count, kinds_text, seconds))
+        for line in summary:
+            print("  " + line)
+    if failed:
+        print("infill: FAIL on %s" % rtl)
+        return 1
+    print("infill: PASS, %d cases on %s, %s slots%s%s" % (
+        len(arguments.cases), rtl, arguments.slots, ", kit memories" if arguments.kit_memories else "",
+        ", capture clock checked" if arguments.check_capture_clock else ""))
+    return 0
 
 
 if __name__ == "__main__":

@@ -2,13 +2,15 @@
 //
 // Each line of the drive file sets the sequencer's outputs for one clock, as
 // its registers would hold them after that edge. Every clock the bench logs
-// the dense pan beats, the statistics strobes and the statistics writes, with
-// the clock number, for the runner to compare against the reference model.
+// the dense pan beats, the statistics strobes, the statistics writes and the
+// line macro accesses, with the clock number, for the runner to compare
+// against the reference model and the buffer's schedule.
 
 module tb_infill;
 
   logic        clk = 1'b0;
   logic        rst_n_int;
+  logic        scan_en = 1'b0;
   logic [13:0] frame_lines;
   logic        line_start;
   logic [13:0] line_index;
@@ -40,7 +42,7 @@ module tb_infill;
   dmsc_infill u_infill (
     .clk             (clk),
     .rst_n_int       (rst_n_int),
-    .scan_en         (1'b0),
+    .scan_en         (scan_en),
     .frame_lines     (frame_lines),
     .line_start      (line_start),
     .line_index      (line_index),
@@ -131,7 +133,44 @@ module tb_infill;
     frame_lines <= next_lines;
   end
 
+  // Line macro ports
+  wire [2:0] line_request = {u_infill.u_line2.request, u_infill.u_line1.request, u_infill.u_line0.request};
+  wire [2:0] line_write = {u_infill.u_line2.write, u_infill.u_line1.write, u_infill.u_line0.write};
+  wire [2:0] line_scan = {u_infill.u_line2.scan_en, u_infill.u_line1.scan_en, u_infill.u_line0.scan_en};
+
+  // Ports as the coming edge samples them, and the reads of the last edge
+  logic [2:0] edge_request = '0;
+  logic [2:0] edge_write = '0;
+  logic [2:0] edge_scan = '0;
+  logic [2:0] read_before = '0;
+
+`ifdef KIT_MEMORIES
+  wire [2:0] macro_men = {u_infill.u_line2.u_macro.A_MEN, u_infill.u_line1.u_macro.A_MEN,
+                          u_infill.u_line0.u_macro.A_MEN};
+  wire [2:0] macro_wen = {u_infill.u_line2.u_macro.A_WEN, u_infill.u_line1.u_macro.A_WEN,
+                          u_infill.u_line0.u_macro.A_WEN};
+  wire [2:0] macro_ren = {u_infill.u_line2.u_macro.A_REN, u_infill.u_line1.u_macro.A_REN,
+                          u_infill.u_line0.u_macro.A_REN};
+  logic [2:0] edge_men = '0;
+  logic [2:0] edge_wen = '0;
+  logic [2:0] edge_ren = '0;
+`endif
+
+`ifdef CHECK_CAPTURE_CLOCK
+  wire [2:0] capture_clk = {u_infill.u_line2.u_capture_gate.gated_clk, u_infill.u_line1.u_capture_gate.gated_clk,
+                            u_infill.u_line0.u_capture_gate.gated_clk};
+  logic [2:0] capture_seen = '0;
+
+  for (genvar m = 0; m < 3; m++) begin : g_capture
+    always @(posedge capture_clk[m]) begin
+      capture_seen[m] = 1'b1;
+    end
+  end
+`endif
+
   // Record
+  // Ports are sampled on the falling edge, where they hold what the next
+  // rising edge takes, and reported with the clock of that rising edge.
   always @(negedge clk) begin
     if (pan_valid) begin
       $fdisplay(log_file, "P %0d %0d %0d %06h", cycle, pan_first, pan_row, pan_data);
@@ -142,6 +181,38 @@ module tb_infill;
     if (st_write) begin
       $fdisplay(log_file, "S %0d %0d %0d %016h", cycle, st_macro, st_address, st_data);
     end
+
+    for (int m = 0; m < 3; m++) begin
+      if (edge_request[m] && !edge_scan[m]) begin
+        $fdisplay(log_file, "A %0d %0d %0d", cycle, m, edge_write[m]);
+      end
+`ifdef KIT_MEMORIES
+      if (edge_men[m] != (edge_request[m] & ~edge_scan[m])
+          || edge_men[m] && (edge_wen[m] != edge_write[m] || edge_ren[m] != !edge_write[m])) begin
+        $fdisplay(log_file, "M %0d %0d %0d %0d %0d %0d %0d %0d", cycle, m, edge_men[m], edge_wen[m], edge_ren[m],
+                  edge_request[m], edge_write[m], edge_scan[m]);
+      end
+`endif
+`ifdef CHECK_CAPTURE_CLOCK
+      // The first two edges come before the reset has cleared read_done.
+      if (cycle > 1 && !edge_scan[m] && capture_seen[m] != read_before[m]) begin
+        $fdisplay(log_file, "C %0d %0d %0d", cycle, m, capture_seen[m]);
+      end
+`endif
+    end
+
+`ifdef CHECK_CAPTURE_CLOCK
+    capture_seen = '0;
+`endif
+    read_before = edge_request & ~edge_write & ~edge_scan;
+    edge_request = line_request;
+    edge_write = line_write;
+    edge_scan = line_scan;
+`ifdef KIT_MEMORIES
+    edge_men = macro_men;
+    edge_wen = macro_wen;
+    edge_ren = macro_ren;
+`endif
   end
 
 endmodule
