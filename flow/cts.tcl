@@ -80,6 +80,17 @@ foreach bterm [$block getBTerms] {
     lappend port_buffers port_buffer_$name
 }
 puts "[llength $port_buffers] port buffers"
+
+# The tree's root buffer goes beside the clock multiplexer, and the memory
+# clock chains start there. A release may place the multiplexer itself
+# (PNR_CLOCK_ROOT, um), where placement would put it far from the die's
+# middle.
+if {[info exists ::env(PNR_CLOCK_ROOT)] && $::env(PNR_CLOCK_ROOT) ne ""} {
+    lassign $::env(PNR_CLOCK_ROOT) root_x_um root_y_um
+    $clock_select setLocation [expr {round($root_x_um * $dbu)}] [expr {round($root_y_um * $dbu)}]
+    $clock_select setPlacementStatus PLACED
+    puts [format "clock multiplexer %s placed at %.0f %.0f um" [$clock_select getName] $root_x_um $root_y_um]
+}
 detailed_placement
 set_dont_touch [get_cells $port_buffers]
 

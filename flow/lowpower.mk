@@ -10,11 +10,17 @@ LOWPOWER_PNR = $(LOWPOWER_DIR)/pnr
 LOWPOWER_NETLIST = $(LOWPOWER_SYNTH_DIR)/dmsc.v
 LOWPOWER_POWER_OUT = $(LOWPOWER_PNR)/power_sources.toml
 
+# The clock multiplexer, and with it the tree's root and the start of the
+# memory clock chains, where release 2.1's placement put it. With most
+# registers behind gates, placement pulled it to the south edge, beside the
+# clock pins, and the longest memory chain grew from 1.6 to 2.7 mm (run 20).
+LOWPOWER_CLOCK_ROOT ?= 1522 854
+
 LOWPOWER_SETTINGS = PNR_RESULTS=$(LOWPOWER_PNR) PNR_NETLIST=$(LOWPOWER_NETLIST) \
 	PNR_CORE_SIZE="$(COMPACT_CORE_SIZE)" PNR_MACROS=flow/compact_macros.tcl PNR_PINS=flow/fast_pins.tcl \
 	PNR_RELEASE=2.0 PNR_LEAD_AIM=$(COMPACT_LEAD_AIM) PNR_FAST_LEAD_AIM=$(COMPACT_FAST_LEAD_AIM) \
 	PNR_LEAD_AIMS="$(FAST_LEAD_AIMS)" PNR_SCAN_EN_HOLD_ONLY=1 PNR_BUFFER_EVERY_OUTPUT=1 PNR_REPAIR_DESIGN_AFTER_TIMING=1 \
-	CLK_PIX_PERIOD=$(LOWPOWER_PERIOD) \
+	CLK_PIX_PERIOD=$(LOWPOWER_PERIOD) PNR_CLOCK_ROOT="$(LOWPOWER_CLOCK_ROOT)" \
 	POWER_SOURCES=$(LOWPOWER_POWER_OUT) POWER_SOURCES_TARGET=lowpower-power-sources \
 	CHECKS_BUILD=$(LOWPOWER_DIR)/checks
 

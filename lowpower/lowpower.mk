@@ -79,15 +79,18 @@ access-count-run: $(BENCH_BUILD)/default/obj/bench
 	test $$(wc -l < $(BENCH_BUILD)/accesses.txt) -eq 10
 	cat $(BENCH_BUILD)/accesses.txt
 
-# Where a layout's power goes, from a power check's run folder
+# Where a layout's power goes, from a power check's run folder. Both
+# releases' tables take release 2.1's fitted clock-pin energy, so that
+# their register classes compare.
 IHP_MACRO_TYP_LIBS = $(foreach macro,$(IHP_MACROS),$(IHP_KIT)/sg13g2_sram/lib/$(macro)_typ_1p20V_25C.lib)
 POWER_TABLE_RUN ?= $(BUILD)/signoff/dmsc_lowpower
 FAST_POWER_TABLE_RUN ?= $(BUILD)/signoff/dmsc_fast
+POWER_TABLE_CLOCK_ENERGY ?= 18.8
 
 power-table: access-count
 	python3 scripts/power_table.py $(POWER_TABLE_RUN) --accesses $(LOWPOWER_DIR)/access/accesses.txt \
-		--liberty $(IHP_MACRO_TYP_LIBS)
+		--liberty $(IHP_MACRO_TYP_LIBS) --clock-energy $(POWER_TABLE_CLOCK_ENERGY)
 
 fast-power-table: fast-access-count
 	python3 scripts/power_table.py $(FAST_POWER_TABLE_RUN) --accesses $(FAST_DIR)/access/accesses.txt \
-		--liberty $(IHP_MACRO_TYP_LIBS)
+		--liberty $(IHP_MACRO_TYP_LIBS) --clock-energy $(POWER_TABLE_CLOCK_ENERGY)

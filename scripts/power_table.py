@@ -112,6 +112,8 @@ def main():
     parser.add_argument("--accesses", type=Path, help="ACCESSES lines of the workload run")
     parser.add_argument("--liberty", type=Path, nargs="*", default=[], help="typical Liberty of each macro")
     parser.add_argument("--groups", type=int, default=25, help="ungated register groups to list")
+    parser.add_argument("--clock-energy", type=float,
+                        help="clock-pin energy an edge in fJ, in place of the fit (to compare two layouts)")
     options = parser.parse_args()
 
     rows = read_instances(options.check / "power" / "instances.tsv")
@@ -124,6 +126,9 @@ def main():
     energy, residual, mean, count = clock_energy(rows, activity)
     print(f"register clock-pin energy {energy * 1e15:.1f} fJ an edge, fitted over {count} registers "
           f"(rms {residual * 1e6:.2f} uW of {mean * 1e6:.2f} uW)")
+    if options.clock_energy is not None:
+        energy = options.clock_energy * 1e-15
+        print(f"register clock-pin energy taken as {options.clock_energy:.1f} fJ an edge")
 
     table = collections.defaultdict(lambda: collections.defaultdict(float))
     ungated = collections.defaultdict(lambda: [0, 0.0])
