@@ -74,6 +74,17 @@ endef
 $(eval $(call lowpower_mutant_unit,line1_write_select_stuck,extra access: u_line1 write))
 $(eval $(call lowpower_mutant_unit,line1_read_done_stuck,capture clock of u_line1 rose with no read))
 $(eval $(call lowpower_mutant_unit,slot3_selects_line1,extra access: u_line1 write))
+$(eval $(call lowpower_mutant_unit,line0_read_done_on_writes,capture clock of u_line0 rose with no read))
+
+# The same for a tile memory wrapper, with the tile memory's bench
+.PHONY: mutant-unit-tile2_read_done_stuck
+mutant-unit-tile2_read_done_stuck: lowpower-source
+	python3 tests/unit/tile_mem/run.py frames1024 --check-capture-clock --rtl $(LOWPOWER_SRC)/rtl --work $(MUTANT_BUILD)/$@/original
+	python3 tests/mutants/mutate.py tile2_read_done_stuck --base $(LOWPOWER_SRC)/rtl --out $(MUTANT_BUILD)/$@
+	! python3 tests/unit/tile_mem/run.py frames1024 --check-capture-clock --rtl $(MUTANT_BUILD)/$@/rtl \
+		--work $(MUTANT_BUILD)/$@/mutant > $(MUTANT_BUILD)/$@/mutant.log 2>&1
+	grep -q "capture clock of u_tile2 rose with no read" $(MUTANT_BUILD)/$@/mutant.log
 
 .PHONY: lowpower-mutant-units
-lowpower-mutant-units: mutant-unit-line1_write_select_stuck mutant-unit-line1_read_done_stuck mutant-unit-slot3_selects_line1
+lowpower-mutant-units: mutant-unit-line1_write_select_stuck mutant-unit-line1_read_done_stuck mutant-unit-slot3_selects_line1 \
+	mutant-unit-line0_read_done_on_writes mutant-unit-tile2_read_done_stuck
