@@ -586,8 +586,12 @@ or flow run that covers it. Bench runs are named by their ``+test=`` value.
        the paths that start at them could lose slack, unbudgeted.
      - medium
      - The layout is judged on their clock arrival and on the slack of the
-       classes they feed, against release 2.1's, at global route.
-     - run 20 (the classes at global route and sign-off)
+       classes they feed, against release 2.1's, at global route. The
+       classes that start at them kept their slack; the layout that missed
+       the memory leads did so through the tree's root, not the gates, and
+       was mended by placing the clock multiplexer.
+     - run 20 (the classes at global route, the clock report of each
+       routed layout)
    * - L3
      - With whole slots each bit of the incoming row reaches two or three
        line macros, which costs wire power and tracks at band S.

@@ -347,17 +347,56 @@ port timing must be taken from 2.1's views, not 2.0's. The memories' clocks
 lead their driving registers by 1.17 to 1.32 ns (1024x64) and 1.06 to 1.15
 ns (512x64) at slow, and by 0.49 ns or more at fast.
 
+Release 2.2
+-----------
+
+Release 2.2 is release 2.1 at less power: the same function, clock and
+footprint, with clock gates and memory enables added in the RTL (*DMSC
+specification*, section "Release 2.2: the low-power grade"). The chip takes
+it in place of release 2.1 without touching its floorplan. It keeps the die,
+every pin with its layer, size and position, the supply straps and feed
+points, the port budgets, the modes, ``clk_scan`` at 40 ns and the reset and
+scan rules, all as release 2.1 (``make lowpower-abstract-check`` compares
+the die, pins and feed points with release 2.0's). The scan chains keep
+their ports and shift through every new gate in shift mode.
+
+The block's power budget falls: 50.8 mW at the 125 MHz workload against
+release 2.1's 62.6 mW, so the image processor's four blocks draw about 203
+mW instead of 251 (the sign-off's power check, typical corner; run 20). The
+static drop stays far inside the 3% per rail at the same feed points.
+
+The block's netlist, parasitics, timing models and stand-alone SDCs are
+2.2's own, and the tree's arrivals differ from 2.1's. The late arrivals at
+the register clock pins, with the routed parasitics (``make
+lowpower-clock-report``, run 20):
+
+======  ======  ===========  ===========  ===========  ===========
+mode    corner  min (ns)     mean (ns)    max (ns)     spread (ns)
+======  ======  ===========  ===========  ===========  ===========
+func    slow    3.095        3.240        3.346        0.251
+func    fast    1.393        1.472        1.520        0.128
+shift   slow    3.050        3.195        3.301        0.251
+shift   fast    1.384        1.464        1.512        0.128
+======  ======  ===========  ===========  ===========  ===========
+
+The mean arrival is 0.03 ns later than release 2.1's at slow, and the
+spread 0.04 ns wider, since more registers now sit a gate deeper; the chip's
+port timing must be taken from 2.2's views. The memories' clocks lead their
+driving registers by 1.09 to 1.14 ns (1024x64) and 0.89 to 0.97 ns (512x64)
+at slow, and by 0.39 ns or more at fast.
+
 Views
 -----
 
-``make views`` writes the hand-off views of release 2.1 into
+``make views`` writes the hand-off views of release 2.2 into
 ``build/views/`` and checks them, with its timing views and SDCs at the 8.0
-ns pixel clock. ``make views-2.0`` does the same for release 2.0 into
+ns pixel clock. ``make views-2.1`` does the same for release 2.1 into
+``build/views_2.1/``, ``make views-2.0`` for release 2.0 into
 ``build/views_2.0/``, ``make views-1.1`` for release 1.1, from the ECO's
 layout, into ``build/views_1.1/``, and ``make views-1.0`` for release 1.0
 into ``build/views_1.0/``. Releases 1.0 and 1.1 have the same outline, pins
 and supply, so only their netlist, parasitics, timing models and GDS differ,
-and the same holds between releases 2.0 and 2.1. Release 2.0 differs from
+and the same holds between releases 2.0, 2.1 and 2.2. Release 2.0 differs from
 1.0 in all its views.
 
 =============================  ==================================================

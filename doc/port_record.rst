@@ -170,6 +170,34 @@ sharpener), where the IHP one misses by 0.04 ns before its layout and meets
 macros' typical view and is an estimate; no sky130 layout is made. Neither
 netlist has unmapped cells.
 
+Release 2.2 is release 2.1's sources with the low-power patch set,
+synthesized for 8.0 ns on both kits with the same settings (run 20):
+
+=============  ===============  ===============  ================  ================
+kind           IHP instances    IHP area (um2)   sky130 instances  sky130 area (um2)
+=============  ===============  ===============  ================  ================
+macros         10               2,297,930.3      34                9,674,307.9
+flops          5,053            247,625.7        5,060             115,433.2
+clock gates    67               2,066.6          57                1,069.8
+ties           2                14.5             2                 7.5
+buffers        4,911            30,391.2         4,802             22,330.2
+logic          27,585           275,564.5        31,339            220,941.9
+total          37,628           2,853,592.8      41,294            10,034,090.5
+cells only     37,618           555,662.5        41,260            359,782.6
+=============  ===============  ===============  ================  ================
+
+The IHP netlist gains 16 flops (the ten wrappers' read flags and the line
+buffer's six selects) and 18 clock gates (ten at the read capture registers,
+one at the pan delay's start table and seven in the sharpener), for 0.7% more
+cell area. The sky130 wrappers already load their read registers only after
+a read, so they take no capture gate, and their netlist has 8 more gates
+than release 2.1's. By synthesis' own estimate, the sky130 netlist misses
+8.0 ns by 0.41 ns (the latest path from the sharpener's column valid into
+its vertical blend); the IHP one meets it after layout with 0.72 ns to
+spare. Neither netlist has unmapped cells. The sky130 netlist of release 2.2
+passes the nine runs of the netlist bench with the same latency (``make
+lowpower-bench-sky130``, run 20).
+
 Netlist simulation
 ------------------
 

@@ -1,6 +1,46 @@
 DMSC release notes
 ==================
 
+Release 2.2
+-----------
+
+Release 2.2 is the low-power 125 MHz grade: release 2.1's function,
+COLOUR_OFF included, at the same ``clk_pix`` of 8.0 ns, two pixels a clock
+and K = 58, drawing 50.8 mW at the 125 MHz workload against release 2.1's
+62.6 mW (19% less; the target was 56.3 mW). Every limit stays, and the die,
+pins, pin layers, supply straps and feed points are release 2.0's, as in
+release 2.1. Release 2.1 stays as released.
+
+Four RTL measures, a patch set on release 2.1's sources (*DMSC
+specification*, section "Release 2.2: the low-power grade"):
+
+* the raw line buffer keeps each row slot whole, so a row write enables only
+  the one or two line memories that hold its slot, and the line times that
+  output an all-pan row read only that row's memory (2.956 memory accesses a
+  clock become 2.243);
+* each IHP memory wrapper clocks its read capture register only on the clock
+  after a read;
+* the pan delay's row start table is clocked only on a row's first beat;
+* the sharpener's column pipeline is clocked in groups, each only on the
+  edges whose values a later stage uses.
+
+Every new clock gate takes ``scan_en`` as its test enable, so the eight scan
+chains are as long as before (631 and 632 flops) and shift as before. No
+port, mode, register or timing budget changes. The memory wrappers keep
+release 2.1's drive of ``A_WEN`` and ``A_REN``.
+
+The chip takes release 2.2 in place of 2.1 without touching its floorplan.
+It must take 2.2's netlist, parasitics, timing models and stand-alone SDCs,
+whose clock arrivals differ, and may lower the block's power budget
+(*DMSC integration notes*, section "Release 2.2").
+
+Hand-off changes in release 2.2:
+
+* ``make views`` builds release 2.2's views at 8.0 ns; ``make views-2.1``
+  builds release 2.1's.
+* The pin table of release 2.0 (*DMSC pin positions, release 2.0*) holds for
+  release 2.2 too.
+
 Release 2.1
 -----------
 

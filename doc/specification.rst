@@ -1559,6 +1559,14 @@ arrival after the tree and the slack of the classes that start at them
 at global route, and the congestion map at the mouths of band S, where each
 bit of the incoming row now reaches two or three line macros.
 
+One setting is release 2.2's own. The tree's root buffer sits beside the
+clock multiplexer, and the memory clock chains start there. With most
+registers behind gates, placement pulls the multiplexer toward the clock
+pins on the south edge, far from the memories, so the chains grow and the
+routed leads fall out of their windows (run 20). Release 2.2 therefore
+places the multiplexer before the tree where release 2.1's placement put
+it, at 1,522, 854 um.
+
 Reference model
 ---------------
 

@@ -60,6 +60,10 @@ run  commit   stage reached         WNS (ns)           TNS (ns)  hold (ns)  over
               sign-off of four                                                                       1.0, 1.1 and 2.0 as signed
               releases, release                                                                      off
               bars, views
+20   3e14936  release 2.2: 2.1's    +0.746 (global     0         +0.110     0                   0    37,628 cells; three layouts;
+     to       power measured,       route); +0.717                                                   50.84 mW against 62.64 mW
+     2bd076a  three layouts, whole  (sign-off)                                                       (2.1); 707,605 um2 of cells
+              sign-off, PASS
 ===  =======  ====================  =================  ========  =========  ==================  ===  ============================
 
 Records: ``001_synthesis.rst`` (cell count and the solver's lane count),
@@ -89,7 +93,11 @@ sources at 8.0 ns by path class, the equivalence checks of the first 8.0 ns
 netlists, the seven layouts of release 2.1 and its first whole sign-off),
 ``019_release_2_1.rst`` (the four releases signed off side by side from a
 clean checkout, release 2.1's release bars and views, and the comparison of
-releases 2.0 and 2.1).
+releases 2.0 and 2.1), ``020_lowpower_grade.rst`` (release 2.1's power by
+unit and class, release 2.2's checks before layout, its three layouts, its
+power against the estimates, its whole sign-off and the comparison of
+releases 2.1 and 2.2).
 ``signoff.csv`` holds run 10's main figures for release 1.0, run 12's for
-release 1.1, run 16's for release 2.0 and run 18's for release 2.1, which the sign-off's record check
-compares later runs with.
+release 1.1, run 16's for release 2.0, run 18's for release 2.1 and run
+20's for release 2.2, which the sign-off's record check compares later runs
+with.

@@ -55,3 +55,17 @@ dmsc_fast,setup_slack_ns,0.65875
 dmsc_fast,synth_cells,37145
 dmsc_fast,timed_endpoints,28231
 dmsc_fast,wire_length_um,3.20967e+06
+dmsc_lowpower,bench_latency_extra_clocks,58
+dmsc_lowpower,bench_pixels_per_clock,2
+dmsc_lowpower,cell_area_um2,707605
+dmsc_lowpower,core_area_um2,4.65037e+06
+dmsc_lowpower,die_area_um2,4.74706e+06
+dmsc_lowpower,excepted_endpoints,0
+dmsc_lowpower,exceptions,3
+dmsc_lowpower,hold_slack_ns,0.109648
+dmsc_lowpower,period_ns,8
+dmsc_lowpower,power_mw,50.8346
+dmsc_lowpower,setup_slack_ns,0.717397
+dmsc_lowpower,synth_cells,37618
+dmsc_lowpower,timed_endpoints,28377
+dmsc_lowpower,wire_length_um,3.31443e+06
