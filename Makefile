@@ -160,23 +160,22 @@ ci-layout: ci-place
 # From a clean checkout: release 1.0's layout to GDS, the release 1.1 ECO on
 # it, the own layouts of releases 2.0, 2.1 and 2.2, the project's own checks
 # on each, then every check of the sign-off command on the five
-# configurations, side by side. The feed points must still match the
+# configurations, four at a time: five side by side outgrew the machine's
+# 47 GB and one was killed (run 21). The feed points must still match the
 # committed ones, and the layouts of releases 1.0, 1.1, 2.0 and 2.1 their
 # signed-off checksums.
 .PHONY: signoff own-checks power-sources-check
 
-SIGNOFF_FULL_CORES = 3
-SIGNOFF_NAMES = dmsc dmsc_eco1 dmsc_compact dmsc_fast dmsc_lowpower
+SIGNOFF_FULL_CORES = 4
+SIGNOFF_PARALLEL = 4
+SIGNOFF_NAMES = dmsc_lowpower dmsc dmsc_eco1 dmsc_compact dmsc_fast
 
 signoff: own-checks eco-own-checks compact-own-checks fast-own-checks lowpower-own-checks release-checks
 	@mkdir -p $(BUILD)/signoff
-	status=0; pids=""; \
-	for config in $(SIGNOFF_CONFIG) $(SIGNOFF_ECO_CONFIG) $(SIGNOFF_COMPACT_CONFIG) $(SIGNOFF_FAST_CONFIG) $(SIGNOFF_LOWPOWER_CONFIG); do \
-		name=$$(basename $$config .toml); \
-		$(SIGNOFF) run $$config -j $(SIGNOFF_FULL_CORES) --out $(BUILD)/signoff/$$name \
-			> $(BUILD)/signoff/$$name.log 2>&1 & pids="$$pids $$!"; \
-	done; \
-	for pid in $$pids; do wait $$pid || status=1; done; \
+	status=0; \
+	printf '%s\n' $(SIGNOFF_NAMES) | xargs -P $(SIGNOFF_PARALLEL) -I NAME \
+		sh -c '$(SIGNOFF) run signoff/NAME.toml -j $(SIGNOFF_FULL_CORES) --out $(BUILD)/signoff/NAME \
+			> $(BUILD)/signoff/NAME.log 2>&1' || status=1; \
 	for name in $(SIGNOFF_NAMES); do cat $(BUILD)/signoff/$$name.log; done; \
 	exit $$status
 
