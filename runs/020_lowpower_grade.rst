@@ -167,6 +167,30 @@ clock buffers saved 0.8 mW more than the estimate, since whole leaves now
 stop behind the gates and the tree needs two register delay buffers fewer.
 The pan delay and tile memory macros are unchanged (5.06 and 9.43 mW).
 
+The tree's own power
+--------------------
+
+The clock tree of trial C, from the sign-off's per-instance table, against
+release 2.1's:
+
+================================  ==================  ==================
+part                              release 2.1         release 2.2
+================================  ==================  ==================
+leaf buffers                      857, 4.67 mW        861, 3.12 mW
+inner buffers                     208, 2.19 mW        234, 1.57 mW
+memory clock chains and pads      66, 1.00 mW         67, 1.02 mW
+register delay under the root     13, 0.31 mW         11, 0.24 mW
+================================  ==================  ==================
+
+The leaves are most of it, and each drives at most 8 sinks, the kit's
+fanout limit, so fewer levels or buffers would need larger clusters that
+the limit forbids; behind the new gates they now stop with their
+registers. The memory chains and the register delay set the memory leads,
+which have 0.04 to 0.09 ns to spare at the 512x64 group. The tree was
+therefore built as release 2.1's, and the one change its report called for,
+the root's place, went in for the leads. Each new gate sits in its unit's
+region (region check, 0 failures), with its leaves around it.
+
 Release 2.1 against release 2.2
 -------------------------------
 
@@ -214,6 +238,25 @@ global-route overflow at the end         0                      0
 static IR drop, worst rail               0.088% (1.06 mV)       0.063% (0.76 mV)
 DRC markers                              0                      0
 =======================================  =====================  =====================
+
+By unit, from the two per-instance tables (logic and repair buffers carry
+no unit name in the flat netlist and are counted with the output registers;
+the clock buffers are a row of their own):
+
+=================================  ===========  ===========  ==========
+unit (mW)                          release 2.1  release 2.2  change
+=================================  ===========  ===========  ==========
+infill (with the line buffer)      16.910       10.934       -5.976
+statistics                         0.062        0.066        +0.004
+pan delay                          8.111        6.380        -1.731
+tile memory                        11.103       10.509       -0.594
+solver                             2.948        2.951        +0.003
+sharpener                          4.292        2.810        -1.482
+decoder and sequencer              2.027        2.014        -0.013
+output registers, logic, buffers   10.320       10.474       +0.154
+clock buffers                      6.865        4.698        -2.167
+total                              62.638       50.835       -11.803
+=================================  ===========  ===========  ==========
 
 Release 2.2 draws 11.8 mW less than release 2.1 for 8,598 um2 more cell area
 (1.2%: the gates, the read flags and selects, and 30 more clock buffers) and

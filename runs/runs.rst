@@ -64,6 +64,13 @@ run  commit   stage reached         WNS (ns)           TNS (ns)  hold (ns)  over
      to       power measured,       route); +0.717                                                   50.84 mW against 62.64 mW
      2bd076a  three layouts, whole  (sign-off)                                                       (2.1); 707,605 um2 of cells
               sign-off, PASS
+21   66df8e1  release 2.2: make     +0.717             0         +0.110     0                   0    707,605 um2 of cells; 1.0,
+              signoff (1.1 killed                                                                    2.0 and 2.1 as signed off;
+              for memory), release                                                                   release bars PASS
+              bars, CI
+22   9f417f4  release 2.2: make     +0.717             0         +0.110     0                   0    as run 21; 1.1 OPEN (tool
+              signoff four at a                                                                      row); 2.0 run alone
+              time, views, CI
 ===  =======  ====================  =================  ========  =========  ==================  ===  ============================
 
 Records: ``001_synthesis.rst`` (cell count and the solver's lane count),
@@ -96,7 +103,10 @@ clean checkout, release 2.1's release bars and views, and the comparison of
 releases 2.0 and 2.1), ``020_lowpower_grade.rst`` (release 2.1's power by
 unit and class, release 2.2's checks before layout, its three layouts, its
 power against the estimates, its whole sign-off and the comparison of
-releases 2.1 and 2.2).
+releases 2.1 and 2.2), ``021_release_2_2_first.rst`` (the five releases
+from a clean checkout of 66df8e1, release 1.1's run killed for want of
+memory, and release 2.2's release bars), ``022_release_2_2.rst`` (the same
+four sign-offs at a time from a clean checkout of 9f417f4, and the views).
 ``signoff.csv`` holds run 10's main figures for release 1.0, run 12's for
 release 1.1, run 16's for release 2.0, run 18's for release 2.1 and run
 20's for release 2.2, which the sign-off's record check compares later runs
