@@ -31,7 +31,7 @@ configuration       result
                     undecided; 30 checks passed, record 16 of 16
 ``dmsc_fast``       SIGNOFF PASS, record 16 of 16 (+0.659, +0.115 ns, 62.64 mW)
 ``dmsc_compact``    stopped by hand during its DRC; run alone on the same build
-                    afterwards (result below)
+                    afterwards: SIGNOFF PASS, record 16 of 16 (+1.429 ns, 50.47 mW at 9.8 ns)
 ==================  =============================================================
 
 With four sign-offs in their DRC at once, 16 of the kit's DRC decks ran
@@ -54,5 +54,9 @@ checkout of 9f417f4 in 7.9 minutes, with an empty ``HOME``.
 Release 2.0 alone
 -----------------
 
-When this record was written, release 2.0's sign-off run alone had passed
-its first 27 checks and was in its DRC.
+``signoff run signoff/dmsc_compact.toml -j 6`` on run 22's build, 34
+minutes::
+
+    PASS  drc          3 of 3 items passed, 2043 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS dmsc_compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
