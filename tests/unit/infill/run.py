@@ -60,6 +60,18 @@ CASES = {
     "period1024": (1024, [(16, "texture"), (24, "edges"), (16, "extremes")]),
     "period1027": (1027, [(24, "mixed"), (16, "noise"), (24, "flat")]),
     "stripes1024": (1024, [(16, "stripes"), (24, "rectangles")]),
+    "scan1024": (1024, [(16, "edges"), (16, "texture")]),
+}
+
+# Case scan1024 holds scan_en high wherever nothing is due: in reset, before
+# the first frame and from each frame's last pan beat to the next frame. It
+# also raises scan_en for short stretches (frame, line time, clock in the
+# line, clocks) that hold off accesses, each ending on a read edge. Line times
+# n to n + 4 take something from a stretch in line time n (its reads, the row
+# that it writes or the window), so pan rows n - 2 to n + 2 and the tile rows
+# that those line times finish are compared in their clocks only.
+SCAN_STRETCHES = {
+    "scan1024": [(0, 8, 300, 6), (0, 9, 601, 5)],
 }
 
 
@@ -157,28 +169,54 @@ def drive(period, frames, seed):
     return records, starts
 
 
-def write_drive(path, records):
+def scan_levels(name, count, frames, starts, period):
+    """scan_en of each drive record, and the pan rows and tile rows, (frame, row), compared in their clocks only."""
+    levels = [0] * count
+    rows = set()
+    tiles = set()
+    if name not in SCAN_STRETCHES:
+        return levels, rows, tiles
+    idle = 0
+    for (height, _), first in zip(frames, starts):
+        levels[idle:first] = [1] * (first - idle)
+        idle = first + (height + 1) * period + PAN_DELAY + BEATS - 1
+    levels[idle:] = [1] * (count - idle)
+    for frame, n, offset, clocks in SCAN_STRETCHES[name]:
+        height = frames[frame][0]
+        begin = starts[frame] + n * period + offset
+        levels[begin:begin + clocks] = [1] * clocks
+        rows.update((frame, y) for y in range(n - 2, n + 3) if 0 <= y < height)
+        tiles.update((frame, (m - 3) // 4) for m in range(n, n + 5) if m % 4 == 3 and m < height)
+    return levels, rows, tiles
+
+
+def write_drive(path, records, levels):
     with open(path, "w") as out:
-        for reset, start, index, valid, data, lines in records:
-            out.write("%x %x %04x %x %06x %04x\n" % (reset, start, index, valid, data, lines))
+        for (reset, start, index, valid, data, lines), scan in zip(records, levels):
+            out.write("%x %x %04x %x %06x %04x %x\n" % (reset, start, index, valid, data, lines, scan))
 
 
-def expected(frames, starts, period):
+def expected(frames, starts, period, unchecked_rows, unchecked_tiles):
+    """Pan beats and statistics words due, with None for a word compared in its clock only."""
     pan = {}
     strobes = {}
     writes = {}
-    for (height, picture), first in zip(frames, starts):
+    for number, ((height, picture), first) in enumerate(zip(frames, starts)):
         dense = dmsc_model.dense_pan(picture)
         for y in range(height):
             line_start = first + (y + 2) * period
             for j in range(BEATS):
                 word = int(dense[y, 2 * j]) | int(dense[y, 2 * j + 1]) << 12
+                if (number, y) in unchecked_rows:
+                    word = None
                 pan[line_start + PAN_DELAY + j] = (int(j == 0), y, word)
         for T in range(height // 4):
             line_start = first + (4 * T + 3) * period
             for tx in range(512):
                 red, green, blue, mean = dmsc_model.stats_tile(picture, T, tx)
                 word = dmsc_model.stats_word(red, green, blue, mean)
+                if (number, T) in unchecked_tiles:
+                    word = None
                 strobes[(T, tx, line_start + 2 * tx)] = True
                 writes[(T % 3, tx, line_start + 2 * tx)] = word
     return pan, strobes, writes
@@ -268,13 +306,40 @@ def check_accesses(seen, due, spans, period):
 
 def check_capture(records):
     groups = {}
-    for cycle, macro, rose in records:
-        groups.setdefault((macro, rose), []).append(cycle)
+    for cycle, macro, rose, scan in records:
+        groups.setdefault((macro, rose, scan), []).append(cycle)
     misses = []
-    for (macro, rose), cycles in sorted(groups.items()):
-        what = "rose with no read on the clock before" if rose else "did not rise after a read"
+    for (macro, rose, scan), cycles in sorted(groups.items()):
+        if scan:
+            what = "did not rise with scan_en high"
+        elif rose:
+            what = "rose with no read on the clock before"
+        else:
+            what = "did not rise after a read"
         misses.append("capture clock of u_line%d %s: %d clocks from clock %d"
                       % (macro, what, len(cycles), min(cycles)))
+    return misses
+
+
+def check_scan_side(gates, changes, held, scan_case):
+    """Gates closed with scan_en high, read data changed with no read, and scan_en that met no request."""
+    misses = []
+    groups = {}
+    for cycle, name in gates:
+        groups.setdefault(name, []).append(cycle)
+    for name, cycles in sorted(groups.items()):
+        misses.append("gated clock of %s did not rise with scan_en high: %d clocks from clock %d"
+                      % (name, len(cycles), min(cycles)))
+    groups = {}
+    for cycle, macro in changes:
+        groups.setdefault(macro, []).append(cycle)
+    for macro, cycles in sorted(groups.items()):
+        misses.append("read data of u_line%d changed with no read on the clock before: %d clocks from clock %d"
+                      % (macro, len(cycles), min(cycles)))
+    if scan_case:
+        for m in range(LINE_MACROS):
+            if not any(key[0] == m for key in held):
+                misses.append("no request of u_line%d met scan_en high, so its scan side was not exercised" % m)
     return misses
 
 
@@ -295,8 +360,11 @@ def compare(log_path, pan, strobes, writes, corrupt):
     seen_strobes = {}
     seen_writes = {}
     accesses = set()
+    held = set()
     capture = []
     pins = []
+    gates = []
+    changes = []
     last_write = None
     last_strobe = None
     ended = False
@@ -322,8 +390,14 @@ def compare(log_path, pan, strobes, writes, corrupt):
             seen_writes[(int(fields[2]), int(fields[3]), cycle)] = int(fields[4], 16)
         elif fields[0] == "A":
             accesses.add((int(fields[2]), int(fields[3]), int(fields[1])))
+        elif fields[0] == "H":
+            held.add((int(fields[2]), int(fields[3]), int(fields[1])))
         elif fields[0] == "C":
-            capture.append((int(fields[1]), int(fields[2]), int(fields[3])))
+            capture.append(tuple(int(field) for field in fields[1:]))
+        elif fields[0] == "G":
+            gates.append((int(fields[1]), fields[2]))
+        elif fields[0] == "R":
+            changes.append((int(fields[1]), int(fields[2])))
         elif fields[0] == "M":
             pins.append(tuple(int(field) for field in fields[1:]))
         else:
@@ -332,16 +406,20 @@ def compare(log_path, pan, strobes, writes, corrupt):
         misses.append("log has no END record")
 
     if corrupt:
-        cycle = sorted(pan)[len(pan) // 2]
+        compared = sorted(cycle for cycle, value in pan.items() if value[2] is not None)
+        cycle = compared[len(compared) // 2]
         first, row, word = pan[cycle]
         pan[cycle] = (first, row, word ^ 0x001000)
-        key = sorted(writes)[len(writes) // 3]
-        writes[key] ^= 1 << 40
+        compared = sorted(key for key, word in writes.items() if word is not None)
+        writes[compared[len(compared) // 3]] ^= 1 << 40
 
     # Dense pan: every beat at its clock, nothing else
     for cycle, value in pan.items():
         got = seen_pan.get(cycle)
-        if got != value:
+        if value[2] is None:
+            if got is None or got[:2] != value[:2]:
+                misses.append("pan at clock %d: expected first %d row %d, got %s" % ((cycle,) + value[:2] + (got,)))
+        elif got != value:
             misses.append("pan at clock %d: expected first %d row %d %06x, got %s"
                           % ((cycle,) + value + (got,)))
     for cycle in set(seen_pan) - set(pan):
@@ -373,12 +451,13 @@ def compare(log_path, pan, strobes, writes, corrupt):
             continue
         cycle, value = candidates[0]
         matched.add((macro, address, cycle))
-        if value != word:
+        if word is not None and value != word:
             misses.append("statistics macro %d address %d at %d: expected %016x, got %016x"
                           % (macro, address, cycle, word, value))
     for key in set(seen_writes) - matched:
         misses.append("statistics write macro %d address %d at clock %d not due" % key)
-    return misses, len(seen_pan), len(seen_writes), accesses, capture, pins
+    return misses, len(seen_pan), len(seen_writes), dict(accesses=accesses, held=held, capture=capture, pins=pins,
+                                                         gates=gates, changes=changes)
 
 
 def run_case(program, name, arguments, work):
@@ -388,9 +467,10 @@ def run_case(program, name, arguments, work):
     frames = [(height, image(kind, height, arguments.seed + index))
               for index, (height, kind) in enumerate(kinds)]
     records, starts = drive(period, frames, arguments.seed)
+    levels, unchecked_rows, unchecked_tiles = scan_levels(name, len(records), frames, starts, period)
     folder = work / name
     folder.mkdir(parents=True, exist_ok=True)
-    write_drive(folder / "drive.txt", records)
+    write_drive(folder / "drive.txt", records, levels)
     run = subprocess.run([str(program), "+drive=%s" % (folder / "drive.txt"),
                           "+log=%s" % (folder / "log.txt"),
                           "+verilator+rand+reset+2",
@@ -400,12 +480,17 @@ def run_case(program, name, arguments, work):
         return (["simulation failed: " + (run.stdout[-2000:] + run.stderr[-2000:]).strip()], 0, 0, [],
                 time.time() - begin)
 
-    pan, strobes, writes = expected(frames, starts, period)
-    misses, pan_count, write_count, accesses, capture, pins = compare(
-        folder / "log.txt", pan, strobes, writes, arguments.corrupt)
+    pan, strobes, writes = expected(frames, starts, period, unchecked_rows, unchecked_tiles)
+    misses, pan_count, write_count, logged = compare(folder / "log.txt", pan, strobes, writes, arguments.corrupt)
+    accesses = logged["accesses"]
     due, spans = access_schedule(frames, starts, period, arguments.slots)
+
+    # Record r sets scan_en for edge r + 1, where it holds off the access due.
+    scan_edges = {record + 1 for record, level in enumerate(levels) if level}
+    due = {key: where for key, where in due.items() if key[2] not in scan_edges}
     access_misses, table = check_accesses(accesses, due, spans, period)
-    misses = access_misses + check_pins(pins) + check_capture(capture) + misses
+    misses = (access_misses + check_pins(logged["pins"]) + check_capture(logged["capture"])
+              + check_scan_side(logged["gates"], logged["changes"], logged["held"], name in SCAN_STRETCHES) + misses)
 
     # Counts per line time, seen then due
     with open(folder / "accesses.txt", "w") as out:
@@ -420,14 +505,23 @@ def run_case(program, name, arguments, work):
         scheduled = [sum(1 for key in due if key[:2] == (m, write)) for write in (0, 1)]
         summary.append("ACCESSES u_line%d reads %d writes %d due reads %d writes %d"
                        % (m, seen[0], seen[1], scheduled[0], scheduled[1]))
+    if name in SCAN_STRETCHES:
+        summary.append("SCAN %d edges with scan_en high, %d requests held off (%s), %d pan beats compared in their "
+                       "clocks only" % (len(scan_edges), len(logged["held"]), ", ".join(
+                           "u_line%d %d" % (m, sum(1 for key in logged["held"] if key[0] == m))
+                           for m in range(LINE_MACROS)), sum(1 for value in pan.values() if value[2] is None)))
     return misses, pan_count, write_count, summary, time.time() - begin
 
 
 # Self-test faults on release 2.2's sources: (name, file, text, replacement,
-# build with the kit's memories, check the capture clock, expected message).
-# The first run changes nothing and must pass.
+# build with the kit's memories, check the capture clock, expected message,
+# case). The unchanged runs must pass.
+SELF_TEST_CASE = "stripes1024"
+SCAN_CASE = "scan1024"
+
 MUTANTS = [
     ("unchanged", "dmsc_infill.sv", "", "", True, True, None),
+    ("scan_unchanged", "dmsc_infill.sv", "", "", True, True, None, SCAN_CASE),
     ("read_all", "dmsc_infill.sv",
      "read_select <= start_read ? (pan_only ? slot_macros(line_index[1:0] + 2'd2) : 3'b111) : 3'b000;",
      "read_select <= start_read ? 3'b111 : 3'b000;",
@@ -448,15 +542,23 @@ MUTANTS = [
     ("enable_on_write", "ihp/dmsc_sram_512x64.sv", ".A_MEN       (request & ~scan_en),",
      ".A_MEN       ((request | write) & ~scan_en),",
      True, False, r"^u_line\d pins A_MEN 1"),
+    ("enable_in_scan", "ihp/dmsc_sram_512x64.sv", ".A_MEN       (request & ~scan_en),", ".A_MEN       (request),",
+     True, True, r"^read data of u_line\d changed with no read", SCAN_CASE),
+    ("read_done_scan", "ihp/dmsc_sram_512x64.sv", "read_done <= request & ~write & ~scan_en;",
+     "read_done <= request & ~write;", True, True, r"^capture clock of u_line\d rose with no read", SCAN_CASE),
+    ("capture_test_low", "ihp/dmsc_sram_512x64.sv", ".test_enable (scan_en),", ".test_enable (1'b0),",
+     True, True, r"^capture clock of u_line\d did not rise with scan_en high", SCAN_CASE),
+    ("window_test_low", "dmsc_infill.sv", ".enable      (token[3]),\n    .test_enable (scan_en),",
+     ".enable      (token[3]),\n    .test_enable (1'b0),",
+     False, False, r"^gated clock of u_window_gate did not rise with scan_en high", SCAN_CASE),
 ]
-SELF_TEST_CASE = "stripes1024"
 
 
 def self_test(simulator, rtl, arguments, pdk_root):
     """Plant one fault per check in a copy of release 2.2's sources and see the bench fail with its message."""
     failures = []
     arguments.slots = "whole"
-    for name, file_name, text, replacement, kit, capture_check, message in MUTANTS:
+    for name, file_name, text, replacement, kit, capture_check, message, *case in MUTANTS:
         begin = time.time()
         work = arguments.work / "self_test" / name
         copy = work / "rtl"
@@ -476,7 +578,7 @@ def self_test(simulator, rtl, arguments, pdk_root):
             print("self-test %-16s build failed" % name)
             failures.append(name)
             continue
-        misses, _, _, _, _ = run_case(program, SELF_TEST_CASE, arguments, work)
+        misses, _, _, _, _ = run_case(program, case[0] if case else SELF_TEST_CASE, arguments, work)
         if message is None:
             ok = not misses
             verdict = "passes as it should" if ok else "FAILS, but should pass"

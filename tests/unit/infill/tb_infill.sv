@@ -1,10 +1,10 @@
 // Unit testbench for the infill and the tile statistics
 //
-// Each line of the drive file sets the sequencer's outputs for one clock, as
-// its registers would hold them after that edge. Every clock the bench logs
-// the dense pan beats, the statistics strobes, the statistics writes and the
-// line macro accesses, with the clock number, for the runner to compare
-// against the reference model and the buffer's schedule.
+// Each line of the drive file sets the sequencer's outputs and scan_en for one
+// clock, as their registers would hold them after that edge. Every clock the
+// bench logs the dense pan beats, the statistics strobes, the statistics
+// writes and the line macro accesses, with the clock number, for the runner
+// to compare against the reference model and the buffer's schedule.
 
 module tb_infill;
 
@@ -68,7 +68,7 @@ module tb_infill;
   dmsc_stats u_stats (
     .clk             (clk),
     .rst_n_int       (rst_n_int),
-    .scan_en         (1'b0),
+    .scan_en         (scan_en),
     .tile_valid      (tile_valid),
     .tile_row        (tile_row),
     .tile_col        (tile_col),
@@ -97,6 +97,7 @@ module tb_infill;
   logic        next_valid;
   logic [23:0] next_data;
   logic [13:0] next_lines;
+  logic        next_scan;
   string       drive_name;
   string       log_name;
 
@@ -118,8 +119,9 @@ module tb_infill;
   end
 
   always @(posedge clk) begin
-    fields = $fscanf(drive_file, "%h %h %h %h %h %h\n", next_reset, next_start, next_index, next_valid, next_data, next_lines);
-    if (fields != 6) begin
+    fields = $fscanf(drive_file, "%h %h %h %h %h %h %h\n", next_reset, next_start, next_index, next_valid, next_data,
+                     next_lines, next_scan);
+    if (fields != 7) begin
       $fdisplay(log_file, "END %0d", cycle);
       $fclose(log_file);
       $finish;
@@ -131,18 +133,23 @@ module tb_infill;
     pix_valid <= next_valid;
     pix_data <= next_data;
     frame_lines <= next_lines;
+    scan_en <= next_scan;
   end
 
   // Line macro ports
   wire [2:0] line_request = {u_infill.u_line2.request, u_infill.u_line1.request, u_infill.u_line0.request};
   wire [2:0] line_write = {u_infill.u_line2.write, u_infill.u_line1.write, u_infill.u_line0.write};
   wire [2:0] line_scan = {u_infill.u_line2.scan_en, u_infill.u_line1.scan_en, u_infill.u_line0.scan_en};
+  wire [2:0][63:0] line_read_data = {u_infill.u_line2.read_data, u_infill.u_line1.read_data,
+                                     u_infill.u_line0.read_data};
 
   // Ports as the coming edge samples them, and the reads of the last edge
   logic [2:0] edge_request = '0;
   logic [2:0] edge_write = '0;
   logic [2:0] edge_scan = '0;
   logic [2:0] read_before = '0;
+  logic [2:0][63:0] read_data_before = '0;
+  logic       edge_unit_scan = 1'b0;
 
 `ifdef KIT_MEMORIES
   wire [2:0] macro_men = {u_infill.u_line2.u_macro.A_MEN, u_infill.u_line1.u_macro.A_MEN,
@@ -155,6 +162,32 @@ module tb_infill;
   logic [2:0] edge_wen = '0;
   logic [2:0] edge_ren = '0;
 `endif
+
+  // Clock gates of the infill, its site units and the statistics
+  localparam int GATES = 16;
+  localparam string GATE_NAMES [GATES] = '{
+    "u_live_even_gate", "u_live_odd_gate", "u_live_word_gate", "u_window_gate", "u_delay_early_gate",
+    "u_delay_late_gate", "u_colour_early_gate", "u_colour_late_gate", "u_pan_gate",
+    "u_main_site.u_gradient_gate", "u_main_site.u_choice_gate", "u_main_site.u_result_gate",
+    "u_lower_site.u_gradient_gate", "u_lower_site.u_choice_gate", "u_lower_site.u_result_gate",
+    "u_stats.u_word_gate"};
+
+  wire [GATES-1:0] gated_clk = {
+    u_stats.u_word_gate.gated_clk,
+    u_infill.u_lower_site.u_result_gate.gated_clk, u_infill.u_lower_site.u_choice_gate.gated_clk,
+    u_infill.u_lower_site.u_gradient_gate.gated_clk,
+    u_infill.u_main_site.u_result_gate.gated_clk, u_infill.u_main_site.u_choice_gate.gated_clk,
+    u_infill.u_main_site.u_gradient_gate.gated_clk,
+    u_infill.u_pan_gate.gated_clk, u_infill.u_colour_late_gate.gated_clk, u_infill.u_colour_early_gate.gated_clk,
+    u_infill.u_delay_late_gate.gated_clk, u_infill.u_delay_early_gate.gated_clk, u_infill.u_window_gate.gated_clk,
+    u_infill.u_live_word_gate.gated_clk, u_infill.u_live_odd_gate.gated_clk, u_infill.u_live_even_gate.gated_clk};
+  logic [GATES-1:0] gated_seen = '0;
+
+  for (genvar g = 0; g < GATES; g++) begin : g_gated
+    always @(posedge gated_clk[g]) begin
+      gated_seen[g] = 1'b1;
+    end
+  end
 
 `ifdef CHECK_CAPTURE_CLOCK
   wire [2:0] capture_clk = {u_infill.u_line2.u_capture_gate.gated_clk, u_infill.u_line1.u_capture_gate.gated_clk,
@@ -182,9 +215,29 @@ module tb_infill;
       $fdisplay(log_file, "S %0d %0d %0d %016h", cycle, st_macro, st_address, st_data);
     end
 
+    // With scan_en high every gate must pass the edge.
+    if (edge_unit_scan) begin
+      for (int g = 0; g < GATES; g++) begin
+        if (!gated_seen[g]) begin
+          $fdisplay(log_file, "G %0d %s", cycle, GATE_NAMES[g]);
+        end
+      end
+    end
+    gated_seen = '0;
+
     for (int m = 0; m < 3; m++) begin
       if (edge_request[m] && !edge_scan[m]) begin
         $fdisplay(log_file, "A %0d %0d %0d", cycle, m, edge_write[m]);
+      end
+      if (edge_request[m] && edge_scan[m]) begin
+        $fdisplay(log_file, "H %0d %0d %0d", cycle, m, edge_write[m]);
+      end
+
+      // The macro holds its output until the next read, so the read data
+      // changes only on the edge after a read, even where scan_en opens the
+      // capture gate on every edge. The first two edges come before the reset.
+      if (cycle > 1 && line_read_data[m] != read_data_before[m] && !read_before[m]) begin
+        $fdisplay(log_file, "R %0d %0d", cycle, m);
       end
 `ifdef KIT_MEMORIES
       if (edge_men[m] != (edge_request[m] & ~edge_scan[m])
@@ -196,7 +249,10 @@ module tb_infill;
 `ifdef CHECK_CAPTURE_CLOCK
       // The first two edges come before the reset has cleared read_done.
       if (cycle > 1 && !edge_scan[m] && capture_seen[m] != read_before[m]) begin
-        $fdisplay(log_file, "C %0d %0d %0d", cycle, m, capture_seen[m]);
+        $fdisplay(log_file, "C %0d %0d %0d 0", cycle, m, capture_seen[m]);
+      end
+      if (cycle > 1 && edge_scan[m] && !capture_seen[m]) begin
+        $fdisplay(log_file, "C %0d %0d 0 1", cycle, m);
       end
 `endif
     end
@@ -205,9 +261,11 @@ module tb_infill;
     capture_seen = '0;
 `endif
     read_before = edge_request & ~edge_write & ~edge_scan;
+    read_data_before = line_read_data;
     edge_request = line_request;
     edge_write = line_write;
     edge_scan = line_scan;
+    edge_unit_scan = scan_en;
 `ifdef KIT_MEMORIES
     edge_men = macro_men;
     edge_wen = macro_wen;

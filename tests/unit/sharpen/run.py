@@ -3,6 +3,7 @@
 
 import argparse
 import os
+import re
 import subprocess
 import sys
 from pathlib import Path
@@ -34,7 +35,14 @@ CASES = {
     "h16_p1025": dict(frames=[(16, 1025)], delay=7, lag=48, seed=3),
     "h16_p1027": dict(frames=[(16, 1027)], delay=12, lag=48, seed=4),
     "reset": dict(frames=[(24, 1024), (16, 1030)], delay=5, lag=48, seed=5, reset=(20, 500)),
+    "scan": dict(frames=[(24, 1024), (16, 1027)], delay=9, lag=48, seed=6, scan=True),
 }
+
+# Case scan holds scan_en high from the second clock on, so every gate of the
+# column pipeline is open on every edge, as release 2.1 clocked those
+# registers, and every beat must still match the model. It needs the
+# sharpener's scan_en port, which release 2.2's sources add.
+SCAN_PORT = re.compile(r"\binput\s+logic\s+scan_en\b")
 
 
 def random_fields(rng, tile_rows):
@@ -64,6 +72,8 @@ def build_case(name, spec, work, corrupt=False):
     folder = work / name
     folder.mkdir(parents=True, exist_ok=True)
     stimulus = [(1, "X", "12")]
+    if spec.get("scan"):
+        stimulus.append((1, "E", "1"))
     reads = []
     beats = []
     pan_beats = []
@@ -141,7 +151,7 @@ def build_case(name, spec, work, corrupt=False):
         cycle, first, last, data = beats[len(beats) // 2]
         beats[len(beats) // 2] = (cycle, first, last, data ^ (1 << 30))
 
-    order = {"X": 0, "F": 1, "S": 2, "W": 3, "P": 4, "Q": 5}
+    order = {"X": 0, "E": 1, "F": 2, "S": 3, "W": 4, "P": 5, "Q": 6}
     stimulus.sort(key=lambda record: (record[0], order[record[1]]))
     with open(folder / "stimulus.txt", "w") as out:
         for cycle, kind, text in stimulus:
@@ -238,7 +248,7 @@ def check_trace(case, shift=0):
     return problems, summary
 
 
-def build_bench(rtl, work):
+def build_bench(rtl, work, scan_port):
     work.mkdir(parents=True, exist_ok=True)
     obj = work / "obj"
     sources = [
@@ -257,10 +267,10 @@ def build_bench(rtl, work):
     for source in sources:
         if not source.exists():
             raise SystemExit(f"missing source {source}")
+    defines = ["+define+FUNCTIONAL"] + (["+define+SHARPEN_SCAN_EN"] if scan_port else [])
     command = ["verilator", "--binary", "--timing", "--assert", "-j", "2",
-               "-Wno-fatal", "-Wno-lint", "-Wno-style", "--timescale", "1ns/1ps",
-               "+define+FUNCTIONAL", "--top-module", "tb_sharpen",
-               "--Mdir", str(obj), "-o", "tb_sharpen",
+               "-Wno-fatal", "-Wno-lint", "-Wno-style", "--timescale", "1ns/1ps"] + defines + [
+               "--top-module", "tb_sharpen", "--Mdir", str(obj), "-o", "tb_sharpen",
                str(HERE / "bench.vlt")] + [str(s) for s in sources]
     result = subprocess.run(command, capture_output=True, text=True)
     if result.returncode != 0:
@@ -271,7 +281,7 @@ def build_bench(rtl, work):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("cases", nargs="*", default=list(CASES))
+    parser.add_argument("cases", nargs="*", help="cases to run (default: every case that the sources allow)")
     parser.add_argument("--corrupt", action="store_true",
                         help="flip one expected bit and take every pan beat 3 clocks early, to see the checks fail")
     parser.add_argument("--rtl", type=Path, default=ROOT / "rtl",
@@ -280,15 +290,29 @@ def main():
                         help="folder for the build and the vectors")
     args = parser.parse_args()
 
-    binary = build_bench(args.rtl.resolve(), args.work.resolve())
-    failed = []
     for name in args.cases:
+        if name not in CASES:
+            parser.error(f"unknown case {name}; cases: {', '.join(CASES)}")
+    scan_port = bool(SCAN_PORT.search((args.rtl / "dmsc_sharpen.sv").read_text()))
+    cases = args.cases or [name for name in CASES if scan_port or not CASES[name].get("scan")]
+    if not scan_port:
+        if any(CASES[name].get("scan") for name in cases):
+            print(f"scan: FAIL, the sharpener of {args.rtl} has no scan_en port")
+            return 1
+        print(f"the sharpener of {args.rtl} has no scan_en port, so case scan is not run")
+
+    binary = build_bench(args.rtl.resolve(), args.work.resolve(), scan_port)
+    failed = []
+    for name in cases:
         case = build_case(name, CASES[name], args.work.resolve(), corrupt=args.corrupt)
         result = subprocess.run([str(binary), f"+case={case['folder']}"], capture_output=True, text=True)
         output = result.stdout + result.stderr
         lines = [line for line in output.splitlines() if line.startswith(("RESULT", "ERROR", "%Error", "[", "%Fatal"))]
         bench_ok = result.returncode == 0 and any(line.startswith("RESULT") and line.endswith("errors 0") for line in lines)
         problems, summary = check_trace(case, shift=-3 if args.corrupt else 0)
+        scan_edges = [int(found) for found in re.findall(r"scan edges (\d+)", output)]
+        if CASES[name].get("scan") and not (scan_edges and scan_edges[0] > 0):
+            problems.append("scan_en was never high at an edge")
         ok = bench_ok and not problems
         print(f"{name}: {'PASS' if ok else 'FAIL'}")
         for line in lines[:12]:

@@ -15,6 +15,7 @@ module tb_sharpen;
 
   logic        clk;
   logic        rst_n_int;
+  logic        scan_en;
   logic        line_start;
   logic [13:0] line_index;
   logic [13:0] frame_lines;
@@ -55,6 +56,7 @@ module tb_sharpen;
   int          field_3;
   logic [63:0] field_data;
   int          reset_until;
+  int          scan_edges;
 
   // Tile memory port: coefficient half of the three macros
   logic [63:0] coefficients [3][512];
@@ -62,6 +64,8 @@ module tb_sharpen;
   logic [63:0] tile_word_a;
   logic [63:0] tile_word_b;
 
+  // The pan delay keeps scan_en low, because it would hold off the pan
+  // macros and lose the rows that the sharpener takes.
   dmsc_pan_delay u_pan_delay (
     .clk           (clk),
     .rst_n_int     (rst_n_int),
@@ -79,6 +83,9 @@ module tb_sharpen;
   dmsc_sharpen u_sharpen (
     .clk           (clk),
     .rst_n_int     (rst_n_int),
+`ifdef SHARPEN_SCAN_EN
+    .scan_en       (scan_en),
+`endif
     .line_start    (line_start),
     .line_index    (line_index),
     .frame_lines   (frame_lines),
@@ -96,6 +103,26 @@ module tb_sharpen;
     .sh_out_last   (sh_out_last),
     .sh_out_data   (sh_out_data)
   );
+
+`ifdef SHARPEN_SCAN_EN
+  // Gated clocks of the column pipeline
+  localparam int GATES = 7;
+  localparam string GATE_NAMES [GATES] = '{"u_slope_vertical_gate", "u_slope_column_gate",
+                                           "u_offset_vertical_gate", "u_offset_column_gate",
+                                           "u_beat_gate", "u_blend_gate", "u_product_gate"};
+
+  wire [GATES-1:0] gated_clock = {u_sharpen.u_product_gate.gated_clk, u_sharpen.u_blend_gate.gated_clk,
+                                  u_sharpen.u_beat_gate.gated_clk, u_sharpen.u_offset_column_gate.gated_clk,
+                                  u_sharpen.u_offset_vertical_gate.gated_clk, u_sharpen.u_slope_column_gate.gated_clk,
+                                  u_sharpen.u_slope_vertical_gate.gated_clk};
+  logic [GATES-1:0] gated_seen = '0;
+
+  for (genvar g = 0; g < GATES; g++) begin : g_gated
+    always @(posedge gated_clock[g]) begin
+      gated_seen[g] = 1'b1;
+    end
+  end
+`endif
 
   // Where both rows are the same row the b port carries a scrambled word, so
   // a sharpener that used it would fail.
@@ -137,7 +164,7 @@ module tb_sharpen;
       "S", "F": count = $fscanf(stimulus_file, "%d", field_1);
       "P": count = $fscanf(stimulus_file, "%d %d %h", field_1, field_2, field_data);
       "W": count = $fscanf(stimulus_file, "%d %d %h", field_1, field_2, field_data);
-      "X": count = $fscanf(stimulus_file, "%d", field_1);
+      "X", "E": count = $fscanf(stimulus_file, "%d", field_1);
       default: count = 0;
     endcase
   endtask
@@ -151,6 +178,21 @@ module tb_sharpen;
 
   // Compare at cycle k, then drive the inputs of cycle k
   task automatic step();
+    // scan_en still holds the level that the gates latched before edge k.
+    if (scan_en) begin
+      scan_edges++;
+`ifdef SHARPEN_SCAN_EN
+      for (int g = 0; g < GATES; g++) begin
+        if (!gated_seen[g]) begin
+          error($sformatf("gated clock of %s did not rise with scan_en high", GATE_NAMES[g]));
+        end
+      end
+`endif
+    end
+`ifdef SHARPEN_SCAN_EN
+    gated_seen = '0;
+`endif
+
     if (sh_read) begin
       read_count++;
       if (read_cycle != cycle) begin
@@ -211,6 +253,7 @@ module tb_sharpen;
           rst_n_int = 1'b0;
           reset_until = field_1;
         end
+        "E": scan_en = 1'(field_1);
         "Q": done = 1'b1;
         default: error($sformatf("unknown stimulus record %s", kind));
       endcase
@@ -227,6 +270,7 @@ module tb_sharpen;
   initial begin
     clk = 1'b0;
     rst_n_int = 1'b0;
+    scan_en = 1'b0;
     line_start = 1'b0;
     line_index = '0;
     frame_lines = 14'd16;
@@ -239,6 +283,7 @@ module tb_sharpen;
     read_count = 0;
     beat_count = 0;
     reset_until = 0;
+    scan_edges = 0;
     done = 1'b0;
     if (!$value$plusargs("case=%s", folder)) begin
       $fatal(1, "no +case=FOLDER");
@@ -270,7 +315,8 @@ module tb_sharpen;
       error($sformatf("expected beat at %0d never came", beat_cycle));
     end
     $fclose(trace_file);
-    $display("RESULT %s cycles %0d reads %0d beats %0d errors %0d", folder, cycle, read_count, beat_count, errors);
+    $display("RESULT %s cycles %0d reads %0d beats %0d scan edges %0d errors %0d", folder, cycle, read_count, beat_count,
+             scan_edges, errors);
     if (errors != 0) begin
       $fatal(1, "FAIL");
     end
