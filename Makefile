@@ -108,6 +108,7 @@ include lowpower/lowpower.mk
 -include flow/compact.mk
 -include flow/fast.mk
 -include flow/lowpower.mk
+-include flow/spare.mk
 include scripts/checks.mk
 include tests/unit/units.mk
 
@@ -158,32 +159,34 @@ ci-layout: ci-place
 
 # Whole sign-off
 # From a clean checkout: release 1.0's layout to GDS, the release 1.1 ECO on
-# it, the own layouts of releases 2.0, 2.1 and 2.2, the project's own checks
-# on each, then every check of the sign-off command on the five
-# configurations, four at a time: five side by side outgrew the machine's
-# 47 GB and one was killed (run 21). The feed points must still match the
-# committed ones, and the layouts of releases 1.0, 1.1, 2.0 and 2.1 their
-# signed-off checksums.
+# it, the own layouts of releases 2.0 to 2.3, the project's own checks on
+# each, then every check of the sign-off command on each configuration. The
+# sign-offs are started in the order of SIGNOFF_NAMES, each only while the
+# memory peaks recorded for it and for those running add up to at most
+# SIGNOFF_MEMORY_GB of the machine's 47 GB, because four side by side left
+# 0.4 GB in run 22. A configuration without a recorded peak at this -j is
+# booked at 12 GB. Each run writes the peaks it measured, whole process trees
+# with the DRC decks, to build/signoff/memory.csv, whose rows can then be
+# copied into SIGNOFF_PEAKS. The feed points must still match the committed
+# ones, and the layouts of releases 1.0 to 2.2 their signed-off checksums.
 .PHONY: signoff own-checks power-sources-check
 
 SIGNOFF_FULL_CORES = 4
-SIGNOFF_PARALLEL = 4
-SIGNOFF_NAMES = dmsc_lowpower dmsc dmsc_eco1 dmsc_compact dmsc_fast
+SIGNOFF_MEMORY_GB = 40
+SIGNOFF_PEAKS = runs/signoff_memory.csv
+SIGNOFF_NAMES = dmsc_lowpower dmsc_spare dmsc dmsc_eco1 dmsc_compact dmsc_fast
+SIGNOFF_RELEASES = dmsc=1.0 dmsc_eco1=1.1 dmsc_compact=2.0 dmsc_fast=2.1 dmsc_lowpower=2.2 dmsc_spare=2.3
 
-signoff: own-checks eco-own-checks compact-own-checks fast-own-checks lowpower-own-checks release-checks
-	@mkdir -p $(BUILD)/signoff
-	status=0; \
-	printf '%s\n' $(SIGNOFF_NAMES) | xargs -P $(SIGNOFF_PARALLEL) -I NAME \
-		sh -c '$(SIGNOFF) run signoff/NAME.toml -j $(SIGNOFF_FULL_CORES) --out $(BUILD)/signoff/NAME \
-			> $(BUILD)/signoff/NAME.log 2>&1' || status=1; \
-	for name in $(SIGNOFF_NAMES); do cat $(BUILD)/signoff/$$name.log; done; \
-	exit $$status
+signoff: own-checks eco-own-checks compact-own-checks fast-own-checks lowpower-own-checks spare-own-checks release-checks
+	python3 scripts/signoff_queue.py $(SIGNOFF_NAMES) --command "$(SIGNOFF)" \
+		-j $(SIGNOFF_FULL_CORES) --out $(BUILD)/signoff \
+		--budget $(SIGNOFF_MEMORY_GB) --peaks $(SIGNOFF_PEAKS) --releases "$(SIGNOFF_RELEASES)"
 
-# The layouts of releases 1.0 (and its floorplan), 1.1, 2.0 and 2.1, byte
-# for byte as signed off
+# The layouts of releases 1.0 (and its floorplan), 1.1, 2.0, 2.1 and 2.2,
+# byte for byte as signed off
 .PHONY: release-checks release-1.0-check
 release-checks: release-1.0-check
-	$(MAKE) eco-final compact-final fast-final
+	$(MAKE) eco-final compact-final fast-final lowpower-final
 	sha256sum -c flow/releases.sha256
 
 release-1.0-check: final
