@@ -16,7 +16,10 @@ layout of release 2.0's sources at 8.0 ns, was read once more before its
 layout was taken (H1 to H7). The plan of release 2.2, the low-power grade,
 was reviewed as a plan (P1 to P6), and its specification section, measured
 from release 2.1's power check, was read once more before the RTL changed
-(L1 to L8). Each finding below names the failing case, its
+(L1 to L8). The plan of release 2.3, the spare field, was reviewed as a
+plan (Q1 to Q5), and its specification section was read once more with the
+layout scripts after a first trial placement (R1 to R8). Each finding below
+names the failing case, its
 severity, the change made to the specification and the bench run, assertion
 or flow run that covers it. Bench runs are named by their ``+test=`` value.
 
@@ -633,3 +636,97 @@ or flow run that covers it. Bench runs are named by their ``+test=`` value.
      - The page gives 8.0 ns from release 2.1 on, and says that no value
        read before it is written reaches an output.
      - the interface page
+   * - Q1
+     - Spare flops are scan flops, so the stitch would chain them, or, left
+       out, the floorplan and scan-shift checks would fail on scan flops in
+       no chain and gates with no test enable from ``scan_en``.
+     - high
+     - The stitch and both checks leave out unused spares by the release's
+       name prefix, empty for releases 1.0 to 2.2; the reach check proves
+       every spare off every chain.
+     - run 23 (floorplan check with and without the prefix, scan shift, the
+       reach check)
+   * - Q2
+     - Two ties a cluster would drive about 24 inputs each, over the fanout
+       limit of 8, and the flow's tie repair skips kept ties.
+     - high
+     - One tie for every eight inputs of a level, each beside its loads
+       (7 and 11 a cluster); the reach check checks the fanout.
+     - the sign-off's electrical check; the reach check
+   * - Q3
+     - Clusters on the grid would stand where 2.1's and 2.2's routes came
+       within a track of overflow.
+     - medium
+     - Keep-out zones from 2.2's gcell usage and the known spots; the
+       trials' overflows added the infill's and the solver's tightest areas,
+       the M-E channel's mouths and Metal2 below tile1, and two settings.
+     - run 23 (the global route of each trial)
+   * - Q4
+     - Scheduling by the sign-off process alone would start six sign-offs
+       and run out of memory in DRC.
+     - medium
+     - ``make signoff`` books each sign-off at its recorded peak of the whole
+       process tree and starts one only within 40 GB.
+     - ``scripts/signoff_queue.py``; ``runs/signoff_memory.csv``
+   * - Q5
+     - A cluster of two flops behind one gate can't hold a new flag.
+     - medium
+     - A large mix with four flops and four mux2 near the sequencer; the
+       reach check needs the flag in one cluster.
+     - the reach check
+   * - R1
+     - The flag example did not work: address 0x06 is rejected by the
+       decoder's default, no legality net can be reused, a hold loop can't
+       clear the written bit, and a one-write packet was lost at the commit.
+     - high
+     - FLAG_X takes any value and drives ``write_legal`` again; the written
+       bit is two nor2; the shadow picks ``write_value`` when the TLAST beat
+       is the write. The recount fits a large cluster exactly.
+     - the specification; ``scripts/spare_field.py``
+   * - R2
+     - A used spare flop stays in reset (RESET_B on a tielo), and the reset
+       and ``scan_en`` nets near many clusters are full.
+     - high
+     - The flag's flops take the reset through the cluster's buf_4, a copy
+       takes a tiehi; the reach check needs room on a reset net (large
+       clusters) and a ``scan_en`` net (every cluster) within 300 um.
+     - the reach check, seen to fail with every reset net full
+   * - R3
+     - The 30 um margin did not exist: the plan measured reach to a box
+       larger than a cluster, and 2.3's placement moved registers up to
+       300 um, so seven fell out of reach.
+     - high
+     - Reach is measured to the cluster's own rows; the plan aims at 100 um
+       and counts the registers' places in earlier trials too.
+     - run 23 (the reach check on each trial and the final layout)
+   * - R4
+     - A copy loaded at the start of frame lags a frame and needs two long
+       wires.
+     - medium
+     - The copy loads on every clock, with no mux2.
+     - the specification
+   * - R5
+     - Four used flops hopped into one chain unbalance the chains, and the
+       checks would end a chain at a used spare.
+     - medium
+     - One flop a chain, shortest first; the checks leave out only spares
+       whose scan enable is still tied.
+     - ``scripts/check_floorplan.py``, ``scripts/scan_shift.py``
+   * - R6
+     - Gates hung on the root pulled branches across the die (7,500 um of
+       clock wire, 34 ps of skew), so the power estimate was low.
+     - medium
+     - Each gate is hung on the nearest leaf with room after the tree; the
+       estimate counts the leaf wire.
+     - run 23 (clock report and power check of the routed layout)
+   * - R7
+     - The large mix's tie counts, length and area were misstated.
+     - low
+     - 7 tielo and 4 tiehi, 180.0 um and 680 um2.
+     - the specification
+   * - R8
+     - 2.2's DEF was not in the release checksums, and ``make signoff`` did
+       not sign off 2.3.
+     - low
+     - Both added.
+     - ``flow/releases.sha256``; the Makefile

@@ -1567,6 +1567,281 @@ routed leads fall out of their windows (run 20). Release 2.2 therefore
 places the multiplexer before the tree where release 2.1's placement put
 it, at 1,522, 854 um.
 
+Release 2.3: the spare field
+----------------------------
+
+Release 2.3 is release 2.2 with a field of spare cells, so that a functional
+fix found after the base layers are made can be done by changing metal and
+via masks only. Its netlist, function, clock and footprint are release
+2.2's: K = 58, ``clk_pix`` at 8.0 ns at the slow corner under every limit of
+the sections above, ``clk_scan`` at 40 ns in shift mode, full scan and clock
+gating, at most 56.3 mW at the 125 MHz workload, and release 2.0's die, pins,
+pin layers and feed points. No RTL, model, bench or run list changes, and
+releases 1.0 to 2.2 build byte for byte (2.2's final DEF joins the release
+checksums). The fix itself is the next release's job, judged by the
+sign-off's frozen check with ``keep = ["base_layers"]``.
+
+Fix classes
+~~~~~~~~~~~
+
+Most functional fixes land in the decoder and sequencer, the control-heavy
+unit. We plan for four classes, and the field is sized so that the clusters
+within reach of the registers a fix lands on together hold it.
+
+==================================  ==========================================  =====================================
+class                               example                                     cells within reach
+==================================  ==========================================  =====================================
+changed decode, compare or          an address compare against a new 8-bit      4 nor2, 1 nand3, 1 nand2, 1 inv
+constant in the decoder and         constant, or a legality test that takes
+sequencer                           one more bit of ``write_value``
+new one-bit configuration flag      a register FLAG_X at address 0x06, as       in one cluster beside the sequencer:
+                                    COLOUR_OFF was added in release 1.1         4 flops, 4 mux2, 6 nor2, 2 nand2,
+                                                                                1 nand3, 1 o21ai, 1 a21oi, 1 xnor2,
+                                                                                2 inv; 1 flop beside each consumer
+gating or forcing term on an        hold ``m_axis_tuser`` low, or force an      1 nand2, 1 nor2, 1 inv
+output flag, or on one unit's       infill window select, a pan delay start
+enable or select                    table load, a tile memory address bit, a
+                                    solver step or a sharpener blend step
+buffer for a hold or setup repair   a hold buffer on one register's input       1 buf_4 (or 2 inv)
+==================================  ==========================================  =====================================
+
+The flag is the largest, and we write it out once by hand. FLAG_X follows
+COLOUR_OFF's path through the sequencer, and takes any value, as VAR_EPSILON
+does:
+
+- Decode. ``write_address == 8'h06`` is ``~a7 ~a6 ~a5 ~a4 ~a3 a2 a1 ~a0``.
+  Three nor2 give ``~(a7|a6)``, ``~(a5|a4)`` and ``~(a3|a0)``, a nand3 joins
+  them, a nand2 gives ``~(a2&a1)``, and a fourth nor2 of the two is the
+  decode.
+- Legality. Address 0x06 falls to the decoder's default, which rejects the
+  packet, so the legality net (``write_legal``, one net) is cut and driven
+  again as ``write_legal | decode``: an a21oi with both AND inputs on the
+  decode and ``write_legal`` on B1 gives the NOR, and an xnor2 with one input
+  on the cluster's tielo inverts it.
+- Select. A nand2 of the existing beat write strobe and the decode, and an
+  inv, give ``sel``, a legal beat to address 0x06.
+- Staged register. A mux2 hold loop loads ``write_value[0]`` on ``sel``.
+- Written bit. It is set with the staged register and cleared at the
+  packet's start: ``D = ~(packet_open | ~(sel | Q))``, two nor2, no mux2.
+- Shadow register. It loads at the commit on TLAST when the written bit is
+  set or the TLAST beat is itself the write: an o21ai gives ``~((written |
+  sel) & packet_commit)``, which drives a mux2 with its inputs swapped, and
+  a second mux2 picks ``write_value[0]`` over the staged value when ``sel``
+  is high, as the RTL's commit does.
+- Active register. A mux2 loads the shadow value on the existing start of
+  frame net that loads ``colour_off``.
+- Copy. A consumer far from the sequencer gets a flop in a cluster beside
+  it that loads the active value on every clock, with no mux2, as
+  ``colour_off_out`` does. Only one long wire crosses the die, and the one
+  clock of delay falls well inside the 12 line periods before the first row.
+
+That is 4 flops, 4 mux2, 6 nor2, 2 nand2, 1 nand3, 1 o21ai, 1 a21oi, 1 xnor2
+and 2 inv in the sequencer's area, exactly what a large cluster holds of
+nor2 and inv, and 1 flop at each consumer. The four flops share their
+cluster's clock gate, which the fix opens.
+
+Cluster mixes
+~~~~~~~~~~~~~
+
+=========  ===========================================================  ==========  ========
+mix        cells                                                        row length  area
+=========  ===========================================================  ==========  ========
+general    2 sdfrbpq_1, 1 slgcp_1, 2 mux2_1, 4 nand2_1, 4 nor2_1,        102.7 um    388 um2
+           1 nand3_1, 1 a21oi_1, 1 o21ai_1, 1 xor2_1, 1 xnor2_1,
+           2 inv_2, 1 buf_4, 4 tielo, 3 tiehi (48 inputs)
+large      4 sdfrbpq_1, 1 slgcp_1, 4 mux2_1, 6 nand2_1, 6 nor2_1,        180.0 um    680 um2
+           2 nand3_1, 2 a21oi_1, 2 o21ai_1, 2 xor2_1, 2 xnor2_1,
+           2 inv_2, 2 buf_4, 7 tielo, 4 tiehi (84 inputs)
+=========  ===========================================================  ==========  ========
+
+A general cluster stands in three rows and a large one in four, about 36 by
+11 um and 51 by 15 um. Only a large cluster holds the flag, so each register
+of the sequencer must lie within reach of a large one; every cluster has
+flops, so every consumer unit has one within reach for the copy.
+
+Count, places and reach
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The registers a fix lands on are the sequencer's (all of ``u_seq``), the
+output registers (``m_axis_*``, ``stat_err``, ``colour_off_out``) and each
+unit's controls: the infill's selects, line, token and window bounds, the
+pan delay's start table and its read and write counters, the tile memory's
+selects and pending reads, the solver's fetch and solve steps and write
+strobe and address, the sharpener's beat, blend, row and column steps, and
+the statistics' address. ``scripts/spare_field.py`` lists them by name
+pattern, 1,038 registers. Every one must lie within 150 um (Manhattan, from
+its origin to the nearest spare cell) of clusters that together hold each
+fix class (the flag in one cluster), so that a metal-only connection stays
+short at 8.0 ns. The buffer class applies to every register of the block at
+300 um.
+
+``scripts/spare_plan.py`` places the clusters. It takes legal places in the
+rows of both bands, the free slots and the channels, leaves out the
+keep-out zones below, and picks places greedily, the registers that few
+places reach first, until every listed register is within 100 um of a
+cluster (two clusters for the sequencer and the output registers where two
+fit) and every register within 230 um, with clusters at least 50 um apart
+and their footprints clear of each other. Every sequencer register must be
+within 100 um of a large cluster, the fewest large clusters that do so
+being chosen. The 50 and 70 um margins are for release 2.3's own placement,
+which moves registers once the clusters stand: in the first trials the
+placer moved listed registers by 26 um at the median and up to 300 um, and
+seven fell out of reach. So the registers count at their places in release
+2.2's final layout and, where a legal place reaches them, in five global
+routes of earlier plans (run 23); a register that no place reaches within
+100 um, such as the solver's write registers between tile1's pin rows and
+the solver's band, is planned at 140 um. The result is 68 clusters, 56
+general and 12 large, listed in the spare plan table
+(``doc/spare_plan.rst``, generated by ``make spare-plan``).
+
+Keep-out zones:
+
+- the memory halos (40 um), where no row stands;
+- 40 um of rows in front of each memory's pin edge beyond its halo, where
+  the registers that drive the memory pins stand and the memory leads are
+  set;
+- gcells whose 3 x 3 neighbourhood used more than 85% of its free tracks,
+  all layers together, in release 2.2's global route (24 gcells, read from
+  the router's gcell usage by ``flow/congestion_map.tcl``);
+- the mouths of the channel between columns M and E, where it meets band S
+  (1,766 to 1,953 um by 396 to 600 um) and band N (760 to 932 um), where
+  trials overflowed;
+- Metal2 below tile1 (981 to 1,766 um by 1,266 to 1,336 um), where the
+  tree's buffers came within a track of overflow in release 2.1's trials
+  and release 2.3's overflowed;
+- the solver's band near (1,332, 1,188) um (1,260 to 1,400 um by 1,120 to
+  1,260 um), where release 2.2's first route was one track over, and its
+  tightest area in release 2.2 (1,340 to 1,430 um by 1,050 to 1,120 um);
+- the infill's tightest area in band S (1,740 to 1,960 um by 250 to 390 um),
+  91% in release 2.2 and one track over in a trial;
+- the middle of the channel between columns W and M in row C (834 to 941 um
+  by 530 to 800 um), which carries about 270 crossings at 58% of its
+  tracks.
+
+The reach is met from beside them. The sequencer and the pan delay's
+counters sit at the south end of the channel between W and M, so several
+clusters stand at that channel's ends.
+
+Ties
+~~~~
+
+Every spare input sits on a tielo or tiehi of its own cluster, never on a
+rail, so that a fix cuts one short connection to free an input. The kit's
+Liberty and the sign-off's electrical check hold a net to a fanout of 8,
+so a cluster carries one tie for every eight inputs of a level (7 in a
+general cluster, 11 in a large one), each placed in the row beside its
+loads. The flops' D, SCD, SCE and RESET_B, the clock gate's GATE and SCE,
+and the inputs of mux2, nor2, xor2, xnor2, inv and buf go to tielo; those of
+nand2, nand3, a21oi and o21ai go to tiehi, so each cluster has both levels
+at hand. Outputs are left open. A spare flop is held in reset with D, SCD
+and SCE low, so its Q is a constant 0 and it never toggles. The ties and
+every spare cell and net are kept (dont_touch), and the flow's tie repair
+leaves them as they are. A fix that moves an input to a tiehi that already
+has 8 loads first frees one of its inputs, which a fix does anyway when it
+takes a gate.
+
+Clock and reset
+~~~~~~~~~~~~~~~
+
+Each cluster's flops are clocked by the cluster's own clock gate (slgcp_1),
+whose GATE and SCE are tied low, so the flops see no edge. The gate is
+taken off the clock before the tree is built and then hung on the nearest
+leaf of the tree with room (at most 8 loads), so that it is a balanced sink
+that pulls no branch of its own across the die; hung on the root, the
+first trials' gates added 7,500 um of clock wire and 34 ps of skew. A fix
+that uses the flops opens the gate in metal: GATE moves to a tiehi of the
+cluster or to a load event, and SCE to the nearest ``scan_en`` net, so that
+the flops get a clock that the tree already balanced.
+
+A used flop must also leave reset. Only 399 registers of the block have a
+reset (the rest are scan flops whose RESET_B sits on a tiehi tree), so the
+flag's four flops take the block's reset through one of their large
+cluster's buf_4: one more load on a reset net within 300 um. A copy beside
+a consumer loads on every clock, so its RESET_B moves to the cluster's
+tiehi. The reach check counts a reset net with room within 300 um of every
+large cluster, and a ``scan_en`` net with room within 300 um of every
+cluster, which its buf_4 fans out to the used flops and the gate. The fix
+times reset recovery and removal and ``scan_en``'s shift paths again.
+
+Scan
+~~~~
+
+The unused spares stay off the scan chains. The scan stitch, the floorplan
+check and the scan-shift check leave out spare cells whose scan enable is
+still on a tie of their cluster, by the release's spare prefix
+(``spare_``); the prefix is empty for releases 1.0 to 2.2, so their
+layouts and checks are unchanged. A spare that a fix has used is checked as
+any other scan flop or clock gate. The reach check proves every spare flop
+off every chain. A fix that uses spare flops keeps full scan by metal-only
+hops into the nearest chains, one flop a chain and the shortest chains
+first: the net from a chain flop's Q to the next flop's SCD is cut, and the
+spare flop goes between them (SCD from the first, Q to the second's SCD,
+SCE to ``scan_en``), so the chains stay within one flop of each other. One
+plain flop (the reset synchronizer's first stage) stands against a limit
+of two, so a single used flop could instead be listed as unscanned.
+
+Cost
+~~~~
+
+============================  ==============  ==========================================
+item                          estimate        basis
+============================  ==============  ==========================================
+cells                         2,120           68 clusters, ties included
+cell area                     29,909 um2      4.2% of release 2.2's 707,605 um2
+utilization of the core       +0.64 points    4,650,367 um2 of core, memories included
+tree sinks                    +68             one clock gate a cluster, on a leaf
+power                         0.30 mW         a gate's clock pin 1.9 uW (Liberty's 7.5 fJ
+                                              an edge) and 0.9 uW of pin load, about
+                                              50 um of leaf wire a gate (0.176 fF/um,
+                                              1.6 uW), leakage under 0.01 mW; target at
+                                              most 0.3 mW
+============================  ==============  ==========================================
+
+The sign-off's checks see the spares as follows. Structure finds no
+constant output or unread input among them, since their outputs drive
+nothing, and needs no allowance (an ``[[allow]]`` for them matched nothing
+and failed). Equiv and rtl compare register by register from matching start
+states, and the spare flops have no path to an output. Gatesim runs the
+bench on the final netlist, where the spares hold their reset. LVS compares
+them as ordinary cells. The first placed netlist with spares went through
+structure, equiv, rtl and gatesim before any detailed route (run 23).
+
+Own checks
+~~~~~~~~~~
+
+``scripts/spare_table.py`` writes the spare table from the final layout
+(``doc/spare_table.rst``): each cluster's place, cells, ties with their
+fanout, clock gate and the nearest reset and ``scan_en`` nets with room.
+``scripts/spare_check.py`` is the reach check: every listed register within
+reach of clusters that hold each fix class (the flag in one cluster), every
+spare input on a tie of its cluster at its level, no tie over 8 loads,
+every spare flop behind its cluster's gate and the gate a tree sink, no
+spare on a chain and no spare output read, and room on the reset and
+``scan_en`` trees as above. It was seen to fail once with a cluster
+removed, once with a spare input moved to a rail, and once with every
+reset net full.
+
+Layout
+~~~~~~
+
+Release 2.3 is release 2.2's netlist laid out with release 2.2's settings on
+release 2.0's floorplan, pins and feed points. The clusters are placed and
+fixed at the floorplan stage, after the power grid and before global
+placement, so the placer, the tree and the router work around them. The
+layout is judged at placement and global route as release 2.2 was (no
+overflow, units in their regions, setup at slow at least +0.3 ns at global
+route, the memory leads inside their windows at both corners after the
+tree), with the congestion map read against the keep-out zones, and the
+power check on the routed layout is read against release 2.2's by class.
+
+Two settings are release 2.3's own. With release 2.2's, the global route
+ended one to four tracks over the adjusted capacity (with real tracks
+free) at places that were marginal in releases 2.1 and 2.2: below tile1,
+the pan memories' pin rows and the mouth of the channel between M and E.
+The placer therefore swells cells from 80% of the routes' capacity rather
+than 85%, and global routing may fill 40% of Metal2's tracks rather than
+35% (run 23).
+
 Reference model
 ---------------
 
