@@ -87,5 +87,11 @@ source $::env(PNR_PINS)
 source $flow_dir/scan_replace.tcl
 source $flow_dir/power_grid.tcl
 
+# Spare clusters of a release that has them
+if {$::env(PNR_SPARE_PLAN) ne ""} {
+    source $flow_dir/spares.tcl
+    global_connect
+}
+
 write_db $results/2_floorplan.odb
 write_def $results/2_floorplan.def

@@ -27,18 +27,31 @@ PNR_SCAN_EN_HOLD_ONLY ?= 0
 # Place of the clock multiplexer, and so of the tree's root, before the tree
 # (x y in um); empty leaves it where placement put it
 PNR_CLOCK_ROOT ?=
+# Spare clusters placed at the floorplan (a plan of flow/spares.tcl), and
+# the name prefix that the scan stitch and the checks leave out
+PNR_SPARE_PLAN ?=
+PNR_SPARE_PREFIX ?=
+# Global routes' share of capacity above which the placer swells cells
+PNR_ROUTABILITY_TARGET ?= 0.85
+# Share of Metal2 that global routing leaves to the detailed router
+PNR_METAL2_ADJUSTMENT ?= 0.65
+
+PNR_SPARE_CHECK = $(if $(PNR_SPARE_PREFIX),--spare-prefix $(PNR_SPARE_PREFIX))
 
 export PNR_THREADS PNR_NETLIST PNR_SDC PNR_RESULTS PNR_UTILIZATION PNR_ASPECT PNR_CORE_SIZE PNR_MACROS PNR_PINS \
 	PNR_LEAD_AIM PNR_FAST_LEAD_AIM PNR_LEAD_AIMS PNR_SCAN_EN_HOLD_ONLY PNR_BUFFER_EVERY_OUTPUT PNR_REPAIR_DESIGN_AFTER_TIMING \
-	PNR_CLOCK_ROOT
+	PNR_CLOCK_ROOT PNR_SPARE_PLAN PNR_SPARE_PREFIX PNR_ROUTABILITY_TARGET PNR_METAL2_ADJUSTMENT
 
 # The settings above, as content: a stage reruns when one of them changes
 PNR_SETTINGS = $(PNR_NETLIST) $(PNR_SDC) $(PNR_UTILIZATION) $(PNR_ASPECT) $(PNR_CORE_SIZE) $(PNR_MACROS) \
 	$(PNR_PINS) $(PNR_RELEASE) $(PNR_LEAD_AIM) $(PNR_FAST_LEAD_AIM) $(PNR_LEAD_AIMS) $(PNR_SCAN_EN_HOLD_ONLY) $(PNR_BUFFER_EVERY_OUTPUT) $(PNR_REPAIR_DESIGN_AFTER_TIMING) $(CLK_PIX_PERIOD) \
-	$(if $(PNR_CLOCK_ROOT),clock root $(PNR_CLOCK_ROOT))
+	$(if $(PNR_CLOCK_ROOT),clock root $(PNR_CLOCK_ROOT)) \
+	$(if $(PNR_SPARE_PLAN),spares $(PNR_SPARE_PLAN) $(PNR_SPARE_PREFIX)) \
+	$(if $(filter-out 0.85,$(PNR_ROUTABILITY_TARGET)),routability $(PNR_ROUTABILITY_TARGET)) \
+	$(if $(filter-out 0.65,$(PNR_METAL2_ADJUSTMENT)),metal2 $(PNR_METAL2_ADJUSTMENT))
 
 $(PNR_RESULTS)/settings.stamp: FORCE
-	$(call content_stamp,$(PNR_MACROS) $(PNR_PINS),$(PNR_SETTINGS))
+	$(call content_stamp,$(PNR_MACROS) $(PNR_PINS) $(PNR_SPARE_PLAN),$(PNR_SETTINGS))
 
 FLOW_NETLISTS += $(PNR_RESULTS)/3_1_global.v $(PNR_RESULTS)/3_3_place.v
 
@@ -52,11 +65,11 @@ ci-place: $(PNR_RESULTS)/3_1_global.odb
 	$(PNR_RUN) flow/ci_checks.tcl > $(PNR_RESULTS)/ci_checks.log 2>&1 || { tail -60 $(PNR_RESULTS)/ci_checks.log; exit 1; }
 	@grep -h "^ci checks" $(PNR_RESULTS)/ci_checks.log
 	python3 scripts/check_floorplan.py --release $(PNR_RELEASE) --floorplan $(PNR_RESULTS)/2_floorplan.def \
-		--placed $(PNR_RESULTS)/3_1_global.def --global-placement
+		--placed $(PNR_RESULTS)/3_1_global.def --global-placement $(PNR_SPARE_CHECK)
 
 check-floorplan: $(PNR_RESULTS)/3_3_place.odb
 	python3 scripts/check_floorplan.py --release $(PNR_RELEASE) --floorplan $(PNR_RESULTS)/2_floorplan.def \
-		--placed $(PNR_RESULTS)/3_3_place.def
+		--placed $(PNR_RESULTS)/3_3_place.def $(PNR_SPARE_CHECK)
 
 # Each stage reads the database of the one before
 define pnr_stage
@@ -67,7 +80,7 @@ endef
 PNR_COMMON = flow/setup.tcl flow/scan_twins.tcl
 
 $(PNR_RESULTS)/2_floorplan.odb: $(PNR_NETLIST) $(PNR_SDC) $(PNR_RESULTS)/settings.stamp $(PNR_COMMON) flow/floorplan.tcl \
-		flow/macro_slots.tcl $(PNR_MACROS) $(PNR_PINS) flow/scan_replace.tcl flow/power_grid.tcl
+		flow/macro_slots.tcl $(PNR_MACROS) $(PNR_PINS) flow/scan_replace.tcl flow/power_grid.tcl flow/spares.tcl $(PNR_SPARE_PLAN)
 	$(call pnr_stage,floorplan,2_floorplan)
 
 $(PNR_RESULTS)/3_1_global.odb: $(PNR_RESULTS)/2_floorplan.odb $(PNR_COMMON) flow/global_place.tcl flow/scan_stitch.tcl
@@ -126,10 +139,16 @@ $(PNR_RESULTS)/final.gds: $(PNR_RESULTS)/final.odb flow/gds.py
 # Clock insertion delay, skew and memory clock leads of the final layout
 clock-report: $(PNR_RESULTS)/final.odb
 	python3 scripts/clock_report.py --netlist $(PNR_RESULTS)/final.v --spef $(PNR_RESULTS)/final.spef \
-		--macros $(IHP_MACROS) --mode func=constraints/dmsc_func.sdc --mode shift=constraints/dmsc_shift.sdc
+		--macros $(IHP_MACROS) --mode func=constraints/dmsc_func.sdc --mode shift=constraints/dmsc_shift.sdc \
+		$(PNR_SPARE_CHECK)
 
 # The README's pictures, reduced from the layout's
 .PHONY: doc-pictures
 doc-pictures: $(PNR_RESULTS)/dmsc_placed.png $(PNR_RESULTS)/dmsc_routed.png
 	convert $(PNR_RESULTS)/dmsc_placed.png -resize 800x -colors 64 doc/dmsc_placed.png
 	convert $(PNR_RESULTS)/dmsc_routed.png -resize 800x -colors 64 doc/dmsc_routed.png
+
+# Gcell capacity and usage after global route, for the congestion map
+$(PNR_RESULTS)/5_1_gcells.tsv: $(PNR_RESULTS)/5_1_global_route.odb flow/congestion_map.tcl
+	$(PNR_RUN) flow/congestion_map.tcl > $(PNR_RESULTS)/congestion_map.log 2>&1 \
+		|| { tail -20 $(PNR_RESULTS)/congestion_map.log; exit 1; }

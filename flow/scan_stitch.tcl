@@ -3,10 +3,17 @@
 set chain_count 8
 set scan_masters [dict values $scan_twins]
 set flops {}
+set spares 0
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] in $scan_masters} {
-        lappend flops $inst
+    if {[[$inst getMaster] getName] ni $scan_masters} continue
+    if {$::env(PNR_SPARE_PREFIX) ne "" && [string match $::env(PNR_SPARE_PREFIX)* [$inst getName]]} {
+        incr spares
+        continue
     }
+    lappend flops $inst
+}
+if {$spares} {
+    puts "scan: $spares spare flops stay off the chains"
 }
 
 # Every scan flop must see the same clock root on the same edge, so that

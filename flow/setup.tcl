@@ -98,7 +98,7 @@ proc read_flow_constraints {} {
 # light, since crowding it slows the detailed route most, and the memories
 # close Metal1 to Metal4 over two fifths of the core.
 proc set_routing_adjustments {} {
-    set_global_routing_layer_adjustment Metal2 0.65
+    set_global_routing_layer_adjustment Metal2 $::env(PNR_METAL2_ADJUSTMENT)
     set_global_routing_layer_adjustment Metal3 0.5
     set_global_routing_layer_adjustment Metal4-Metal5 0.15
 }
