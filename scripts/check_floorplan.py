@@ -334,7 +334,7 @@ def check_settings(makefile, release, failures):
                    f"the flow's core of {width} x {height} um is not {ASPECT}:1")
 
 
-def check_scan(design, spread, failures):
+def check_scan(design, spread, failures, spare_prefix=""):
     components = design["components"]
     loads = defaultdict(list)
     drivers = {}
@@ -351,6 +351,16 @@ def check_scan(design, spread, failures):
                 drivers[net] = (inst, pin)
             else:
                 loads[net].append((inst, pin))
+
+    # Unused spare cells, whose scan enable is still on a tie of their
+    # cluster, stay off the chains. A spare that a fix has used is checked
+    # as any other scan flop or clock gate.
+    def unused_spare(name):
+        driver = drivers.get(net_of.get((name, "SCE"), ""), ("", ""))[0]
+        return (spare_prefix and name.replace("\\", "").startswith(spare_prefix)
+                and TIES.match(components.get(driver, {}).get("master", "")) is not None)
+
+    components = {name: component for name, component in components.items() if not unused_spare(name)}
 
     def master(inst):
         return components[inst]["master"] if inst in components else ""
@@ -431,6 +441,7 @@ def main():
                         "(default pnr.mk for 1.0 and compact.mk for 2.0, in the flow folder)")
     parser.add_argument("--global-placement", action="store_true",
                         help="the placed DEF is not legalized yet, so cells may still stand in halos")
+    parser.add_argument("--spare-prefix", default="", help="name prefix of spare cells, which stay off the chains")
     arguments = parser.parse_args()
     release = RELEASES[arguments.release]
 
@@ -453,7 +464,7 @@ def main():
         check_macros(placed, sizes, pin_edges, macros, not arguments.global_placement, failures)
         check_pins(placed, macros, release["pins"], failures)
     check_layers(placed, arguments.flow, failures)
-    check_scan(placed, release["chain_spread"], failures)
+    check_scan(placed, release["chain_spread"], failures, arguments.spare_prefix)
 
     for failure in failures:
         print(f"FAIL: {failure}")

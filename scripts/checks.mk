@@ -22,7 +22,7 @@ scan-shift:
 	@mkdir -p $(SCAN_WORK)
 	@printf '%s\n' $(SIM_KIT_CELLS) $(CHECKS_SRAM_MODELS) $(SCAN_NETLIST) tests/scan/scan_shift_tb.sv > $(SCAN_WORK)/files.f
 	python3 scripts/scan_shift.py --netlist $(SCAN_NETLIST) --top $(or $(DESIGN_TOP),dmsc) --seed $(SCAN_SEED) \
-		--work $(SCAN_WORK) --simulator "$(call sim_check_run,$(SCAN_WORK)/files.f,scan_shift_tb,$(SCAN_SEED))"
+		--work $(SCAN_WORK) $(if $(PNR_SPARE_PREFIX),--spare-prefix $(PNR_SPARE_PREFIX)) --simulator "$(call sim_check_run,$(SCAN_WORK)/files.f,scan_shift_tb,$(SCAN_SEED))"
 
 # Four-state reset simulation of the RTL
 FOUR_STATE_SEED ?= 1

@@ -19,7 +19,7 @@ def run_session(args, mode, sdc, corner):
                        CLOCK_REPORT_MODE=mode, CLOCK_REPORT_CORNER=corner,
                        CLOCK_REPORT_SDC=sdc, CLOCK_REPORT_NETLIST=args.netlist,
                        CLOCK_REPORT_SPEF=args.spef, CLOCK_REPORT_TOP=args.top,
-                       CLOCK_REPORT_MACROS=" ".join(args.macros))
+                       CLOCK_REPORT_MACROS=" ".join(args.macros), CLOCK_REPORT_SPARE_PREFIX=args.spare_prefix)
     command = args.sta.split() + [os.path.join(os.path.dirname(__file__), "clock_report.tcl")]
     result = subprocess.run(command, env=environment, capture_output=True, text=True,
                             timeout=args.timeout)
@@ -51,6 +51,7 @@ def main():
     parser.add_argument("--min-lead-slow", type=float, default=0.8)
     parser.add_argument("--min-lead-fast", type=float, default=0.35)
     parser.add_argument("--sta", default="sta -no_splash -exit")
+    parser.add_argument("--spare-prefix", default="", help="name prefix of spare flops, which see no clock edge")
     parser.add_argument("--timeout", type=float, default=900)
     args = parser.parse_args()
     minimum = {"slow": args.min_lead_slow, "fast": args.min_lead_fast}

@@ -28,11 +28,20 @@ set memory_names {}
 foreach memory $memories {
     lappend memory_names [get_full_name $memory]
 }
+# Spare flops sit behind cluster gates that are held shut, so they see no edge
+set spare_prefix $::env(CLOCK_REPORT_SPARE_PREFIX)
 set register_clocks {}
+set spares 0
 foreach pin [all_registers -clock_pins] {
-    if {[get_full_name [get_cells -of_objects $pin]] ni $memory_names} {
+    set cell [get_full_name [get_cells -of_objects $pin]]
+    if {$spare_prefix ne "" && [string match $spare_prefix* $cell]} {
+        incr spares
+    } elseif {$cell ni $memory_names} {
         lappend register_clocks $pin
     }
+}
+if {$spares} {
+    puts "spare flops left out: $spares"
 }
 
 proc arrival {pin edge} {

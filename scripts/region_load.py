@@ -68,6 +68,7 @@ def main():
     parser.add_argument("--netlist", required=True, help="netlist whose cells are counted")
     parser.add_argument("--placed", help="placed DEF of the same netlist, for each unit's share in its region")
     parser.add_argument("--min-share", type=float, default=80.0, help="least share in percent of a unit's cell area")
+    parser.add_argument("--spare-prefix", default="", help="name prefix of spare cells, counted apart from the units")
     args = parser.parse_args()
     plan = PLANS[args.release]
     slots = check_floorplan.RELEASES[args.release]["slots"]
@@ -112,9 +113,13 @@ def main():
     inside = collections.Counter()
     placed_area = collections.Counter()
     unknown = 0
+    spare_area = 0.0
     for index, (name, cell, pins) in enumerate(instances):
         # Fill and the router's antenna diodes belong to no unit
         if cell in blocks or cell.startswith(("sg13g2_fill", "sg13g2_decap", "sg13g2_antenna")):
+            continue
+        if args.spare_prefix and name.startswith(args.spare_prefix):
+            spare_area += size[cell]
             continue
         if cell not in size:
             sys.exit(f"region_load: no size for cell {cell} of {name}")
@@ -134,7 +139,8 @@ def main():
             if standing == plan[unit]:
                 inside[unit] += cell_area
 
-    print(f"region_load: release {args.release}, regions split at y {split:.2f} um, {unknown} cells of no unit")
+    print(f"region_load: release {args.release}, regions split at y {split:.2f} um, {unknown} cells of no unit"
+          + (f", {spare_area:.0f} um2 of spare cells left out" if args.spare_prefix else ""))
     print(f"{'region':6} {'placeable um2':>13} {'band um2':>10} {'channel um2':>11} {'cells um2':>10} "
           f"{'load %':>6} {'band load %':>11}" + (f" {'placed um2':>10} {'placed %':>8}" if placed is not None else ""))
     for region in ("S", "N"):

@@ -203,6 +203,7 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--work", required=True)
     parser.add_argument("--timeout", type=int, default=1800)
+    parser.add_argument("--spare-prefix", default="", help="name prefix of spare cells, which stay off the chains")
     arguments = parser.parse_args()
 
     if not os.path.isfile(arguments.netlist):
@@ -214,8 +215,16 @@ def main():
     netlist = Netlist(arguments.netlist, arguments.top)
     netlist.index_loads()
     chains = trace_chains(netlist)
-    scan_flops = {name for name, (master, _) in netlist.cells.items() if SCAN_FLOP.match(master)}
+    # Unused spare flops, whose scan enable is still on a tie, stay off the chains
+    tie_nets = {netlist.resolve(net) for master, pins in netlist.cells.values() if master.startswith("sg13g2_tie")
+                for pin, net in pins.items() if pin in ("L_LO", "L_HI")}
+    spares = {name for name, (master, pins) in netlist.cells.items()
+              if arguments.spare_prefix and name.startswith(arguments.spare_prefix)
+              and netlist.resolve(pins.get("SCE", "")) in tie_nets}
+    scan_flops = {name for name, (master, _) in netlist.cells.items() if SCAN_FLOP.match(master)} - spares
     plain_flops = sorted(name for name, (master, _) in netlist.cells.items() if PLAIN_FLOP.match(master))
+    if spares:
+        print(f"spare cells left out: {len(spares)}, prefix {arguments.spare_prefix}")
     chained = set()
     for chain, (members, parity) in enumerate(chains):
         chained.update(members)
