@@ -120,6 +120,7 @@ SIGNOFF_ECO_CONFIG = signoff/dmsc_eco1.toml
 SIGNOFF_COMPACT_CONFIG = signoff/dmsc_compact.toml
 SIGNOFF_FAST_CONFIG = signoff/dmsc_fast.toml
 SIGNOFF_LOWPOWER_CONFIG = signoff/dmsc_lowpower.toml
+SIGNOFF_SPARE_CONFIG = signoff/dmsc_spare.toml
 SIGNOFF_CORES = 4
 
 .PHONY: ci ci-function ci-layout
@@ -140,6 +141,8 @@ ci-function: eco-source
 		-j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-fast
 	$(SIGNOFF) run $(SIGNOFF_LOWPOWER_CONFIG) --only lock,design \
 		-j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-lowpower
+	$(SIGNOFF) run $(SIGNOFF_SPARE_CONFIG) --only lock,design \
+		-j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-spare
 
 ci-layout: ci-place
 	$(MAKE) equiv EQUIV_NETLIST=$(PNR_RESULTS)/3_1_global.v
@@ -156,6 +159,11 @@ ci-layout: ci-place
 	$(MAKE) lowpower-abstract-check LOWPOWER_ABSTRACT_STAGE=3_1_global
 	$(SIGNOFF) run $(SIGNOFF_LOWPOWER_CONFIG) --early $(LOWPOWER_PNR)/3_1_global.def \
 		-j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-lowpower-early
+	$(MAKE) spare-ci-place
+	$(MAKE) spare-check SPARE_CHECK_DEF=$(SPARE_PNR)/3_1_global.def
+	$(MAKE) spare-abstract-check SPARE_ABSTRACT_STAGE=3_1_global
+	$(SIGNOFF) run $(SIGNOFF_SPARE_CONFIG) --early $(SPARE_PNR)/3_1_global.def \
+		-j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-spare-early
 
 # Whole sign-off
 # From a clean checkout: release 1.0's layout to GDS, the release 1.1 ECO on

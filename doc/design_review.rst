@@ -716,8 +716,11 @@ or flow run that covers it. Bench runs are named by their ``+test=`` value.
      - Gates hung on the root pulled branches across the die (7,500 um of
        clock wire, 34 ps of skew), so the power estimate was low.
      - medium
-     - Each gate is hung on the nearest leaf with room after the tree; the
-       estimate counts the leaf wire.
+     - The estimate counts the tree's extra wire (0.43 mW in all, over the
+       0.3 mW target). Hanging each gate on a leaf after the tree was tried
+       and dropped: leaves behind functional gates would gate a used
+       spare's clock, and ungated leaves lie up to 670 um away, which broke
+       the clock slew limit.
      - run 23 (clock report and power check of the routed layout)
    * - R7
      - The large mix's tie counts, length and area were misstated.

@@ -1744,14 +1744,18 @@ Clock and reset
 ~~~~~~~~~~~~~~~
 
 Each cluster's flops are clocked by the cluster's own clock gate (slgcp_1),
-whose GATE and SCE are tied low, so the flops see no edge. The gate is
-taken off the clock before the tree is built and then hung on the nearest
-leaf of the tree with room (at most 8 loads), so that it is a balanced sink
-that pulls no branch of its own across the die; hung on the root, the
-first trials' gates added 7,500 um of clock wire and 34 ps of skew. A fix
-that uses the flops opens the gate in metal: GATE moves to a tiehi of the
-cluster or to a load event, and SCE to the nearest ``scan_en`` net, so that
-the flops get a clock that the tree already balanced.
+whose GATE and SCE are tied low, so the flops see no edge. The gate's CLK
+hangs on the clock multiplexer's net with the registers before the tree is
+built, so the tree builder balances it as a sink of the ungated tree. Two
+other ways were tried and dropped (run 23). Hung after the tree on the
+nearest leaf with room, a gate landed on leaves behind functional clock
+gates, which would clock a used spare only when that gate's enable is high,
+and on a leaf of the ungated tree its stub ran up to 670 um, because most of
+the block's registers are gated and the ungated leaves are sparse; such
+stubs put four register clock pins over the slew limit. A fix that uses the
+flops opens the gate in metal: GATE moves to a tiehi of the cluster or to a
+load event, and SCE to the nearest ``scan_en`` net, so that the flops get a
+clock that the tree already balanced.
 
 A used flop must also leave reset. Only 399 registers of the block have a
 reset (the rest are scan flops whose RESET_B sits on a tiehi tree), so the
@@ -1789,12 +1793,13 @@ item                          estimate        basis
 cells                         2,120           68 clusters, ties included
 cell area                     29,909 um2      4.2% of release 2.2's 707,605 um2
 utilization of the core       +0.64 points    4,650,367 um2 of core, memories included
-tree sinks                    +68             one clock gate a cluster, on a leaf
-power                         0.30 mW         a gate's clock pin 1.9 uW (Liberty's 7.5 fJ
-                                              an edge) and 0.9 uW of pin load, about
-                                              50 um of leaf wire a gate (0.176 fF/um,
-                                              1.6 uW), leakage under 0.01 mW; target at
-                                              most 0.3 mW
+tree sinks                    +68             one clock gate a cluster
+power                         0.43 mW         a gate's clock pin 1.9 uW (Liberty's 7.5 fJ
+                                              an edge) and 0.9 uW of pin load, 0.19 mW
+                                              for 68; about 7,500 um more clock wire
+                                              (0.176 fF/um), 0.24 mW, as the first
+                                              trial's tree showed; leakage under
+                                              0.01 mW; over the target of 0.3 mW
 ============================  ==============  ==========================================
 
 The sign-off's checks see the spares as follows. Structure finds no

@@ -37,14 +37,20 @@ set report $results/ci_check_setup.txt
 check_setup -verbose > $report
 set handle [open $report]
 set heading ""
+set spare_prefix $::env(PNR_SPARE_PREFIX)
 foreach line [split [read $handle] \n] {
+    set item [string trim $line]
     if {[regexp {^Warning: (.*)} $line -> heading]} {
-        if {![string match "*missing set_input_delay*" $heading]} {
+        if {![string match "*missing set_input_delay*" $heading] && ![string match "*unclocked register*" $heading]} {
             lappend failures $heading
         }
-    } elseif {[string match "*missing set_input_delay*" $heading] && [string trim $line] ne ""
-              && ![string match clk_* [string trim $line]]} {
-        lappend failures "input [string trim $line] has no input delay"
+    } elseif {[string match "*missing set_input_delay*" $heading] && $item ne "" && ![string match clk_* $item]} {
+        lappend failures "input $item has no input delay"
+    } elseif {[string match "*unclocked register*" $heading] && $item ne ""} {
+        # Spare flops stand behind their cluster's gate, held shut
+        if {$spare_prefix eq "" || ![string match $spare_prefix* $item]} {
+            lappend failures "register pin $item is unclocked"
+        }
     }
 }
 close $handle

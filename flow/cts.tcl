@@ -101,23 +101,6 @@ foreach memory $memories {
     [$memory findITerm A_CLK] disconnect
 }
 
-# Spare cluster gates join the tree after it is built, each on the nearest
-# leaf with room. Hung on the root, they pulled branches of their own across
-# the die (run 23).
-set spare_gates {}
-if {$::env(PNR_SPARE_PREFIX) ne ""} {
-    foreach iterm [$root_net getITerms] {
-        set inst [$iterm getInst]
-        if {[string match $::env(PNR_SPARE_PREFIX)* [$inst getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
-            lappend spare_gates $inst
-        }
-    }
-    foreach gate $spare_gates {
-        $gate setDoNotTouch 0
-        [$gate findITerm CLK] disconnect
-    }
-}
-
 # Register tree. IHP's fanout limit of 8 binds the leaves too. The clock
 # multiplexer must not be copied, because the memory chains and the register
 # delay below hang on the one root buffer behind it.
@@ -125,46 +108,6 @@ clock_tree_synthesis -root_buf $tree_root_buffer -buf_list $tree_buffers -no_gat
     -sink_clustering_size 8
 
 estimate_parasitics -placement
-
-proc loads_of {net} {
-    set loads 0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} { incr loads }
-    }
-    return $loads
-}
-if {[llength $spare_gates]} {
-    set leaves {}
-    foreach net [$block getNets] {
-        if {[string match clknet_leaf_* [$net getName]]} {
-            foreach iterm [$net getITerms] {
-                if {[$iterm isOutputSignal]} {
-                    lappend leaves [list $net {*}[lrange [$iterm getAvgXY] 1 2]]
-                }
-            }
-        }
-    }
-    foreach gate $spare_gates {
-        lassign [[$gate findITerm CLK] getAvgXY] ok gate_x gate_y
-        set best ""
-        set best_distance 1e30
-        foreach leaf $leaves {
-            lassign $leaf net x y
-            set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
-            if {$distance < $best_distance && [loads_of $net] < 8} {
-                set best $net
-                set best_distance $distance
-            }
-        }
-        if {$best eq ""} {
-            error "spares: no leaf of the tree has room for [$gate getName]"
-        }
-        [$gate findITerm CLK] connect $best
-        $gate setDoNotTouch 1
-    }
-    puts "spares: [llength $spare_gates] cluster gates hung on the tree's leaves"
-    estimate_parasitics -placement
-}
 
 proc place_cell {master name x y} {
     global block

@@ -401,8 +401,30 @@ def tree_sink(layout, tree, net):
     return False
 
 
+def clock_source(layout, net):
+    """The first cell ahead of a net that is no buffer or inverter."""
+    seen = set()
+    while net and net not in seen:
+        seen.add(net)
+        driver = layout.driver(net)
+        if driver is None:
+            return None
+        if not BUFFERS.match(layout.master(driver[0])):
+            return driver[0]
+        net = layout.net_of.get((driver[0], "A"))
+    return None
+
+
 def check_clock(layout, failures):
     tree = clock_tree(layout)
+
+    # The ungated tree is the one that clocks the memories
+    memories = [inst for inst in layout.components if layout.master(inst).startswith("RM_")]
+    roots = {clock_source(layout, layout.net_of.get((memory, "A_CLK"))) for memory in memories}
+    if len(roots) != 1 or None in roots:
+        failures.append(("clock", f"the memories' clocks come from {sorted(map(str, roots))}, not one root"))
+        return
+    root = roots.pop()
     for cluster, insts in sorted(layout.clusters.items()):
         gates = [inst for inst in insts if layout.master(inst) == GATE]
         flops = {inst for inst in insts if layout.master(inst) == FLOP}
@@ -420,6 +442,9 @@ def check_clock(layout, failures):
         source = layout.net_of.get((gate, "CLK"))
         if not tree_sink(layout, tree, source):
             failures.append(("clock", f"{gate}/CLK is on {source}, which is not on the clock tree"))
+        elif clock_source(layout, source) != root:
+            failures.append(("clock", f"{gate}/CLK is on {source}, behind {clock_source(layout, source)}, "
+                                      f"not on the ungated tree from {root}"))
 
 
 def check_scan(layout, failures):
