@@ -1750,9 +1750,9 @@ built, so the tree builder balances it as a sink of the ungated tree. Two
 other ways were tried and dropped (run 23). Hung after the tree on the
 nearest leaf with room, a gate landed on leaves behind functional clock
 gates, which would clock a used spare only when that gate's enable is high,
-and on a leaf of the ungated tree its stub ran up to 670 um, because most of
-the block's registers are gated and the ungated leaves are sparse; such
-stubs put four register clock pins over the slew limit. A fix that uses the
+and stubs of about 170 um put four register clock pins over the slew
+limit; on the ungated tree alone the stubs ran up to 670 um, because most
+of the block's registers are gated and the ungated leaves are sparse. A fix that uses the
 flops opens the gate in metal: GATE moves to a tiehi of the cluster or to a
 load event, and SCE to the nearest ``scan_en`` net, so that the flops get a
 clock that the tree already balanced.

@@ -61,11 +61,11 @@ lowpower-own-checks: $(LOWPOWER_NETLIST)
 	$(MAKE) lowpower-bench-sky130
 
 # Hand-off views of release 2.2, with the sky130 reference of its sources,
-# at the 8.0 ns pixel clock
-.PHONY: views
-views: $(LOWPOWER_SKY130_DIR)/dmsc.v
+# at the 8.0 ns pixel clock. make views builds release 2.3's.
+.PHONY: views-2.2
+views-2.2: $(LOWPOWER_SKY130_DIR)/dmsc.v
 	$(MAKE) lowpower-final lowpower-gds
-	$(MAKE) views-layout VIEWS_PNR=$(LOWPOWER_PNR) VIEWS_SKY130=$(LOWPOWER_SKY130_DIR)/dmsc.v VIEWS_OUT=$(BUILD)/views \
+	$(MAKE) views-layout VIEWS_PNR=$(LOWPOWER_PNR) VIEWS_SKY130=$(LOWPOWER_SKY130_DIR)/dmsc.v VIEWS_OUT=$(BUILD)/views_2.2 \
 		CLK_PIX_PERIOD=$(LOWPOWER_PERIOD)
 
 # The README's picture of the routed layout

@@ -53,7 +53,7 @@ spare-plan: $(LOWPOWER_NETLIST)
 # The spare table, from the final layout
 spare-table: $(LOWPOWER_NETLIST)
 	$(MAKE) spare-final
-	python3 scripts/spare_table.py --def $(SPARE_PNR)/final.def --out doc/spare_table.rst
+	python3 scripts/spare_table.py --def $(SPARE_PNR)/final.def --output doc/spare_table.rst
 
 # Reach, ties, clock and scan of the spares in a layout
 SPARE_CHECK_DEF ?= $(SPARE_PNR)/final.def
@@ -93,4 +93,13 @@ spare-own-checks: $(LOWPOWER_NETLIST)
 # The README's picture of the routed layout, with the clusters marked
 spare-doc-pictures: $(LOWPOWER_NETLIST)
 	QT_QPA_PLATFORM=offscreen $(MAKE) $(SPARE_PNR)/dmsc_routed.png $(SPARE_SETTINGS)
-	convert $(SPARE_PNR)/dmsc_routed.png -resize 800x -colors 64 doc/spare_routed.png
+	python3 scripts/spare_picture.py --picture $(SPARE_PNR)/dmsc_routed.png --def $(SPARE_PNR)/final.def \
+		--out doc/spare_routed.png
+
+# Hand-off views of release 2.3, with the sky130 reference of release 2.2's
+# sources, which 2.3 keeps, at the 8.0 ns pixel clock
+.PHONY: views
+views: $(LOWPOWER_SKY130_DIR)/dmsc.v
+	$(MAKE) spare-final spare-gds
+	$(MAKE) views-layout VIEWS_PNR=$(SPARE_PNR) VIEWS_SKY130=$(LOWPOWER_SKY130_DIR)/dmsc.v VIEWS_OUT=$(BUILD)/views \
+		CLK_PIX_PERIOD=$(LOWPOWER_PERIOD)
