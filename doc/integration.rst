@@ -385,18 +385,78 @@ port timing must be taken from 2.2's views. The memories' clocks lead their
 driving registers by 1.09 to 1.14 ns (1024x64) and 0.89 to 0.97 ns (512x64)
 at slow, and by 0.39 ns or more at fast.
 
+Release 2.3
+-----------
+
+Release 2.3 is release 2.2 with a field of spare cells (*DMSC
+specification*, section "Release 2.3: the spare field"): the same netlist
+of logic, function, clock and footprint, with 68 clusters of tied-off cells
+placed among the logic, so that a later fix can change metal and via layers
+only. The chip takes it in place of release 2.2 without touching its
+floorplan. The die, every pin with its layer, size and position, the supply
+straps and feed points, the port budgets, the modes and the reset and scan
+rules are release 2.2's (``make spare-abstract-check`` compares the die,
+pins and feed points with release 2.0's).
+
+The field lies in both logic bands, the free slots and the channels, clear
+of the memories' halos and pin rows and of the places where the global
+route is crowded (``doc/spare_routed.png``, ``doc/spare_table.rst``). Each
+cluster holds two or four scan flops with reset behind its own clock gate,
+mux2, nand, nor, xor and xnor gates, inverters, a buffer and its own tie
+cells. Its flops are held in reset and its gate is shut, so the spares
+never switch, and they are on no scan chain. A metal-only fix can:
+
+- change a decode, compare or constant in the decoder and sequencer, add a
+  gating or forcing term on an output flag or on one unit's enable or
+  select, or buffer a path for a hold or setup repair, with the gates of
+  the clusters within 150 um of the registers concerned (300 um for a
+  buffer);
+- add a one-bit configuration register, with its staged, written, shadow
+  and active flops in one large cluster beside the sequencer and a copy
+  beside the unit that reads it, taking the reset through a spare buffer
+  and ``scan_en`` from the nearest net with room;
+- open a cluster's gate, whose clock pin is already a balanced sink of the
+  tree, and hop the used flops into the scan chains, one a chain.
+
+It can't add more state than the clusters within reach hold (four flops in
+a large cluster, two in a general one), move a register, change a memory or
+a port, or widen a bus. A fix also changes the chip's view of the block:
+new netlist, parasitics and timing models, and the port timing must be
+taken again.
+
+The block's power is 51.4 mW at the 125 MHz workload, 0.6 mW over release
+2.2's (the sign-off's power check; run 24): the 68 cluster gates are sinks
+of the clock tree, which grew to reach them. The late arrivals at the
+register clock pins, with the routed parasitics (``make
+spare-clock-report``, run 24):
+
+======  ======  ===========  ===========  ===========  ===========
+mode    corner  min (ns)     mean (ns)    max (ns)     spread (ns)
+======  ======  ===========  ===========  ===========  ===========
+func    slow    3.213        3.336        3.467        0.255
+func    fast    1.436        1.505        1.563        0.127
+shift   slow    3.143        3.266        3.397        0.255
+shift   fast    1.413        1.482        1.540        0.127
+======  ======  ===========  ===========  ===========  ===========
+
+The mean arrival is 0.10 ns later than release 2.2's at slow, so the chip's
+port timing must be taken from 2.3's views. The memories' clocks lead their
+driving registers by 1.19 to 1.34 ns (1024x64) and 1.12 ns (512x64) at slow,
+and by 0.50 ns or more at fast.
+
 Views
 -----
 
-``make views`` writes the hand-off views of release 2.2 into
+``make views`` writes the hand-off views of release 2.3 into
 ``build/views/`` and checks them, with its timing views and SDCs at the 8.0
-ns pixel clock. ``make views-2.1`` does the same for release 2.1 into
+ns pixel clock. ``make views-2.2`` does the same for release 2.2 into
+``build/views_2.2/``, ``make views-2.1`` for release 2.1 into
 ``build/views_2.1/``, ``make views-2.0`` for release 2.0 into
 ``build/views_2.0/``, ``make views-1.1`` for release 1.1, from the ECO's
 layout, into ``build/views_1.1/``, and ``make views-1.0`` for release 1.0
 into ``build/views_1.0/``. Releases 1.0 and 1.1 have the same outline, pins
 and supply, so only their netlist, parasitics, timing models and GDS differ,
-and the same holds between releases 2.0, 2.1 and 2.2. Release 2.0 differs from
+and the same holds between releases 2.0 to 2.3. Release 2.0 differs from
 1.0 in all its views.
 
 =============================  ==================================================

@@ -198,6 +198,26 @@ spare. Neither netlist has unmapped cells. The sky130 netlist of release 2.2
 passes the nine runs of the netlist bench with the same latency (``make
 lowpower-bench-sky130``, run 20).
 
+Release 2.3 takes release 2.2's synthesized netlist unchanged on both kits,
+and adds the spare field in the layout only. Its final layout against
+release 2.2's, fill left out (run 24):
+
+==============================  ===============  ===============  ===============  ===============
+placed instances                release 2.2      area (um2)       release 2.3      area (um2)
+==============================  ===============  ===============  ===============  ===============
+macros                          10               2,297,930        10               2,297,930
+cells of the netlist, tree,     46,128           707,605          46,295           708,244
+repair and diodes
+spare cells                     --               --               2,120            29,909
+total                           46,138           3,005,535        48,425           3,036,083
+==============================  ===============  ===============  ===============  ===============
+
+The spares are 2,120 cells in 68 clusters: 160 scan flops, 68 clock gates,
+1,368 gates, inverters and buffers, and 524 tie cells, 4.2% of the cell
+area. The rest grows by 167 cells and 639 um2, the clock buffers that reach
+the cluster gates and repair. The sky130 reference is release 2.2's, since
+the RTL is.
+
 Netlist simulation
 ------------------
 

@@ -1,6 +1,49 @@
 DMSC release notes
 ==================
 
+Release 2.3
+-----------
+
+Release 2.3 is release 2.2 with a field of spare cells, ready for a fix in
+metal and via layers only. Its netlist, function (COLOUR_OFF included),
+``clk_pix`` of 8.0 ns, two pixels a clock, K = 58, power bound of 56.3 mW
+and footprint are release 2.2's: the die, pins, pin layers, supply straps
+and feed points are release 2.0's. Release 2.2 stays as released.
+
+The field is 68 clusters of tied-off cells (*DMSC specification*, section
+"Release 2.3: the spare field"), placed at the floorplan and kept through
+every step, 2,120 cells and 29,909 um2 (4.2% of the block's cell area):
+
+* 56 general clusters, each two scan flops with reset behind their own clock
+  gate, two mux2, four nand2, four nor2, a nand3, an a21oi, an o21ai, an
+  xor2, an xnor2, two inverters and a buffer;
+* 12 large clusters beside the decoder and sequencer, each four flops and
+  four mux2 and about twice the gates, enough for a new one-bit
+  configuration register (staged, written, shadow and active) in one
+  cluster.
+
+Every listed register of the sequencer, the output registers and each
+unit's controls lies within 150 um of clusters that hold each planned fix,
+and every register within 300 um of a spare buffer (``doc/spare_table.rst``
+lists the clusters, ``doc/spare_routed.png`` shows them). The spares are
+tied to their own clusters' tie cells, their flops held in reset behind a
+shut gate, and they are off the scan chains, so they see no edge and draw
+only their gates' clock power.
+
+No port, mode, register or timing budget changes. The block draws 51.4 mW
+at the 125 MHz workload against release 2.2's 50.8 mW: the cluster gates
+are 68 more sinks of the clock tree. The chip takes release 2.3 in place of
+2.2 without touching its floorplan, and must take 2.3's netlist,
+parasitics, timing models and stand-alone SDCs (*DMSC integration notes*,
+section "Release 2.3").
+
+Hand-off changes in release 2.3:
+
+* ``make views`` builds release 2.3's views; ``make views-2.2`` builds
+  release 2.2's.
+* The block's netlist holds the spare cells, named ``spare_c01_...`` to
+  ``spare_c68_...``; they are not in the RTL or the synthesized netlist.
+
 Release 2.2
 -----------
 
@@ -36,8 +79,8 @@ whose clock arrivals differ, and may lower the block's power budget
 
 Hand-off changes in release 2.2:
 
-* ``make views`` builds release 2.2's views at 8.0 ns; ``make views-2.1``
-  builds release 2.1's.
+* ``make views`` built release 2.2's views at 8.0 ns (``make views-2.2``
+  since release 2.3); ``make views-2.1`` builds release 2.1's.
 * The pin table of release 2.0 (*DMSC pin positions, release 2.0*) holds for
   release 2.2 too.
 

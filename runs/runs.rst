@@ -71,6 +71,13 @@ run  commit   stage reached         WNS (ns)           TNS (ns)  hold (ns)  over
 22   9f417f4  release 2.2: make     +0.717             0         +0.110     0                   0    as run 21; 1.1 OPEN (tool
               signoff four at a                                                                      row); 2.0 run alone
               time, views, CI
+23   d9a67e6  release 2.3: plan,    +0.387 to +0.756   0         +0.100     0 to 4 edges over,  0    24 trials of 43 to 70 spare
+     to       early checks of the   (global route)                          one track each           clusters; the whole sign-off
+     3775ddc  placed netlist,                                                                        of a hung-gate layout stopped
+              layout trials                                                                          (clock slew)
+24   52192c0  release 2.3: whole    +0.474             0         +0.126     0                   0    738,152 um2 of cells (29,909
+              sign-off, PASS; own                                                                    of spares), 51.43 mW
+              checks, views
 ===  =======  ====================  =================  ========  =========  ==================  ===  ============================
 
 Records: ``001_synthesis.rst`` (cell count and the solver's lane count),
@@ -106,8 +113,14 @@ power against the estimates, its whole sign-off and the comparison of
 releases 2.1 and 2.2), ``021_release_2_2_first.rst`` (the five releases
 from a clean checkout of 66df8e1, release 1.1's run killed for want of
 memory, and release 2.2's release bars), ``022_release_2_2.rst`` (the same
-four sign-offs at a time from a clean checkout of 9f417f4, and the views).
+four sign-offs at a time from a clean checkout of 9f417f4, and the
+views), ``023_spare_field.rst`` (release 2.3's plan, the early checks of its first placed netlist, its
+layout trials at global route and the layout taken), ``024_release_2_3.rst``
+(its whole sign-off, its memory peak, and the comparison of releases 2.2
+and 2.3).
 ``signoff.csv`` holds run 10's main figures for release 1.0, run 12's for
-release 1.1, run 16's for release 2.0, run 18's for release 2.1 and run
-20's for release 2.2, which the sign-off's record check compares later runs
-with.
+release 1.1, run 16's for release 2.0, run 18's for release 2.1, run 20's
+for release 2.2 and run 24's for release 2.3, which the sign-off's
+record check compares later runs with. ``signoff_memory.csv`` holds each
+sign-off's memory peak at its ``-j``, measured or estimated, which ``make
+signoff`` schedules by.

@@ -69,3 +69,17 @@ dmsc_lowpower,setup_slack_ns,0.717397
 dmsc_lowpower,synth_cells,37618
 dmsc_lowpower,timed_endpoints,28377
 dmsc_lowpower,wire_length_um,3.31443e+06
+dmsc_spare,bench_latency_extra_clocks,58
+dmsc_spare,bench_pixels_per_clock,2
+dmsc_spare,cell_area_um2,738152
+dmsc_spare,core_area_um2,4.65037e+06
+dmsc_spare,die_area_um2,4.74706e+06
+dmsc_spare,excepted_endpoints,0
+dmsc_spare,exceptions,3
+dmsc_spare,hold_slack_ns,0.125962
+dmsc_spare,period_ns,8
+dmsc_spare,power_mw,51.4318
+dmsc_spare,setup_slack_ns,0.474196
+dmsc_spare,synth_cells,37618
+dmsc_spare,timed_endpoints,28377
+dmsc_spare,wire_length_um,3.35364e+06
