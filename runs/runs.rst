@@ -78,6 +78,11 @@ run  commit   stage reached         WNS (ns)           TNS (ns)  hold (ns)  over
 24   52192c0  release 2.3: whole    +0.474             0         +0.126     0                   0    738,152 um2 of cells (29,909
               sign-off, PASS; own                                                                    of spares), 51.43 mW
               checks, views
+25   9bcd27f  release 2.3: make     +0.474             0         +0.126     0                   0    as run 24; 1.0 to 2.2 as
+              signoff of six                                                                         signed off; 1.1 OPEN (tool
+              releases by memory,                                                                    row); release bars PASS
+              release bars, views,
+              CI
 ===  =======  ====================  =================  ========  =========  ==================  ===  ============================
 
 Records: ``001_synthesis.rst`` (cell count and the solver's lane count),
@@ -117,7 +122,9 @@ four sign-offs at a time from a clean checkout of 9f417f4, and the
 views), ``023_spare_field.rst`` (release 2.3's plan, the early checks of its first placed netlist, its
 layout trials at global route and the layout taken), ``024_release_2_3.rst``
 (its whole sign-off, its memory peak, and the comparison of releases 2.2
-and 2.3).
+and 2.3), ``025_release_2_3_clean.rst`` (the six releases from a clean
+checkout of 9bcd27f, scheduled by memory, release 2.3's release bars and
+views).
 ``signoff.csv`` holds run 10's main figures for release 1.0, run 12's for
 release 1.1, run 16's for release 2.0, run 18's for release 2.1, run 20's
 for release 2.2 and run 24's for release 2.3, which the sign-off's

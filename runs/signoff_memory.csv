@@ -1,7 +1,7 @@
 name,jobs,peak_gb,run,note
-dmsc_lowpower,4,12,,estimate from run 22 where four sign-offs in their DRC left 0.4 of 47 GB
-dmsc_spare,4,11.6,24,measured over the whole process tree with the DRC decks while run alone (36 min)
-dmsc,4,12,,estimate from run 22 where four sign-offs in their DRC left 0.4 of 47 GB
-dmsc_eco1,4,12,,estimate from run 22 where four sign-offs in their DRC left 0.4 of 47 GB
-dmsc_compact,4,12,,estimate from run 22 where four sign-offs in their DRC left 0.4 of 47 GB
-dmsc_fast,4,12,,estimate from run 22 where four sign-offs in their DRC left 0.4 of 47 GB
+dmsc_lowpower,4,11.8,25,measured over the whole process tree with the DRC decks by make signoff (32 min)
+dmsc_spare,4,11.9,25,measured over the whole process tree with the DRC decks by make signoff (34 min); 11.6 GB run alone in run 24
+dmsc,4,12.6,25,measured over the whole process tree with the DRC decks by make signoff (31 min)
+dmsc_eco1,4,13.3,25,measured over the whole process tree with the DRC decks by make signoff (33 min)
+dmsc_compact,4,11.1,25,measured over the whole process tree with the DRC decks by make signoff (31 min)
+dmsc_fast,4,11.8,25,measured over the whole process tree with the DRC decks by make signoff (31 min)
