@@ -18,7 +18,7 @@ was reviewed as a plan (P1 to P6), and its specification section, measured
 from release 2.1's power check, was read once more before the RTL changed
 (L1 to L8). The plan of release 2.3, the spare field, was reviewed as a
 plan (Q1 to Q5), and its specification section was read once more with the
-layout scripts after a first trial placement (R1 to R8). Each finding below
+layout scripts after a first trial placement (T1 to T8). Each finding below
 names the failing case, its
 severity, the change made to the specification and the bench run, assertion
 or flow run that covers it. Bench runs are named by their ``+test=`` value.
@@ -674,7 +674,7 @@ or flow run that covers it. Bench runs are named by their ``+test=`` value.
      - A large mix with four flops and four mux2 near the sequencer; the
        reach check needs the flag in one cluster.
      - the reach check
-   * - R1
+   * - T1
      - The flag example did not work: address 0x06 is rejected by the
        decoder's default, no legality net can be reused, a hold loop can't
        clear the written bit, and a one-write packet was lost at the commit.
@@ -683,7 +683,7 @@ or flow run that covers it. Bench runs are named by their ``+test=`` value.
        bit is two nor2; the shadow picks ``write_value`` when the TLAST beat
        is the write. The recount fits a large cluster exactly.
      - the specification; ``scripts/spare_field.py``
-   * - R2
+   * - T2
      - A used spare flop stays in reset (RESET_B on a tielo), and the reset
        and ``scan_en`` nets near many clusters are full.
      - high
@@ -691,7 +691,7 @@ or flow run that covers it. Bench runs are named by their ``+test=`` value.
        takes a tiehi; the reach check needs room on a reset net (large
        clusters) and a ``scan_en`` net (every cluster) within 300 um.
      - the reach check, seen to fail with every reset net full
-   * - R3
+   * - T3
      - The 30 um margin did not exist: the plan measured reach to a box
        larger than a cluster, and 2.3's placement moved registers up to
        300 um, so seven fell out of reach.
@@ -699,20 +699,20 @@ or flow run that covers it. Bench runs are named by their ``+test=`` value.
      - Reach is measured to the cluster's own rows; the plan aims at 100 um
        and counts the registers' places in earlier trials too.
      - run 23 (the reach check on each trial and the final layout)
-   * - R4
+   * - T4
      - A copy loaded at the start of frame lags a frame and needs two long
        wires.
      - medium
      - The copy loads on every clock, with no mux2.
      - the specification
-   * - R5
+   * - T5
      - Four used flops hopped into one chain unbalance the chains, and the
        checks would end a chain at a used spare.
      - medium
      - One flop a chain, shortest first; the checks leave out only spares
        whose scan enable is still tied.
      - ``scripts/check_floorplan.py``, ``scripts/scan_shift.py``
-   * - R6
+   * - T6
      - Gates hung on the root pulled branches across the die (7,500 um of
        clock wire, 34 ps of skew), so the power estimate was low.
      - medium
@@ -722,12 +722,12 @@ or flow run that covers it. Bench runs are named by their ``+test=`` value.
        spare's clock, and ungated leaves lie up to 670 um away, which broke
        the clock slew limit.
      - run 23 (clock report and power check of the routed layout)
-   * - R7
+   * - T7
      - The large mix's tie counts, length and area were misstated.
      - low
      - 7 tielo and 4 tiehi, 180.0 um and 680 um2.
      - the specification
-   * - R8
+   * - T8
      - 2.2's DEF was not in the release checksums, and ``make signoff`` did
        not sign off 2.3.
      - low

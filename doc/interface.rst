@@ -169,6 +169,8 @@ address  name         reset  legal range                 meaning
                                                          its reciprocal
 0x05     COLOUR_OFF   0      0 to 1                      1 sets R, G and B of every output pixel
                                                          to 0 (from release 1.1)
+0x06     BLANK_QUIET  0      0 to 65,535; bit 0 used,    1 quiets the frame errors of beats between
+                             bits 15:1 ignored           frames (from release 2.4)
 =======  ===========  =====  ==========================  ==========================================
 
 Each register has a shadow copy, written by packets, and an active copy, which
@@ -191,6 +193,32 @@ In release 1.0 address 0x05 is unknown, so a packet writing 0 or 1 there is
 rejected with a configuration error. From release 1.1 such a packet is
 accepted, and only a value of 2 or more at 0x05 is rejected.
 
+BLANK_QUIET was added in release 2.4. A camera's sensor may send embedded
+data lines (TVALID high, TUSER low) in vertical blanking; without the
+register every such beat is dropped with a frame error, 1,024 pulses a line.
+Every 16-bit value is legal, and only bit 0 is used. Like every register it
+has a shadow copy, written by packets and committed at TLAST, and an active
+copy, loaded at each accepted start of frame, which governs the frame errors
+from that start of frame to the next accepted one. The rules, one case each:
+
+* While the active bit is 1, a valid beat between frames with TUSER low that
+  is neither a packet beat nor the start of a packet is dropped, and gives a
+  frame error only when it is the first beat after an idle clock or after a
+  TLAST beat (the boundary on which a packet may start). A blanking line of
+  beats on consecutive clocks so gives one pulse, and so does each line of a
+  frame whose start of frame was lost, and each extra line of an over-long
+  frame.
+* While the active bit is 0, every such beat gives a frame error, as in
+  release 2.3.
+* A beat with TUSER high that is not accepted as a start of frame gives a
+  frame error whatever the bit.
+* The beats after a rejected packet are ordinary beats between frames and
+  follow the bit.
+* Line and configuration errors, the pixels, the timing and every other
+  register do not change with the bit.
+* A write to 0x06 is rejected as an unknown address up to release 2.3, and
+  accepted from release 2.4.
+
 Errors
 ------
 
@@ -203,8 +231,9 @@ bit  name            pulses for
 0    line error      each window clock that is filled, each dropped valid beat
                      inside a frame, a window's last beat without TLAST
 1    frame error     each valid beat between frames that is neither a packet
-                     beat nor an accepted start of frame, and each TUSER beat
-                     that is not accepted
+                     beat nor an accepted start of frame (while BLANK_QUIET is
+                     active, only such a beat on the packet boundary), and
+                     each TUSER beat that is not accepted
 2    config error    each rejected packet, at its rejecting clock
 ===  ==============  ==========================================================
 

@@ -41,12 +41,12 @@ nothing, so the ``[[allow]]`` written for them matched nothing and failed;
 without it the check passes (6 of 6, 12 s). Equiv, rtl and gatesim take the
 extra unobservable registers as they are. No ``tool:`` row was needed.
 
-The specification's section was then read by one reviewer (findings R1 to
-R8 in the design review, beside the plan's Q1 to Q5). Trial 1 had come
+The specification's section was then read by one reviewer (findings T1 to
+T8 in the design review, beside the plan's Q1 to Q5). Trial 1 had come
 before that reading; no figure of the release comes from it. The reach
 check (``scripts/spare_check.py``) failed on trial 1's layout with 23
 failures: seven listed registers had moved out of reach (up to 197 um), for
-two causes that R3 names, the plan measuring reach to a box larger than a
+two causes that T3 names, the plan measuring reach to a box larger than a
 cluster and the placer moving registers once the clusters stand (26 um at
 the median, up to 300 um for the solver's ``pending_mid``).
 
