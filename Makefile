@@ -104,11 +104,13 @@ FORCE:
 include eco/eco.mk
 include fast/fast.mk
 include lowpower/lowpower.mk
+include eco/blank_quiet/metal.mk
 -include flow/eco.mk
 -include flow/compact.mk
 -include flow/fast.mk
 -include flow/lowpower.mk
 -include flow/spare.mk
+-include flow/metal.mk
 include scripts/checks.mk
 include tests/unit/units.mk
 
