@@ -97,9 +97,10 @@ spare-doc-pictures: $(LOWPOWER_NETLIST)
 		--out doc/spare_routed.png
 
 # Hand-off views of release 2.3, with the sky130 reference of release 2.2's
-# sources, which 2.3 keeps, at the 8.0 ns pixel clock
-.PHONY: views
-views: $(LOWPOWER_SKY130_DIR)/dmsc.v
+# sources, which 2.3 keeps, at the 8.0 ns pixel clock. make views builds
+# release 2.4's (metal.mk).
+.PHONY: views-2.3
+views-2.3: $(LOWPOWER_SKY130_DIR)/dmsc.v
 	$(MAKE) spare-final spare-gds
-	$(MAKE) views-layout VIEWS_PNR=$(SPARE_PNR) VIEWS_SKY130=$(LOWPOWER_SKY130_DIR)/dmsc.v VIEWS_OUT=$(BUILD)/views \
+	$(MAKE) views-layout VIEWS_PNR=$(SPARE_PNR) VIEWS_SKY130=$(LOWPOWER_SKY130_DIR)/dmsc.v VIEWS_OUT=$(BUILD)/views_2.3 \
 		CLK_PIX_PERIOD=$(LOWPOWER_PERIOD)

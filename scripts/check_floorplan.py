@@ -334,7 +334,7 @@ def check_settings(makefile, release, failures):
                    f"the flow's core of {width} x {height} um is not {ASPECT}:1")
 
 
-def check_scan(design, spread, failures, spare_prefix=""):
+def check_scan(design, spread, failures, spare_prefix="", hopped=0):
     components = design["components"]
     loads = defaultdict(list)
     drivers = {}
@@ -404,6 +404,7 @@ def check_scan(design, spread, failures, spare_prefix=""):
     failures.check(gates <= enabled, f"{len(gates - enabled)} clock gates have no test enable from scan_en")
 
     lengths = []
+    hops = []
     chained = set()
     for chain in range(CHAINS):
         net = net_of.get(("PIN", f"scan_in[{chain}]"), "")
@@ -424,10 +425,18 @@ def check_scan(design, spread, failures, spare_prefix=""):
             net = net_of.get((flop, "Q"), "")
         failures.check(outs == [f"scan_out[{chain}]"], f"chain {chain} ends at {outs or 'no port'} after {len(members)} flops")
         lengths.append(len(members))
+        hops.append(sum(1 for flop in members if spare_prefix and flop.replace("\\", "").startswith(spare_prefix)))
     print(f"scan: {len(scan_flops)} scan flops, chains of {lengths}, {len(plain)} plain flops")
     failures.check(chained == scan_flops, f"{len(scan_flops - chained)} scan flops are in no chain")
     if lengths:
         allowed = max(1, max(lengths) * spread // 100)
+        if hopped:
+            # A metal fix hops its used spare flops into the chain beside
+            # their cluster, since a far chain is beyond a flop's reach. The
+            # stitch's own chains keep their spread.
+            print(f"scan: spare flops hopped in by a metal fix, by chain: {hops}")
+            failures.check(sum(hops) == hopped, f"{sum(hops)} spare flops are on the chains, not {hopped}")
+            lengths = [length - hop for length, hop in zip(lengths, hops)]
         failures.check(max(lengths) - min(lengths) <= allowed, f"chains are unbalanced: {lengths}")
 
 
@@ -442,6 +451,8 @@ def main():
     parser.add_argument("--global-placement", action="store_true",
                         help="the placed DEF is not legalized yet, so cells may still stand in halos")
     parser.add_argument("--spare-prefix", default="", help="name prefix of spare cells, which stay off the chains")
+    parser.add_argument("--hopped-flops", type=int, default=0,
+                        help="spare flops that a metal fix has hopped into the chains, which the spread leaves out")
     arguments = parser.parse_args()
     release = RELEASES[arguments.release]
 
@@ -464,7 +475,7 @@ def main():
         check_macros(placed, sizes, pin_edges, macros, not arguments.global_placement, failures)
         check_pins(placed, macros, release["pins"], failures)
     check_layers(placed, arguments.flow, failures)
-    check_scan(placed, release["chain_spread"], failures, arguments.spare_prefix)
+    check_scan(placed, release["chain_spread"], failures, arguments.spare_prefix, arguments.hopped_flops)
 
     for failure in failures:
         print(f"FAIL: {failure}")

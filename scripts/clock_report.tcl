@@ -28,13 +28,19 @@ set memory_names {}
 foreach memory $memories {
     lappend memory_names [get_full_name $memory]
 }
-# Spare flops sit behind cluster gates that are held shut, so they see no edge
+# Spare flops sit behind cluster gates that are held shut, so they see no
+# edge. A spare that a metal fix has used, behind a gate it opened, is timed.
+proc clocked {pin} {
+    set value [get_property $pin arrival_max_rise]
+    expr {[string is double -strict $value] && abs($value) < 1e6}
+}
+
 set spare_prefix $::env(CLOCK_REPORT_SPARE_PREFIX)
 set register_clocks {}
 set spares 0
 foreach pin [all_registers -clock_pins] {
     set cell [get_full_name [get_cells -of_objects $pin]]
-    if {$spare_prefix ne "" && [string match $spare_prefix* $cell]} {
+    if {$spare_prefix ne "" && [string match $spare_prefix* $cell] && ![clocked $pin]} {
         incr spares
     } elseif {$cell ni $memory_names} {
         lappend register_clocks $pin

@@ -75,6 +75,7 @@ class Layout:
             for inst, pin in terms:
                 if inst != "PIN" and inst not in self.components:
                     self.problems.append(f"net {net} names {inst}, which is no component")
+        self.used = set()
         self.index()
 
     def index(self):
@@ -120,6 +121,9 @@ class Layout:
     def cells(self, cluster):
         return collections.Counter(self.master(inst) for inst in self.clusters[cluster])
 
+    def holdings(self, cluster):
+        return collections.Counter(self.master(inst) for inst in self.clusters[cluster] if inst not in self.used)
+
     def drop_cluster(self, cluster):
         gone = set(self.clusters.pop(cluster, ()))
         if not gone:
@@ -151,6 +155,45 @@ class Layout:
         self.index()
 
 
+def is_signal(layout, net):
+    """A net that a port or a cell other than a tie drives, so not a spare's resting level."""
+    if net is None or net in layout.rails:
+        return False
+    driver = layout.driver(net)
+    return driver is not None and layout.master(driver[0]) not in TIES
+
+
+def gate_open(layout, gate):
+    net = layout.net_of.get((gate, "GATE"))
+    driver = layout.driver(net) if net else None
+    return is_signal(layout, net) or bool(driver and TIES.get(layout.master(driver[0]), ("",))[0] == "hi")
+
+
+def used_cells(layout):
+    """Spare cells that a fix has taken.
+
+    A cell is used when an input is on a signal or an output has a load
+    beyond the cluster's own clock wiring (its gate's GCLK to its flops), and
+    a clock gate also when its GATE is on a tiehi, which is how a fix opens
+    it. An input on a rail, on another cluster's tie or on the wrong level
+    does not make a cell used, so the tie rules still catch it.
+    """
+    used = set()
+    for cluster, insts in layout.clusters.items():
+        own_clocks = {(inst, "CLK") for inst in insts if layout.master(inst) == FLOP}
+        for inst in insts:
+            master = layout.master(inst)
+            if master in TIES:
+                continue
+            inputs = [layout.net_of.get((inst, pin)) for pin in spare_field.INPUTS.get(master, ())]
+            outputs = [layout.net_of.get((inst, pin)) for pin in layout.outputs.get(master, ())]
+            if (any(is_signal(layout, net) for net in inputs)
+                    or any(term not in own_clocks for net in outputs if net for term in layout.loads(net))
+                    or (master == GATE and gate_open(layout, inst))):
+                used.add(inst)
+    return used
+
+
 def distance(point, box):
     return max(0.0, box[0] - point[0], point[0] - box[2]) + max(0.0, box[1] - point[1], point[1] - box[3])
 
@@ -167,10 +210,16 @@ def applies(units, unit):
     return unit in units
 
 
-def check_reach(layout, failures):
-    """Registers judged, worst distance and its register, for each fix class."""
+def check_reach(layout, failures, counts=None, needs=None):
+    """Registers judged, worst distance and its register, for each fix class.
+
+    The clusters hold their whole cells unless counts says otherwise. The
+    distance at which each register's class is held, with the cluster that
+    completes it, goes to needs when given.
+    """
     boxes = {cluster: layout.cluster_box(cluster) for cluster in layout.clusters}
-    counts = {cluster: layout.cells(cluster) for cluster in layout.clusters}
+    if counts is None:
+        counts = {cluster: layout.cells(cluster) for cluster in layout.clusters}
     worst = {name: [0, 0.0, None] for name in spare_field.FIX_CLASSES}
     matched = set()
 
@@ -195,18 +244,20 @@ def check_reach(layout, failures):
                 continue
 
             # Distance at which the clusters in reach first hold the fix
-            need = math.inf
+            need, holder = math.inf, None
             total = collections.Counter()
             for reach, cluster in nearby:
                 if fix == "flag":
                     if holds(counts[cluster], rule["cells"]):
-                        need = reach
+                        need, holder = reach, cluster
                         break
                     continue
                 total.update(counts[cluster])
                 if holds(total, rule["cells"]):
-                    need = reach
+                    need, holder = reach, cluster
                     break
+            if needs is not None:
+                needs[name, fix] = (need, holder, unit, origin)
 
             entry = worst[fix]
             entry[0] += 1
@@ -271,7 +322,7 @@ def cluster_need(layout, cluster, kind):
     RESET_B from the cluster's tiehi. The used flops' SCE and the gate's SCE
     take scan_en through the other buf_4 (the only one of a general cluster).
     A buffered tap may reach as far as a buffer fix, spare_field.BUFFER_REACH."""
-    counts = layout.cells(cluster)
+    counts = layout.holdings(cluster)
     if kind == "reset":
         flag_flops = spare_field.FIX_CLASSES["flag"]["cells"][FLOP]
         return 1 if counts[FLOP] >= flag_flops and counts["sg13g2_buf_4"] >= 2 else 0
@@ -348,6 +399,13 @@ def check_ties(layout, failures):
         for inst in sorted(insts):
             master = layout.master(inst)
             level = "hi" if master in spare_field.TIED_HIGH else "lo"
+            # A used cell's inputs may take any signal or tie, but never a rail or nothing
+            if inst in layout.used:
+                for pin in spare_field.INPUTS.get(master, ()):
+                    net = layout.net_of.get((inst, pin))
+                    if net is None or net in layout.rails:
+                        failures.append(("ties", f"used {inst}/{pin} is {'on rail ' + net if net else 'unconnected'}"))
+                continue
             for pin in spare_field.INPUTS.get(master, ()):
                 net = layout.net_of.get((inst, pin))
                 driver = layout.driver(net) if net else None
@@ -436,6 +494,8 @@ def check_clock(layout, failures):
         for flop in sorted(flops):
             if gated is None or layout.net_of.get((flop, "CLK")) != gated:
                 failures.append(("clock", f"{flop}/CLK is not on {gate}/GCLK"))
+            elif flop in layout.used and not gate_open(layout, gate):
+                failures.append(("clock", f"used flop {flop} is behind {gate}, whose GATE is still low"))
         for inst, pin in layout.loads(gated) if gated else []:
             if inst not in flops or pin != "CLK":
                 failures.append(("clock", f"{gate}/GCLK net {gated} also drives {inst}/{pin}"))
@@ -447,10 +507,27 @@ def check_clock(layout, failures):
                                       f"not on the ungated tree from {root}"))
 
 
-def check_scan(layout, failures):
+def check_used_flop(layout, failures, inst, trees):
+    scan_en = layout.net_of.get((inst, "SCE"))
+    if scan_en not in trees["scan_en"][0]:
+        failures.append(("scan", f"used flop {inst}/SCE is on {scan_en}, not a scan_en net"))
+
+    # A used flop must leave reset, from the reset tree or a tiehi
+    reset = layout.net_of.get((inst, "RESET_B"))
+    driver = layout.driver(reset) if reset else None
+    tied_high = driver is not None and TIES.get(layout.master(driver[0]), ("",))[0] == "hi"
+    if reset not in trees["reset"][0] and not tied_high:
+        failures.append(("scan", f"used flop {inst}/RESET_B is on {reset}, neither a reset net nor a tiehi"))
+
+
+def check_scan(layout, failures, trees=None):
     for cluster, insts in sorted(layout.clusters.items()):
         for inst in sorted(insts):
             master = layout.master(inst)
+            if inst in layout.used:
+                if master == FLOP:
+                    check_used_flop(layout, failures, inst, trees)
+                continue
             if master == FLOP:
                 for pin in ("D", "SCD"):
                     driver = layout.driver(layout.net_of.get((inst, pin)))
@@ -473,6 +550,63 @@ def check_placement(layout, failures):
                 failures.append(("placement", f"{inst} is {component['status'] or 'without placement'}, not FIXED"))
 
 
+def lost_reach(before, after):
+    """Registers of each fix class that the field reached and its unused cells no longer reach."""
+    lost = {fix: [] for fix in spare_field.FIX_CLASSES}
+    for (name, fix), (need, holder, unit, origin) in sorted(after.items()):
+        limit = spare_field.BUFFER_REACH if fix == "buffer" else spare_field.REACH
+        held = before[name, fix][0]
+        if held <= limit < need:
+            lost[fix].append((name, unit, origin, held, need, holder))
+    return lost
+
+
+def print_account(layout, before, after):
+    by_cluster = collections.defaultdict(list)
+    for inst in layout.used:
+        by_cluster[spare_field.cluster_of(inst)].append(inst.split("_", 2)[2])
+    listing = "; ".join(f"{cluster} {len(cells)} ({', '.join(sorted(cells))})"
+                        for cluster, cells in sorted(by_cluster.items(), key=lambda item: int(item[0][1:])))
+    print(f"spare check: used {len(layout.used)} cells in {len(by_cluster)} clusters: {listing or 'none'}")
+
+    lost = lost_reach(before, after)
+    for fix, rows in lost.items():
+        for name, unit, origin, held, need, holder in rows:
+            now = "no unused cluster holds it" if holder is None else f"now held from {need:.1f} um ({holder})"
+            print(f"LOST reach {fix}: {unit or 'register'} {name} at ({origin[0]:.1f}, {origin[1]:.1f}) "
+                  f"was held at {held:.1f} um, {now}")
+    for fix, rows in lost.items():
+        limit = spare_field.BUFFER_REACH if fix == "buffer" else spare_field.REACH
+        judged = [entry for (name, entry_fix), entry in after.items() if entry_fix == fix]
+        worst = max(judged, key=lambda entry: entry[0], default=None)
+        text = f"worst now {worst[0]:.1f} um of {limit:.0f} um" if worst else "no register"
+        units = collections.Counter(row[1] or "other" for row in rows)
+        farther = sorted((after[key][0] - before[key][0], key[0]) for key in after
+                         if key[1] == fix and after[key][0] > before[key][0])
+        if farther and farther[-1][0] < math.inf:
+            growth, name = farther[-1]
+            need, holder = after[name, fix][:2]
+            moved = (f"{len(farther)} held farther, at most by {growth:.1f} um "
+                     f"({name} now {need:.1f} um from {holder})")
+        else:
+            moved = f"{len(farther)} held farther"
+        print(f"spare check: after fix, reach {fix:9s} {len(rows):4d} registers lost, {moved}, {text}"
+              + (f"; lost by unit: {', '.join(f'{unit} {count}' for unit, count in sorted(units.items()))}"
+                 if rows else ""))
+
+    # The flag needs one large cluster beside the sequencer, so losing it there is worth a loud line
+    sequencer = [row for row in lost["flag"] if row[1] == "sequencer"]
+    if sequencer:
+        total = sum(1 for (name, fix), entry in after.items() if fix == "flag" and entry[2] == "sequencer")
+        holders = collections.Counter(row[5] for row in sequencer)
+        nearest = ", ".join(f"{holder or 'none'} for {count}" for holder, count in holders.most_common())
+        print(f"spare check: WARNING, the flag class is no longer held within {spare_field.REACH:.0f} um of "
+              f"{len(sequencer)} of {total} sequencer registers; nearest whole flag from "
+              f"{min(row[4] for row in sequencer):.1f} to {max(row[4] for row in sequencer):.1f} um "
+              f"({nearest})")
+    return lost
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="layout", required=True, help="placed or routed DEF")
@@ -482,6 +616,8 @@ def main():
                         help="move a pin to VSS in the parsed layout")
     parser.add_argument("--fill", action="append", default=[], choices=sorted(CONTROLS),
                         help="load every net of the reset or scan_en tree to the fanout limit in the parsed layout")
+    parser.add_argument("--after-fix", action="store_true",
+                        help="accept the spares that a metal fix has used, and report the reach that the field lost")
     arguments = parser.parse_args()
 
     try:
@@ -496,6 +632,8 @@ def main():
     for term in arguments.tie_to_rail:
         inst, _, pin = term.rpartition("/")
         layout.tie_to_rail(inst, pin)
+    if arguments.after_fix:
+        layout.used = used_cells(layout)
     trees = {kind: control_tree(layout, pin) for kind, pin in CONTROLS.items()}
     for kind in arguments.fill:
         layout.fill(trees[kind][0], spare_field.TIE_FANOUT)
@@ -510,10 +648,11 @@ def main():
         return 1
 
     failures = []
-    worst = check_reach(layout, failures)
+    before = {}
+    worst = check_reach(layout, failures, needs=before)
     check_ties(layout, failures)
     check_clock(layout, failures)
-    check_scan(layout, failures)
+    check_scan(layout, failures, trees)
     check_placement(layout, failures)
     room = check_room(layout, failures, trees)
 
@@ -541,10 +680,26 @@ def main():
                   f"worst {cluster} {found}, needs {need} {pin} loads, "
                   f"{free} free within reach, {'one net holds all: ' + single if single else 'no one net holds all'}")
     cells = sum(len(insts) for insts in layout.clusters.values())
+    if not arguments.after_fix:
+        if failures:
+            print(f"spare check: FAIL, {len(failures)} failures")
+            return 1
+        print(f"spare check: PASS, {len(layout.clusters)} clusters, {cells} cells")
+        return 0
+
+    # Reach that the unused cells still give. Lost reach is reported, not
+    # failed, because a fix spends the field by design.
+    after = {}
+    check_reach(layout, [], {cluster: layout.holdings(cluster) for cluster in layout.clusters}, after)
+    lost = print_account(layout, before, after)
+    losses = ", ".join(f"{fix} {len(rows)}" for fix, rows in lost.items())
+    sequencer = sum(1 for row in lost["flag"] if row[1] == "sequencer")
+    tail = (f"{len(layout.used)} used; registers that lost reach: {losses}"
+            + (f"; FLAG LOST for {sequencer} sequencer registers" if sequencer else ""))
     if failures:
-        print(f"spare check: FAIL, {len(failures)} failures")
+        print(f"spare check: FAIL, {len(failures)} failures; {tail}")
         return 1
-    print(f"spare check: PASS, {len(layout.clusters)} clusters, {cells} cells")
+    print(f"spare check: PASS, {len(layout.clusters)} clusters, {cells} cells, {tail}")
     return 0
 
 
