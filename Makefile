@@ -123,13 +123,14 @@ SIGNOFF_COMPACT_CONFIG = signoff/dmsc_compact.toml
 SIGNOFF_FAST_CONFIG = signoff/dmsc_fast.toml
 SIGNOFF_LOWPOWER_CONFIG = signoff/dmsc_lowpower.toml
 SIGNOFF_SPARE_CONFIG = signoff/dmsc_spare.toml
+SIGNOFF_METAL_CONFIG = signoff/dmsc_metal.toml
 SIGNOFF_CORES = 4
 
 .PHONY: ci ci-function ci-layout
 
 # The patched sources are made first, because both halves read them
 ci:
-	$(MAKE) eco-source fast-source lowpower-source
+	$(MAKE) eco-source fast-source lowpower-source metal-source
 	$(MAKE) -j 2 ci-function ci-layout
 
 ci-function: eco-source
@@ -145,6 +146,8 @@ ci-function: eco-source
 		-j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-lowpower
 	$(SIGNOFF) run $(SIGNOFF_SPARE_CONFIG) --only lock,design \
 		-j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-spare
+	$(SIGNOFF) run $(SIGNOFF_METAL_CONFIG) --only lock,design,bench \
+		-j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-metal
 
 ci-layout: ci-place
 	$(MAKE) equiv EQUIV_NETLIST=$(PNR_RESULTS)/3_1_global.v
@@ -166,10 +169,14 @@ ci-layout: ci-place
 	$(MAKE) spare-abstract-check SPARE_ABSTRACT_STAGE=3_1_global
 	$(SIGNOFF) run $(SIGNOFF_SPARE_CONFIG) --early $(SPARE_PNR)/3_1_global.def \
 		-j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-spare-early
+	$(MAKE) metal-reference-compare metal-reference-equiv
+	$(SIGNOFF) run $(SIGNOFF_METAL_CONFIG) --early $(METAL_REFERENCE_DIR)/dmsc.v \
+		-j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-metal-early
 
 # Whole sign-off
 # From a clean checkout: release 1.0's layout to GDS, the release 1.1 ECO on
-# it, the own layouts of releases 2.0 to 2.3, the project's own checks on
+# it, the own layouts of releases 2.0 to 2.3, release 2.4's metal fix on
+# release 2.3's, the project's own checks on
 # each, then every check of the sign-off command on each configuration. The
 # sign-offs are started in the order of SIGNOFF_NAMES, each only while the
 # memory peaks recorded for it and for those running add up to at most
@@ -178,25 +185,26 @@ ci-layout: ci-place
 # booked at 12 GB. Each run writes the peaks it measured, whole process trees
 # with the DRC decks, to build/signoff/memory.csv, whose rows can then be
 # copied into SIGNOFF_PEAKS. The feed points must still match the committed
-# ones, and the layouts of releases 1.0 to 2.2 their signed-off checksums.
+# ones, and the layouts of releases 1.0 to 2.3 their signed-off checksums.
 .PHONY: signoff own-checks power-sources-check
 
 SIGNOFF_FULL_CORES = 4
 SIGNOFF_MEMORY_GB = 40
 SIGNOFF_PEAKS = runs/signoff_memory.csv
-SIGNOFF_NAMES = dmsc_lowpower dmsc_spare dmsc dmsc_eco1 dmsc_compact dmsc_fast
-SIGNOFF_RELEASES = dmsc=1.0 dmsc_eco1=1.1 dmsc_compact=2.0 dmsc_fast=2.1 dmsc_lowpower=2.2 dmsc_spare=2.3
+SIGNOFF_NAMES = dmsc_lowpower dmsc_spare dmsc_metal dmsc dmsc_eco1 dmsc_compact dmsc_fast
+SIGNOFF_RELEASES = dmsc=1.0 dmsc_eco1=1.1 dmsc_compact=2.0 dmsc_fast=2.1 dmsc_lowpower=2.2 dmsc_spare=2.3 dmsc_metal=2.4
 
-signoff: own-checks eco-own-checks compact-own-checks fast-own-checks lowpower-own-checks spare-own-checks release-checks
+signoff: own-checks eco-own-checks compact-own-checks fast-own-checks lowpower-own-checks spare-own-checks \
+		metal-own-checks release-checks
 	python3 scripts/signoff_queue.py $(SIGNOFF_NAMES) --command "$(SIGNOFF)" \
 		-j $(SIGNOFF_FULL_CORES) --out $(BUILD)/signoff \
 		--budget $(SIGNOFF_MEMORY_GB) --peaks $(SIGNOFF_PEAKS) --releases "$(SIGNOFF_RELEASES)"
 
-# The layouts of releases 1.0 (and its floorplan), 1.1, 2.0, 2.1 and 2.2,
-# byte for byte as signed off
+# The layouts of releases 1.0 (and its floorplan), 1.1, 2.0, 2.1, 2.2 and
+# 2.3, byte for byte as signed off
 .PHONY: release-checks release-1.0-check
 release-checks: release-1.0-check
-	$(MAKE) eco-final compact-final fast-final lowpower-final
+	$(MAKE) eco-final compact-final fast-final lowpower-final spare-final
 	sha256sum -c flow/releases.sha256
 
 release-1.0-check: final

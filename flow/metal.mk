@@ -117,3 +117,14 @@ metal-spare-table: $(METAL_PNR)/final.odb
 
 metal-spare-check: $(METAL_PNR)/final.odb
 	python3 scripts/spare_check.py --def $(METAL_PNR)/final.def --after-fix
+
+# The README's picture of the fix: used spares, their clusters and the
+# changed nets' wires around c43 and c41
+METAL_PICTURE_AREA = 390 240 830 440
+
+.PHONY: metal-doc-picture
+metal-doc-picture: $(METAL_PNR)/final.odb
+	python3 scripts/metal_picture.py --def $(METAL_PNR)/final.def --nets $(METAL_PNR)/metal_nets.txt \
+		--plan flow/metal_plan.tcl --clusters spare_c43_ spare_c41_ \
+		--lef $(IHP_KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef --area $(METAL_PICTURE_AREA) --out $(METAL_PNR)/metal_fix.png
+	convert $(METAL_PNR)/metal_fix.png -resize 1000x -colors 32 doc/metal_fix.png

@@ -69,6 +69,20 @@ dmsc_lowpower,setup_slack_ns,0.717397
 dmsc_lowpower,synth_cells,37618
 dmsc_lowpower,timed_endpoints,28377
 dmsc_lowpower,wire_length_um,3.31443e+06
+dmsc_metal,bench_latency_extra_clocks,58
+dmsc_metal,bench_pixels_per_clock,2
+dmsc_metal,cell_area_um2,738152
+dmsc_metal,core_area_um2,4.65037e+06
+dmsc_metal,die_area_um2,4.74706e+06
+dmsc_metal,excepted_endpoints,0
+dmsc_metal,exceptions,3
+dmsc_metal,hold_slack_ns,0.125962
+dmsc_metal,period_ns,8
+dmsc_metal,power_mw,51.4594
+dmsc_metal,setup_slack_ns,0.474195
+dmsc_metal,synth_cells,37685
+dmsc_metal,timed_endpoints,28403
+dmsc_metal,wire_length_um,3.355e+06
 dmsc_spare,bench_latency_extra_clocks,58
 dmsc_spare,bench_pixels_per_clock,2
 dmsc_spare,cell_area_um2,738152
