@@ -18,7 +18,11 @@ was reviewed as a plan (P1 to P6), and its specification section, measured
 from release 2.1's power check, was read once more before the RTL changed
 (L1 to L8). The plan of release 2.3, the spare field, was reviewed as a
 plan (Q1 to Q5), and its specification section was read once more with the
-layout scripts after a first trial placement (T1 to T8). Each finding below
+layout scripts after a first trial placement (T1 to T8). The plan of
+release 2.4, the BLANK_QUIET register by a metal-only fix, was reviewed as a
+plan (M1 to M4), and its specification section was read once more, with the
+interface page, the fix's connections and the first routed fix, before the
+fix was signed off (U1 to U5). Each finding below
 names the failing case, its
 severity, the change made to the specification and the bench run, assertion
 or flow run that covers it. Bench runs are named by their ``+test=`` value.
@@ -733,3 +737,85 @@ or flow run that covers it. Bench runs are named by their ``+test=`` value.
      - low
      - Both added.
      - ``flow/releases.sha256``; the Makefile
+   * - M1
+     - Release 2.3's chains are 631 and 632 flops long, and the floorplan
+       check allows a spread of one flop, so the four used flops would have
+       to join four chains, two of them in the east half, a hop of about
+       2.4 mm from the decoder's large clusters.
+     - high
+     - The used flops join the chain that passes their cluster (chain 0,
+       between ``u_seq.follows_boundary`` and ``u_seq.beat_data[4]``), and
+       release 2.4's floorplan check leaves the hopped flops out of the
+       chains' spread.
+     - the scan-shift check and the floorplan check on 2.4's layout, the
+       sign-off's electrical check (run 26)
+   * - M2
+     - The staged bit has no reset in the RTL, as in release 1.1's patch. A
+       spare flop on the reset net would reset where the reference does not,
+       and equiv and rtl would fail on it.
+     - medium
+     - Each used flop takes its RTL register's reset: the staged bit's
+       RESET_B goes to c43's tiehi, the other three to reset nets.
+     - the early equiv and rtl checks on the fix's netlist before routing
+       (run 26)
+   * - M3
+     - With BLANK_QUIET at 1, a start of frame whose TUSER is lost, or the
+       extra lines of an over-long frame, would be dropped with no pulse, so
+       the mask would hide the faults the error counter is for.
+     - medium
+     - The first beat after an idle clock or TLAST still gives a frame
+       error, so each such line gives one pulse.
+     - ``quiet`` (lost start of frame, 18 lines at FRAME_LINES 16)
+   * - M4
+     - The bench of release 1.1 uses 0x06 as its unknown address in the
+       colour and tall runs. From 2.4 those packets are accepted, so their
+       rejection checks would lapse with regenerated expectations still
+       passing.
+     - medium
+     - The bench patch moves the unknown address to 0x07 in both runs and in
+       the case table.
+     - ``colour``, ``tall`` (one configuration error for each unknown-address
+       packet)
+   * - U1
+     - Release 2.4's own checks called a reach-check target that did not
+       exist, so none of them could run, the only check of the used
+       spares' scan, reset, gate and tie connections among them.
+     - medium
+     - ``metal-spare-check`` runs the reach check with ``--after-fix``; it was
+       seen to fail with a used flop's scan enable on a tie, with the cluster
+       gate shut again and with an unused spare's input on a rail.
+     - ``make metal-own-checks`` (run 26)
+   * - U2
+     - The section's timing covered functional mode only, with no record of
+       the run; the scan hops cross clock branches, and the capacitance
+       columns looked like two extractions.
+     - medium
+     - Run 26 records the sign-off's timing of both modes at both corners,
+       recovery and removal included; the net table names its mode and how
+       its capacitance is taken.
+     - run 26
+   * - U3
+     - With the active bit at 1, the beats after a rejected packet give no
+       pulse, while "Configuration packets" said each gives a frame error.
+     - low
+     - That sentence defers to the BLANK_QUIET rules, and the error table
+       says "while the active BLANK_QUIET is 1".
+     - ``quiet`` (tails of a cut and a rejected packet with the bit 0 and 1)
+   * - U4
+     - The reason given for the uneven chains (a 2.4 mm hop) did not match
+       the layout, the check allowed a spread of five flops where four were
+       meant, and release 2.3's one-flop rule was not amended.
+     - low
+     - The section gives the measured distances and the cost (three shift
+       clocks a pattern); the floorplan check leaves the hopped flops out of
+       the spread and requires exactly four.
+     - the floorplan check on 2.4's layout, seen to fail with three hopped
+       flops declared and without the option
+   * - U5
+     - ``flow/metal_fix.tcl`` removed the wire of a net that lost a pin
+       before reading its top layer, so such a net reaching Metal5 would be
+       routed again lower and change a mask the fix claims to keep.
+     - low
+     - The layer range is read before any wire is removed, and the stage
+       stops if a net to be routed again reaches above Metal4.
+     - the frozen check's ``layers`` (run 26)

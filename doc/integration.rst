@@ -385,6 +385,41 @@ port timing must be taken from 2.2's views. The memories' clocks lead their
 driving registers by 1.09 to 1.14 ns (1024x64) and 0.89 to 0.97 ns (512x64)
 at slow, and by 0.39 ns or more at fast.
 
+Release 2.4
+-----------
+
+Release 2.4 is release 2.3 with the BLANK_QUIET register at address 0x06
+(*DMSC interface*, "Registers"), made by a fix in metal and via layers only
+(*DMSC specification*, section "Release 2.4: the metal fix"). The chip takes
+it in place of release 2.3 without touching its floorplan: the abstract is
+release 2.3's byte for byte (``make metal-lef-check``), and the die, pins,
+supply straps, feed points, port budgets, modes and reset and scan rules do
+not change.
+
+The register resets to 0, which keeps release 2.3's frame errors. A host
+that sets it to 1 gets one frame-error pulse for each blanking line of
+embedded data instead of 1,024, and still one pulse a line for a frame whose
+start of frame was lost or that runs longer than FRAME_LINES, so the
+image processor's error counter should expect one pulse for each embedded
+line it knows of. Like every register, it takes effect at the next accepted
+start of frame. A write to 0x06 is accepted with any value from release 2.4
+on; a host that used 0x06 as a deliberately unknown address to test
+rejection must use 0x07.
+
+The masks that change are Metal1 to Metal4 and Via1 to Via3. The base
+layers (every cell and the fill in their places), Via4, Metal5, TopVia1,
+TopMetal1, TopVia2 and TopMetal2 keep release 2.3's shapes, so a wafer
+held after the base layers, or after Metal5 and the top metals where the
+sequence allows, takes release 2.4 with those masks alone. The fix used 21
+spare cells of clusters c43 (beside the decoder) and c41 (beside the error
+register); ``doc/spare_table_metal.rst`` marks them, and the field keeps 66
+whole clusters and the unused cells of the two.
+
+Scan chain 0 has four more flops (635, the others 631 and 632), so a
+pattern takes three more shift clocks; the test program must take the new
+chain lengths and the scan order from release 2.4's netlist. The chip must
+take 2.4's netlist, parasitics, timing models and stand-alone SDCs.
+
 Release 2.3
 -----------
 
@@ -447,16 +482,17 @@ and by 0.50 ns or more at fast.
 Views
 -----
 
-``make views`` writes the hand-off views of release 2.3 into
+``make views`` writes the hand-off views of release 2.4 into
 ``build/views/`` and checks them, with its timing views and SDCs at the 8.0
-ns pixel clock. ``make views-2.2`` does the same for release 2.2 into
+ns pixel clock. ``make views-2.3`` does the same for release 2.3 into
+``build/views_2.3/``, ``make views-2.2`` for release 2.2 into
 ``build/views_2.2/``, ``make views-2.1`` for release 2.1 into
 ``build/views_2.1/``, ``make views-2.0`` for release 2.0 into
 ``build/views_2.0/``, ``make views-1.1`` for release 1.1, from the ECO's
 layout, into ``build/views_1.1/``, and ``make views-1.0`` for release 1.0
 into ``build/views_1.0/``. Releases 1.0 and 1.1 have the same outline, pins
 and supply, so only their netlist, parasitics, timing models and GDS differ,
-and the same holds between releases 2.0 to 2.3. Release 2.0 differs from
+and the same holds between releases 2.0 to 2.4. Release 2.0 differs from
 1.0 in all its views.
 
 =============================  ==================================================

@@ -154,7 +154,8 @@ clock of the rejecting beat, and changes nothing when
   then judged as a start of frame).
 
 After a rejection the following beats are ordinary beats between frames, each
-dropped with a frame error until an idle clock or TLAST allows a new packet.
+dropped until an idle clock or TLAST allows a new packet. Each gives a frame
+error, except where an active BLANK_QUIET of 1 quiets it (see "Registers").
 
 Registers
 ---------
@@ -231,9 +232,9 @@ bit  name            pulses for
 0    line error      each window clock that is filled, each dropped valid beat
                      inside a frame, a window's last beat without TLAST
 1    frame error     each valid beat between frames that is neither a packet
-                     beat nor an accepted start of frame (while BLANK_QUIET is
-                     active, only such a beat on the packet boundary), and
-                     each TUSER beat that is not accepted
+                     beat nor an accepted start of frame (while the active
+                     BLANK_QUIET is 1, only such a beat on the packet
+                     boundary), and each TUSER beat that is not accepted
 2    config error    each rejected packet, at its rejecting clock
 ===  ==============  ==========================================================
 

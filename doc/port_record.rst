@@ -218,6 +218,30 @@ area. The rest grows by 167 cells and 639 um2, the clock buffers that reach
 the cluster gates and repair. The sky130 reference is release 2.2's, since
 the RTL is.
 
+Release 2.4 keeps release 2.3's cells in their places and rewires 21 of
+the spares. Its synthesized reference netlist, release 2.2's with the
+changed registers' cones taken from the synthesis of 2.4's RTL, has 37,695
+cells on IHP, 67 more than release 2.2's (280 added, 213 removed, four of
+the added cells the new registers). Its final layout against release 2.3's,
+fill left out (run 26):
+
+==============================  ===============  ===============  ===============  ===============
+placed instances                release 2.3      area (um2)       release 2.4      area (um2)
+==============================  ===============  ===============  ===============  ===============
+macros                          10               2,297,930        10               2,297,930
+cells of the netlist, tree,     46,295           708,244          46,295           708,244
+repair and diodes
+spare cells used by the fix     --               --               21               450
+spare cells unused              2,120            29,909           2,099            29,459
+total                           48,425           3,036,083        48,425           3,036,083
+==============================  ===============  ===============  ===============  ===============
+
+The used spares are c43's four scan flops, its clock gate, four mux2, three
+nand2, two nor2, a nand3, two o21ai and two inverters, and c41's nand2 and
+inverter. The sky130 reference is synthesized from release 2.4's RTL and
+passes the ten runs of the netlist bench at K = 58 (``make
+metal-bench-sky130``, run 26).
+
 Netlist simulation
 ------------------
 

@@ -1,6 +1,42 @@
 DMSC release notes
 ==================
 
+Release 2.4
+-----------
+
+Release 2.4 adds the configuration register BLANK_QUIET at address 0x06
+(*DMSC interface*, "Registers"). A camera that sends embedded data lines in
+vertical blanking made every blanking line raise 1,024 frame-error pulses
+on ``stat_err`` bit 1, so the image processor's error counter could no
+longer see a real synchronisation fault. With the register's active bit at
+1, a beat between frames that is neither a packet beat nor a packet start
+gives a frame error only when it follows an idle clock or a TLAST beat: a
+blanking line gives one pulse, and so does each line of a frame whose start
+of frame was lost and each extra line of an over-long frame. A TUSER beat
+that is not accepted is flagged whatever the bit. The register resets to 0,
+so a host that never writes it sees release 2.3's behaviour, and a write
+to 0x06, rejected up to release 2.3, is accepted with any value.
+
+The register was made by changing metal and via layers only, on release
+2.3's base layers: 21 spare cells of clusters c43 and c41 were rewired, and
+no cell was added, removed, moved or resized (*DMSC specification*, section
+"Release 2.4: the metal fix"). The masks that change are Metal1 to Metal4
+and Via1 to Via3. Via4, Metal5, TopVia1, TopMetal1, TopVia2, TopMetal2 and
+every base layer keep release 2.3's shapes, which the sign-off's frozen
+check proves. Everything else is release 2.3's: ``clk_pix`` of 8.0 ns, two
+pixels a clock, K = 58, the power bound of 56.3 mW and release 2.0's die,
+pins, pin layers, supply straps and feed points.
+
+Hand-off changes in release 2.4:
+
+* ``make views`` builds release 2.4's views; ``make views-2.3`` builds
+  release 2.3's. The abstract (``dmsc.lef``) is release 2.3's, byte for
+  byte.
+* Scan chain 0 carries the fix's four flops: it has 635 flops, the others
+  631 and 632.
+* The block's netlist names the fix's new nets ``bq_...``; the used spare
+  cells keep their ``spare_c43_...`` and ``spare_c41_...`` names.
+
 Release 2.3
 -----------
 

@@ -40,7 +40,9 @@ spare-%: $(LOWPOWER_NETLIST)
 
 # The plan, from release 2.2's layout and its global route's gcells. The
 # registers' places in trials of release 2.3 (SPARE_TRIAL, DEFs) count too,
-# because the placer moves some of them far once the clusters stand.
+# because the placer moves some of them far once the clusters stand. The
+# committed plan is fixed with release 2.3's base layers, and this writes
+# under build/ only: without run 23's trials it gives another plan.
 SPARE_TRIAL ?=
 
 spare-plan: $(LOWPOWER_NETLIST)
@@ -48,7 +50,7 @@ spare-plan: $(LOWPOWER_NETLIST)
 	$(MAKE) $(LOWPOWER_PNR)/5_1_gcells.tsv $(LOWPOWER_SETTINGS)
 	python3 scripts/spare_plan.py --floorplan $(LOWPOWER_PNR)/2_floorplan.def --placed $(LOWPOWER_PNR)/final.def \
 		$(foreach trial,$(SPARE_TRIAL),--placed $(trial)) \
-		--gcells $(LOWPOWER_PNR)/5_1_gcells.tsv --tcl $(SPARE_PLAN) --table doc/spare_plan.rst
+		--gcells $(LOWPOWER_PNR)/5_1_gcells.tsv --tcl $(SPARE_DIR)/spare_plan.tcl --table $(SPARE_DIR)/spare_plan.rst
 
 # The spare table, from the final layout
 spare-table: $(LOWPOWER_NETLIST)
