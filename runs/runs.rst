@@ -126,7 +126,9 @@ and 2.3), ``025_release_2_3_clean.rst`` (the six releases from a clean
 checkout of 9bcd27f, scheduled by memory, release 2.3's release bars and
 views), ``026_release_2_4.rst`` (release 2.4's sources, bench and reference
 netlist, the metal fix's trials, its early checks, its whole sign-off and
-the comparison of releases 2.3 and 2.4).
+the comparison of releases 2.3 and 2.4), ``027_release_2_4_clean.rst``
+(the seven releases from a clean checkout of 600ffb0, release 2.4's
+release bars and views).
 ``signoff.csv`` holds run 10's main figures for release 1.0, run 12's for
 release 1.1, run 16's for release 2.0, run 18's for release 2.1, run 20's
 for release 2.2, run 24's for release 2.3 and run 26's for release 2.4,
