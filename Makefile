@@ -185,7 +185,7 @@ ci-layout: ci-place
 # booked at 12 GB. Each run writes the peaks it measured, whole process trees
 # with the DRC decks, to build/signoff/memory.csv, whose rows can then be
 # copied into SIGNOFF_PEAKS. The feed points must still match the committed
-# ones, and the layouts of releases 1.0 to 2.3 their signed-off checksums.
+# ones, and the layouts of releases 1.0 to 2.4 their signed-off checksums.
 .PHONY: signoff own-checks power-sources-check
 
 SIGNOFF_FULL_CORES = 4
@@ -200,11 +200,11 @@ signoff: own-checks eco-own-checks compact-own-checks fast-own-checks lowpower-o
 		-j $(SIGNOFF_FULL_CORES) --out $(BUILD)/signoff \
 		--budget $(SIGNOFF_MEMORY_GB) --peaks $(SIGNOFF_PEAKS) --releases "$(SIGNOFF_RELEASES)"
 
-# The layouts of releases 1.0 (and its floorplan), 1.1, 2.0, 2.1, 2.2 and
-# 2.3, byte for byte as signed off
+# The layouts of releases 1.0 (and its floorplan), 1.1, 2.0, 2.1, 2.2, 2.3
+# and 2.4, byte for byte as signed off
 .PHONY: release-checks release-1.0-check
 release-checks: release-1.0-check
-	$(MAKE) eco-final compact-final fast-final lowpower-final spare-final
+	$(MAKE) eco-final compact-final fast-final lowpower-final spare-final metal-final
 	sha256sum -c flow/releases.sha256
 
 release-1.0-check: final
