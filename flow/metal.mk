@@ -108,15 +108,16 @@ metal-lef-check:
 	cmp $(BUILD)/views_2.3/dmsc.lef $(BUILD)/views/dmsc.lef
 	@echo "metal-lef-check: release 2.4's abstract equals release 2.3's"
 
-# Spare table and reach check of release 2.4's layout. The check accepts the
-# cells that the fix used and reports the reach that the field lost with them.
+# Spare table and reach check of release 2.4's layout. The check accepts as
+# used exactly the spares that the fix's plan names, fails on any other
+# connected spare, and reports the reach that the field lost with them.
 .PHONY: metal-spare-table metal-spare-check
 metal-spare-table: $(METAL_PNR)/final.odb
 	python3 scripts/spare_table.py --def $(METAL_PNR)/final.def --output doc/spare_table_metal.rst \
 		--release 2.4 --target metal-spare-table
 
 metal-spare-check: $(METAL_PNR)/final.odb
-	python3 scripts/spare_check.py --def $(METAL_PNR)/final.def --after-fix
+	python3 scripts/spare_check.py --def $(METAL_PNR)/final.def --after-fix --plan flow/metal_plan.tcl
 
 # The README's picture of the fix: used spares, their clusters and the
 # changed nets' wires around c43 and c41

@@ -194,6 +194,34 @@ def used_cells(layout):
     return used
 
 
+def planned_cells(path):
+    """Spare cells that a fix plan connects: the instances of its pin list."""
+    text = open(path).read()
+    match = re.search(r"set\s+metal_fix\s*\{(.*)\}", text, re.S)
+    if not match:
+        raise ValueError("no metal_fix list")
+    cells = set()
+    for entry in re.findall(r"\{([^{}]*)\}", match.group(1)):
+        fields = entry.split()
+        if len(fields) != 3:
+            raise ValueError(f"entry {{{entry}}} is not INSTANCE PIN NET")
+        if fields[0].startswith("spare_"):
+            cells.add(fields[0])
+    if not cells:
+        raise ValueError("no spare cell in the metal_fix list")
+    return cells
+
+
+def check_plan(layout, planned, failures):
+    spares = {inst for insts in layout.clusters.values() for inst in insts}
+    for inst in sorted(planned - spares):
+        failures.append(("plan", f"the plan names {inst}, which is no spare cell of the layout"))
+    for inst in sorted(layout.used - planned):
+        failures.append(("plan", f"{inst} is connected, but the plan does not name it"))
+    for inst in sorted((planned & spares) - layout.used):
+        failures.append(("plan", f"the plan names {inst}, which the layout leaves unused"))
+
+
 def distance(point, box):
     return max(0.0, box[0] - point[0], point[0] - box[2]) + max(0.0, box[1] - point[1], point[1] - box[3])
 
@@ -618,7 +646,19 @@ def main():
                         help="load every net of the reset or scan_en tree to the fanout limit in the parsed layout")
     parser.add_argument("--after-fix", action="store_true",
                         help="accept the spares that a metal fix has used, and report the reach that the field lost")
+    parser.add_argument("--plan", help="the fix's pin plan (Tcl list metal_fix); with --after-fix, "
+                                       "the used cells must be exactly the spares that it names")
     arguments = parser.parse_args()
+    if arguments.after_fix and not arguments.plan:
+        parser.error("--after-fix needs --plan")
+
+    planned = set()
+    if arguments.plan:
+        try:
+            planned = planned_cells(arguments.plan)
+        except (OSError, ValueError) as error:
+            print(f"spare check: FAIL, can't read the plan {arguments.plan}: {error}")
+            return 1
 
     try:
         layout = Layout(arguments.layout)
@@ -648,6 +688,8 @@ def main():
         return 1
 
     failures = []
+    if arguments.after_fix:
+        check_plan(layout, planned, failures)
     before = {}
     worst = check_reach(layout, failures, needs=before)
     check_ties(layout, failures)
@@ -659,7 +701,10 @@ def main():
     for group, message in failures:
         print(f"FAIL {group}: {message}")
     by_group = collections.Counter(group for group, _ in failures)
-    for group in ("reach", "ties", "clock", "scan", "placement", "room"):
+    groups = ("reach", "ties", "clock", "scan", "placement", "room")
+    if arguments.after_fix:
+        groups = ("plan",) + groups
+    for group in groups:
         print(f"spare check: {group:15s} {by_group[group]:4d} failures")
     for fix, (registers, reach, register) in worst.items():
         limit = spare_field.BUFFER_REACH if fix == "buffer" else spare_field.REACH
