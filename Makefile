@@ -176,8 +176,9 @@ ci-layout: ci-place
 # Whole sign-off
 # From a clean checkout: release 1.0's layout to GDS, the release 1.1 ECO on
 # it, the own layouts of releases 2.0 to 2.3, release 2.4's metal fix on
-# release 2.3's, the project's own checks on
-# each, then every check of the sign-off command on each configuration. The
+# release 2.3's, the project's own checks on each, release 1.1's reference
+# netlist and its proof, then every check of the sign-off command on each
+# configuration. The
 # sign-offs are started in the order of SIGNOFF_NAMES, each only while the
 # memory peaks recorded for it and for those running add up to at most
 # SIGNOFF_MEMORY_GB of the machine's 47 GB, because four side by side left
@@ -195,10 +196,21 @@ SIGNOFF_NAMES = dmsc_lowpower dmsc_spare dmsc_metal dmsc dmsc_eco1 dmsc_compact 
 SIGNOFF_RELEASES = dmsc=1.0 dmsc_eco1=1.1 dmsc_compact=2.0 dmsc_fast=2.1 dmsc_lowpower=2.2 dmsc_spare=2.3 dmsc_metal=2.4
 
 signoff: own-checks eco-own-checks compact-own-checks fast-own-checks lowpower-own-checks spare-own-checks \
-		metal-own-checks release-checks
+		metal-own-checks release-checks eco-reference-choice
 	python3 scripts/signoff_queue.py $(SIGNOFF_NAMES) --command "$(SIGNOFF)" \
 		-j $(SIGNOFF_FULL_CORES) --out $(BUILD)/signoff \
-		--budget $(SIGNOFF_MEMORY_GB) --peaks $(SIGNOFF_PEAKS) --releases "$(SIGNOFF_RELEASES)"
+		--budget $(SIGNOFF_MEMORY_GB) --peaks $(SIGNOFF_PEAKS) --releases "$(SIGNOFF_RELEASES)" \
+		$$(test -f $(ECO_PROVED) || echo "$(SIGNOFF_ECO_FLAT)")
+
+# Release 1.1 is judged on its proved reference netlist. Where the proof
+# fails or gives no answer, it is judged on the flat synthesis, and the
+# other releases go on.
+SIGNOFF_ECO_FLAT = --define dmsc_eco1:synth=$(ECO_SYNTH_DIR)/dmsc.v
+
+.PHONY: eco-reference-choice
+eco-reference-choice:
+	$(MAKE) eco-reference-proved || \
+	    echo "release 1.1: the reference is not proved, so its sign-off reads $(ECO_SYNTH_DIR)/dmsc.v"
 
 # The layouts of releases 1.0 (and its floorplan), 1.1, 2.0, 2.1, 2.2, 2.3
 # and 2.4, byte for byte as signed off

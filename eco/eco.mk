@@ -57,3 +57,54 @@ eco-bench: $(ECO_DESIGN)
 eco-bench-sky130: $(ECO_SKY130_DIR)/dmsc.v
 	$(MAKE) bench-sky130 BENCH_DESIGN=$(ECO_DESIGN) DESIGN_JSON=$(ECO_DESIGN) SKY130_DIR=$(ECO_SKY130_DIR) \
 		BENCH_SKY130_BUILD=$(ECO_DIR)/bench_sky130
+
+# Reference netlist of release 1.1's sign-off: release 1.0's netlist, in
+# which only the input cones of the registers that the RTL patch adds or
+# whose next state it changes come from the synthesis of the patched RTL
+# (specification, "Release 1.1 ECO"). The patterns are globs on register
+# names, with [[] for a literal bracket: the 59 shadow bits, the packet's
+# error flag, the reject pulse, the four new sequencer flops, the flag's copy
+# at the top and the 72 colour bits of the output data register. The flat
+# resynthesis in $(ECO_SYNTH_DIR) stays as it is, because release 2.0 is laid
+# out from it.
+ECO_REFERENCE_DIR = $(ECO_DIR)/reference
+ECO_COLOUR_BITS = $(shell seq 12 47) $(shell seq 60 95)
+ECO_REFERENCE_CHANGED = 'u_seq.shadow_*' 'u_seq.packet_bad' 'u_seq.beat_errors[[]2]' \
+	'u_seq.staged_written[[]5]' 'u_seq.staged_value[[]5][[]*' 'u_seq.colour_off' 'colour_off_out' \
+	$(foreach bit,$(ECO_COLOUR_BITS),'m_axis_tdata[[]$(bit)]')
+ECO_REFERENCE_OPTIONS = $(foreach lib,$(IHP_SLOW_LIBS),--liberty $(lib)) \
+	$(foreach pattern,$(ECO_REFERENCE_CHANGED),--changed $(pattern))
+
+# The sign-off reads the reference only as $(ECO_PROVED), which exists only
+# after the proof against release 1.1's RTL has passed
+ECO_PROVED = $(ECO_REFERENCE_DIR)/proved/dmsc.v
+
+.PHONY: eco-reference eco-reference-compare eco-reference-equiv eco-reference-proved
+
+eco-reference: $(ECO_REFERENCE_DIR)/dmsc.v
+
+$(ECO_REFERENCE_DIR)/dmsc.v: $(SYNTH_DIR)/dmsc.v $(ECO_SYNTH_DIR)/dmsc.v scripts/reference_netlist.py
+	@mkdir -p $(@D)
+	rm -f $(ECO_PROVED)
+	python3 scripts/reference_netlist.py --base $(SYNTH_DIR)/dmsc.v --patched $(ECO_SYNTH_DIR)/dmsc.v \
+		$(ECO_REFERENCE_OPTIONS) --out $@
+
+# Every cone outside ECO_REFERENCE_CHANGED must be release 1.0's, gate for gate
+eco-reference-compare: $(ECO_REFERENCE_DIR)/dmsc.v
+	python3 scripts/cone_compare.py --base $(SYNTH_DIR)/dmsc.v --new $< \
+		$(ECO_REFERENCE_OPTIONS) --report $(ECO_REFERENCE_DIR)/cone_compare.txt
+
+# Equivalence with release 1.1's RTL, guided by release 1.0's synthesis
+# stages, because all but the changed cones are its gates
+eco-reference-equiv: $(ECO_REFERENCE_DIR)/dmsc.v
+	$(MAKE) equiv EQUIV_NETLIST=$< EQUIV_DIR=$(ECO_REFERENCE_DIR)/equiv DESIGN_JSON=$(ECO_DESIGN)
+
+# The proved copy is written only when the comparison and the proof both
+# pass; it is removed first, so a failed or undecided proof leaves none
+eco-reference-proved:
+	rm -f $(ECO_PROVED)
+	$(MAKE) eco-reference-compare
+	$(MAKE) eco-reference-equiv
+	@mkdir -p $(dir $(ECO_PROVED))
+	cp $(ECO_REFERENCE_DIR)/dmsc.v $(ECO_PROVED).new
+	mv $(ECO_PROVED).new $(ECO_PROVED)

@@ -163,10 +163,18 @@ def main():
     parser.add_argument("--command", default="signoff", help="the sign-off command")
     parser.add_argument("--stand-in", help="shell command run in place of the sign-off command, with its arguments")
     parser.add_argument("--releases", default="", help="NAME=RELEASE pairs")
+    parser.add_argument("--define", action="append", default=[], metavar="NAME:VAR=VALUE",
+                        help="a variable of one configuration, given to its sign-off as -D VAR=VALUE")
     parser.add_argument("--interval", type=float, default=2.0, help="seconds between samples")
     args = parser.parse_args()
 
     releases = dict(pair.split("=", 1) for pair in args.releases.split() if "=" in pair)
+    defines = {}
+    for define in args.define:
+        name, _, setting = define.partition(":")
+        if name not in args.names or "=" not in setting:
+            fail(f"--define {define}: not NAME:VAR=VALUE with NAME among the sign-offs")
+        defines.setdefault(name, []).append(setting)
     peaks = read_peaks(args.peaks, args.jobs)
     signoffs = []
     for name in args.names:
@@ -201,6 +209,9 @@ def main():
 
             arguments = ["run", f"signoff/{signoff.name}.toml", "-j", str(args.jobs),
                          "--out", os.path.join(args.out, signoff.name)]
+            for setting in defines.get(signoff.name, []):
+                arguments += ["-D", setting]
+                print(f"{clock(start)} {signoff.name} takes -D {setting}", flush=True)
             if args.stand_in:
                 command = ["sh", "-c", args.stand_in + ' "$@"', "stand-in"] + arguments
             else:

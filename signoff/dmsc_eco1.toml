@@ -7,9 +7,16 @@ design = "build/eco1/design.json"
 # equivalence check's last proof step reached its time-out (run 13)
 patience = 2
 
-# The netlist synthesized from the patched RTL, and the ECO's layout
+# The reference netlist, and the ECO's layout. The reference is release
+# 1.0's netlist with the changed registers' cones from the synthesis of the
+# patched RTL, read from the copy that make writes only once it is proved
+# equal to that RTL (make eco-reference-proved). "-D synth=FILE" names
+# another netlist, such as the flat synthesis build/eco1/synth/dmsc.v.
+[vars]
+synth = "build/eco1/reference/proved/dmsc.v"
+
 [files]
-synth = "build/eco1/synth/dmsc.v"
+synth = "$synth"
 def = "build/eco1/pnr/final.def"
 gds = "build/eco1/pnr/final.gds"
 
