@@ -89,3 +89,57 @@ metal-reference-compare: $(METAL_REFERENCE_DIR)/dmsc.v
 metal-reference-equiv: $(METAL_REFERENCE_DIR)/dmsc.v
 	$(MAKE) equiv EQUIV_NETLIST=$< EQUIV_DIR=$(METAL_REFERENCE_DIR)/equiv DESIGN_JSON=$(METAL_DESIGN) \
 		SYNTH_DIR=$(LOWPOWER_SYNTH_DIR)
+
+# Sequencer unit bench of release 2.4, its BLANK_QUIET scenario included
+METAL_UNIT_DIR = $(METAL_DIR)/unit
+
+.PHONY: metal-unit-seq
+
+metal-unit-seq: $(METAL_DESIGN)
+	@mkdir -p $(METAL_UNIT_DIR)
+	python3 $(METAL_SRC)/tests/unit/seq/run_seq.py --verilator '$(SIM_VERILATE)' --jobs $(UNIT_JOBS) \
+		--work $(METAL_UNIT_DIR)/seq > $(METAL_UNIT_DIR)/seq.log 2>&1; status=$$?; \
+		grep -v '^%Warning\|^ *>\|^ *$$' $(METAL_UNIT_DIR)/seq.log; test $$status -eq 0
+	grep -q '^blank_quiet .* pass$$' $(METAL_UNIT_DIR)/seq.log
+
+# Planted faults of release 2.4's sequencer, one patch each in
+# tests/quiet_faults/, applied to a copy of its sources. A fault of the
+# first list must fail the top-level bench in the run boundary and in no
+# other run, and one of the second list the unit bench in the scenario
+# blank_quiet alone, so the runs that came before those cases are seen to
+# miss it.
+METAL_FAULTS_DIR = $(METAL_DIR)/quiet_faults
+METAL_BENCH_FAULTS = window_end_boundary idle_reject_no_boundary quiet_key_opens_packet key_as_boundary
+METAL_UNIT_FAULTS = written_hold_open
+
+.PHONY: metal-quiet-faults
+
+metal-quiet-faults: $(addprefix metal-quiet-fault-,$(METAL_BENCH_FAULTS) $(METAL_UNIT_FAULTS))
+
+$(addprefix metal-quiet-fault-,$(METAL_BENCH_FAULTS)): metal-quiet-fault-%: $(METAL_DESIGN)
+	rm -rf $(METAL_FAULTS_DIR)/$*
+	mkdir -p $(METAL_FAULTS_DIR)/$*
+	cp -r $(METAL_SRC) $(METAL_FAULTS_DIR)/$*/src
+	patch -p1 --forward --no-backup-if-mismatch -s -d $(METAL_FAULTS_DIR)/$*/src < tests/quiet_faults/$*.patch
+	python3 scripts/design_files.py --design $(METAL_FAULTS_DIR)/$*/src/design.json \
+		--relocate $(METAL_FAULTS_DIR)/$*/src > $(METAL_FAULTS_DIR)/$*/design.json
+	! $(MAKE) --no-print-directory bench BENCH_DESIGN=$(METAL_FAULTS_DIR)/$*/design.json \
+		BENCH_BUILD=$(METAL_FAULTS_DIR)/$*/bench > $(METAL_FAULTS_DIR)/$*/bench.log 2>&1
+	grep 'PASS\|FAIL' $(METAL_FAULTS_DIR)/$*/bench.log
+	grep -q '^test=boundary  *FAIL ' $(METAL_FAULTS_DIR)/$*/bench.log
+	runs=$$(python3 scripts/design_files.py --design $(METAL_FAULTS_DIR)/$*/design.json --runs all | wc -l); \
+		passed=$$(grep -c '^test=[a-z_]*  *PASS ' $(METAL_FAULTS_DIR)/$*/bench.log); \
+		test $$passed -eq $$((runs - 1)) || { echo "$*: $$passed of $$runs runs pass, expected all but boundary"; exit 1; }
+	@echo "$*: caught by the run boundary alone"
+
+$(addprefix metal-quiet-fault-,$(METAL_UNIT_FAULTS)): metal-quiet-fault-%: $(METAL_DESIGN)
+	rm -rf $(METAL_FAULTS_DIR)/$*
+	mkdir -p $(METAL_FAULTS_DIR)/$*/src
+	cp -r $(METAL_SRC)/rtl $(METAL_FAULTS_DIR)/$*/src/
+	patch -p1 --forward --no-backup-if-mismatch -s -d $(METAL_FAULTS_DIR)/$*/src < tests/quiet_faults/$*.patch
+	! python3 $(METAL_SRC)/tests/unit/seq/run_seq.py --verilator '$(SIM_VERILATE)' --jobs $(UNIT_JOBS) \
+		--sequencer $(METAL_FAULTS_DIR)/$*/src/rtl/dmsc_seq.sv --work $(METAL_FAULTS_DIR)/$*/unit \
+		> $(METAL_FAULTS_DIR)/$*/unit.log 2>&1
+	grep ' pass$$\| FAIL$$' $(METAL_FAULTS_DIR)/$*/unit.log
+	grep -qx 'FAILED: blank_quiet' $(METAL_FAULTS_DIR)/$*/unit.log
+	@echo "$*: caught by the scenario blank_quiet alone"

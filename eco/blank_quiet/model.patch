@@ -29,9 +29,25 @@
          self.end = start + (self.lines - 1) * self.period + BEATS - 1
          self.image = np.zeros((self.lines, WIDTH), dtype=np.int64)
          self.ended = False
-@@ -460,7 +464,11 @@
+@@ -445,8 +449,11 @@
+                     packet["beats"] += 1
+                     address, value = data >> 16, data & 0xFFFF
+                     packet["writes"][address] = value
++                    # An illegal write rejects the packet even when a later
++                    # write to the same address is legal.
++                    packet["legal"] = packet["legal"] and legal(address, value)
+                     if last:
+-                        if all(legal(a, v) for a, v in packet["writes"].items()):
++                        if packet["legal"]:
+                             shadow.update(packet["writes"])
+                         else:
+                             errors |= CONFIG_ERROR
+@@ -458,9 +465,13 @@
+                 start = True
+             elif valid and data == KEY and packet_allowed:
                  if not last:
-                     packet = {"beats": 1, "writes": {}}
+-                    packet = {"beats": 1, "writes": {}}
++                    packet = {"beats": 1, "writes": {}, "legal": True}
              elif valid:
 -                errors |= FRAME_ERROR
 +                # The active set is the last accepted frame's, or the reset
@@ -44,7 +60,7 @@
                  if last_frame is None or t >= last_frame.blanking_end():
 --- a/model/test_model.py
 +++ b/model/test_model.py
-@@ -191,6 +191,56 @@
+@@ -191,11 +191,68 @@
              self.assertEqual(result["rows"][7][2][100], beat)
              self.assertEqual(result["errors"], errors)
  
@@ -101,3 +117,15 @@
      def test_rejected_packet(self):
          records = [("R", 4), ("I", 3), ("B", 0, 0, model.KEY), ("B", 0, 1, 0x010012), ("I", 4)]
          result = model.run_stream(records)
+         self.assertEqual(result["errors"], [(7 + 1 + 3, model.CONFIG_ERROR)])
+ 
++    def test_illegal_write_overwritten(self):
++        # a later legal write to the same address does not save the packet
++        records = [("R", 4), ("I", 3), ("B", 0, 0, model.KEY), ("B", 0, 0, 0x034170),
++                   ("B", 0, 1, 0x030005), ("I", 4)]
++        result = model.run_stream(records)
++        self.assertEqual(result["errors"], [(7 + 2 + 3, model.CONFIG_ERROR)])
++
+ 
+ if __name__ == "__main__":
+     unittest.main()
