@@ -67,10 +67,12 @@ eco-clock-report: $(ECO_PNR)/final.odb
 	python3 scripts/clock_report.py --netlist $(ECO_PNR)/final.v --spef $(ECO_PNR)/final.spef \
 		--macros $(IHP_MACROS) --mode func=constraints/dmsc_func.sdc --mode shift=constraints/dmsc_shift.sdc
 
-# The registers whose equivalence with the resynthesized RTL the sign-off
-# leaves undecided (signoff/pending): the partial products of the solver's
-# lane 0. They keep the fan-in that release 1.0 proved (eco-cones), and their
-# next state is proved against the resynthesized netlist cone by cone
+# The registers whose equivalence with the flat resynthesis of the patched
+# RTL the sign-off left undecided up to run 27: the partial products of the
+# solver's lane 0. The sign-off now judges the ECO against the proved
+# reference netlist (eco/eco.mk); these two checks stay as own checks. The
+# registers keep the fan-in that release 1.0 proved (eco-cones), and their
+# next state is proved against the flat resynthesis cone by cone
 # (eco-prove).
 ECO_UNDECIDED = 'u_solver.g_lane[[]0].u_lane.*_part*'
 ECO_PROVE_TIMEOUT = 1800
