@@ -88,3 +88,51 @@ mutant-unit-tile2_read_done_stuck: lowpower-source
 .PHONY: lowpower-mutant-units
 lowpower-mutant-units: mutant-unit-line1_write_select_stuck mutant-unit-line1_read_done_stuck mutant-unit-slot3_selects_line1 \
 	mutant-unit-line0_read_done_on_writes mutant-unit-tile2_read_done_stuck
+
+# Seed 1 number 12: A_REN of u_tile0 held high, so its writes also read. The
+# tile memory bench checks every macro's pins against the wrappers' encoding
+# on every edge. The text is the same on every release's sources, so one
+# target per source folder: $(1) suffix, $(2) RTL folder, $(3) make target
+# that writes it.
+define tile0_read_enable_unit
+.PHONY: mutant-unit-tile0_read_enable_stuck$(1)
+mutant-unit-tile0_read_enable_stuck$(1): $(3)
+	python3 tests/unit/tile_mem/run.py frames1024 --rtl $(2) --work $$(MUTANT_BUILD)/$$@/original
+	python3 tests/mutants/mutate.py tile0_read_enable_stuck --base $(2) --out $$(MUTANT_BUILD)/$$@
+	! python3 tests/unit/tile_mem/run.py frames1024 --rtl $$(MUTANT_BUILD)/$$@/rtl \
+		--work $$(MUTANT_BUILD)/$$@/mutant > $$(MUTANT_BUILD)/$$@/mutant.log 2>&1
+	grep -q "u_tile0 pins A_MEN 1 A_WEN 1 A_REN 1 with request 1 write 1 scan_en 0" $$(MUTANT_BUILD)/$$@/mutant.log
+endef
+
+$(eval $(call tile0_read_enable_unit,,rtl,))
+$(eval $(call tile0_read_enable_unit,-eco,$$(ECO_SRC)/rtl,eco-source))
+$(eval $(call tile0_read_enable_unit,-fast,$$(FAST_SRC)/rtl,fast-source))
+$(eval $(call tile0_read_enable_unit,-lowpower,$$(LOWPOWER_SRC)/rtl,lowpower-source))
+$(eval $(call tile0_read_enable_unit,-metal,$$(METAL_SRC)/rtl,metal-source))
+
+# Seed 1 number 1 at the ports: the top-level bench on one frame of 2,040
+# lines, the smallest legal frame whose line count sets bit 11. The model
+# writes the case (about 50 s, 76 MB) and each bench run takes about 50 s.
+# Row 2,036 is the first that the mutant changes. $(1) suffix, $(2) source
+# folder with a trailing slash, $(3) its design.json, $(4) the mutant at that
+# folder's line, $(5) make target that writes the sources.
+define beat_line_top
+.PHONY: mutant-top-beat_line_bit11$(1)
+mutant-top-beat_line_bit11$(1): $(5)
+	python3 $(2)tests/top_tall/gen_case.py --out $$(MUTANT_BUILD)/$$@/cases
+	python3 tests/top_tall/run.py --design $(3) --cases $$(MUTANT_BUILD)/$$@/cases --work $$(MUTANT_BUILD)/$$@/original
+	python3 tests/mutants/mutate.py $(4) --base $(2)rtl --out $$(MUTANT_BUILD)/$$@
+	! python3 tests/top_tall/run.py --design $(3) --rtl $$(MUTANT_BUILD)/$$@/rtl --cases $$(MUTANT_BUILD)/$$@/cases \
+		--work $$(MUTANT_BUILD)/$$@/mutant > $$(MUTANT_BUILD)/$$@/mutant.log 2>&1
+	grep -q "^    MISMATCH clock [0-9]* row 2036 beat 0$$$$" $$(MUTANT_BUILD)/$$@/mutant.log
+endef
+
+$(eval $(call beat_line_top,,,design.json,beat_line_bit11,))
+$(eval $(call beat_line_top,-eco,$$(ECO_SRC)/,$$(ECO_DESIGN),beat_line_bit11_line326,eco-source))
+$(eval $(call beat_line_top,-fast,$$(FAST_SRC)/,$$(FAST_DESIGN),beat_line_bit11_line326,fast-source))
+$(eval $(call beat_line_top,-lowpower,$$(LOWPOWER_SRC)/,$$(LOWPOWER_DESIGN),beat_line_bit11_line326,lowpower-source))
+$(eval $(call beat_line_top,-metal,$$(METAL_SRC)/,$$(METAL_DESIGN),beat_line_bit11_line342,metal-source))
+
+.PHONY: mutant-units-releases mutant-tops-releases
+mutant-units-releases: mutant-unit-tile0_read_enable_stuck $(addprefix mutant-unit-tile0_read_enable_stuck-,eco fast lowpower metal)
+mutant-tops-releases: mutant-top-beat_line_bit11 $(addprefix mutant-top-beat_line_bit11-,eco fast lowpower metal)

@@ -304,5 +304,40 @@ def main():
     return 0
 
 
+
+# Seed 1 number 12 on u_tile0 alone, and seed 1 number 1 where the later
+# releases' sequencer has moved its line (326 in releases 1.1 to 2.3, 342 in
+# release 2.4)
+MUTANTS.update({
+    "tile0_read_enable_stuck": {
+        "changes": [
+            {"file": "ihp/dmsc_sram_1024x64.sv", "line": 3,
+             "before": "module dmsc_sram_1024x64 (\n",
+             "after": "module dmsc_sram_1024x64 #(parameter bit READ_ENABLE_STUCK = 1'b0) (\n"},
+            {"file": "ihp/dmsc_sram_1024x64.sv", "line": 20,
+             "before": "    .A_REN       (~write),\n",
+             "after": "    .A_REN       (READ_ENABLE_STUCK | ~write),\n"},
+            {"file": "dmsc_tile_mem.sv", "line": 117,
+             "before": "  dmsc_sram_1024x64 u_tile0 (\n",
+             "after": "  dmsc_sram_1024x64 #(.READ_ENABLE_STUCK(1'b1)) u_tile0 (\n"},
+        ],
+    },
+    "beat_line_bit11_line326": {
+        "release": "1.1 to 2.3",
+        "file": "dmsc_seq.sv",
+        "line": 326,
+        "before": "    beat_line <= line_now;\n",
+        "after": "    beat_line <= line_now & ~14'h0800;\n",
+    },
+    "beat_line_bit11_line342": {
+        "release": "2.4",
+        "file": "dmsc_seq.sv",
+        "line": 342,
+        "before": "    beat_line <= line_now;\n",
+        "after": "    beat_line <= line_now & ~14'h0800;\n",
+    },
+})
+
+
 if __name__ == "__main__":
     sys.exit(main())

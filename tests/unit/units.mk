@@ -34,3 +34,13 @@ lowpower-unit-infill: lowpower-source
 
 # Every unit check of release 2.2's memory measures, with its survivors
 lowpower-units: lowpower-unit-memories lowpower-unit-infill lowpower-mutant-units
+
+# The sharpener's case scan and its self-test of planted faults. The case
+# needs the sharpener's scan_en port, so it runs on release 2.2's sources
+# unless SHARPEN_RTL names another folder (release 2.4's, say).
+SHARPEN_RTL ?= $(LOWPOWER_SRC)/rtl
+
+.PHONY: unit-sharpen-scan
+unit-sharpen-scan: lowpower-source
+	python3 tests/unit/sharpen/run.py scan --rtl $(SHARPEN_RTL) --work $(UNIT_BUILD)/sharpen_scan
+	python3 tests/unit/sharpen/run.py --self-test --rtl $(SHARPEN_RTL) --work $(UNIT_BUILD)/sharpen_self_test

@@ -4,6 +4,7 @@
 import argparse
 import os
 import re
+import shutil
 import subprocess
 import sys
 from pathlib import Path
@@ -43,6 +44,19 @@ CASES = {
 # registers, and every beat must still match the model. It needs the
 # sharpener's scan_en port, which release 2.2's sources add.
 SCAN_PORT = re.compile(r"\binput\s+logic\s+scan_en\b")
+
+# Self-test of case scan on release 2.2's sources: (name, file, text,
+# replacement, expected data flipped, message). The first run changes nothing
+# and must pass. The test enable tied low changes no beat, so only the gate
+# check sees it.
+SELF_TESTS = [
+    ("unchanged", None, None, None, False, None),
+    ("blend_test_enable_low", "dmsc_sharpen.sv",
+     "    .enable      (blend_valid),\n    .test_enable (scan_en),\n",
+     "    .enable      (blend_valid),\n    .test_enable (1'b0),\n",
+     False, r"gated clock of u_blend_gate did not rise with scan_en high"),
+    ("expected_bit", None, None, None, True, r"beat [0-9a-f]+ first \d last \d, expected [0-9a-f]+ first"),
+]
 
 
 def random_fields(rng, tile_rows):
@@ -279,16 +293,79 @@ def build_bench(rtl, work, scan_port):
     return obj / "tb_sharpen"
 
 
+def run_case(binary, name, work, corrupt=False, shift=0):
+    """Run one case; returns whether it passed and the lines to show."""
+    case = build_case(name, CASES[name], work, corrupt=corrupt)
+    result = subprocess.run([str(binary), f"+case={case['folder']}"], capture_output=True, text=True)
+    output = result.stdout + result.stderr
+    lines = [line for line in output.splitlines() if line.startswith(("RESULT", "ERROR", "%Error", "[", "%Fatal"))]
+    bench_ok = result.returncode == 0 and any(line.startswith("RESULT") and line.endswith("errors 0") for line in lines)
+    problems, summary = check_trace(case, shift=shift)
+    scan_edges = [int(found) for found in re.findall(r"scan edges (\d+)", output)]
+    if CASES[name].get("scan") and not (scan_edges and scan_edges[0] > 0):
+        problems.append("scan_en was never high at an edge")
+    return bench_ok and not problems, lines, summary, ["TRACE " + problem for problem in problems]
+
+
+def self_test(rtl, work):
+    """Plant one fault per run in a copy of the sources and see case scan fail with its message."""
+    failures = []
+    for name, file_name, text, replacement, flip, message in SELF_TESTS:
+        copy = work / name / "rtl"
+        shutil.rmtree(copy, ignore_errors=True)
+        shutil.copytree(rtl, copy)
+        if file_name:
+            source = (copy / file_name).read_text()
+            if source.count(text) != 1:
+                print(f"self-test {name}: text to change not found once in {file_name}")
+                failures.append(name)
+                continue
+            (copy / file_name).write_text(source.replace(text, replacement))
+        if not SCAN_PORT.search((copy / "dmsc_sharpen.sv").read_text()):
+            print(f"self-test {name}: the sharpener of {rtl} has no scan_en port")
+            failures.append(name)
+            continue
+        binary = build_bench(copy, work / name, True)
+        passed, lines, _, problems = run_case(binary, "scan", work / name, corrupt=flip)
+        if message is None:
+            ok = passed
+            verdict = "passes as it should" if passed else "FAILS, but should pass"
+        else:
+            seen = [line for line in lines + problems if re.search(message, line)]
+            ok = not passed and bool(seen)
+            verdict = f"caught: {seen[0]}" if ok else "NOT caught"
+        print(f"self-test {name:22s} {verdict}")
+        if not ok:
+            failures.append(name)
+            for line in (lines + problems)[:5]:
+                print("    " + line)
+    if failures:
+        print("sharpen self-test: FAIL (" + ", ".join(failures) + ")")
+        return 1
+    print(f"sharpen self-test: PASS, {len(SELF_TESTS)} runs of case scan")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("cases", nargs="*", help="cases to run (default: every case that the sources allow)")
     parser.add_argument("--corrupt", action="store_true",
                         help="flip one expected bit and take every pan beat 3 clocks early, to see the checks fail")
-    parser.add_argument("--rtl", type=Path, default=ROOT / "rtl",
-                        help="folder of the design files (a modified copy, say)")
+    parser.add_argument("--self-test", action="store_true",
+                        help="run case scan on copies of the sources with one planted fault each")
+    parser.add_argument("--rtl", type=Path,
+                        help="folder of the design files (default rtl/, or release 2.2's copy for --self-test)")
     parser.add_argument("--work", type=Path, default=BUILD,
                         help="folder for the build and the vectors")
     args = parser.parse_args()
+
+    if args.self_test:
+        rtl = args.rtl or ROOT / "build" / "lowpower" / "src" / "rtl"
+        if not rtl.is_dir():
+            print(f"sharpen self-test: FAIL, no sources in {rtl} (make lowpower-source)")
+            return 1
+        return self_test(rtl.resolve(), args.work.resolve())
+    args.rtl = args.rtl or ROOT / "rtl"
 
     for name in args.cases:
         if name not in CASES:
@@ -304,22 +381,14 @@ def main():
     binary = build_bench(args.rtl.resolve(), args.work.resolve(), scan_port)
     failed = []
     for name in cases:
-        case = build_case(name, CASES[name], args.work.resolve(), corrupt=args.corrupt)
-        result = subprocess.run([str(binary), f"+case={case['folder']}"], capture_output=True, text=True)
-        output = result.stdout + result.stderr
-        lines = [line for line in output.splitlines() if line.startswith(("RESULT", "ERROR", "%Error", "[", "%Fatal"))]
-        bench_ok = result.returncode == 0 and any(line.startswith("RESULT") and line.endswith("errors 0") for line in lines)
-        problems, summary = check_trace(case, shift=-3 if args.corrupt else 0)
-        scan_edges = [int(found) for found in re.findall(r"scan edges (\d+)", output)]
-        if CASES[name].get("scan") and not (scan_edges and scan_edges[0] > 0):
-            problems.append("scan_en was never high at an edge")
-        ok = bench_ok and not problems
+        ok, lines, summary, problems = run_case(binary, name, args.work.resolve(), corrupt=args.corrupt,
+                                                shift=-3 if args.corrupt else 0)
         print(f"{name}: {'PASS' if ok else 'FAIL'}")
         for line in lines[:12]:
             print("   ", line)
         print("   ", summary)
         for problem in problems[:12]:
-            print("    TRACE", problem)
+            print("   ", problem)
         if not ok:
             failed.append(name)
     if failed:

@@ -104,6 +104,8 @@ MUTANTS = [
      "assign sh_data_a = fresh_a;", "random", False, r"sharpener data a of column"),
     ("scan_enable", "ihp/dmsc_sram_1024x64.sv", ".A_MEN       (request & ~scan_en),", ".A_MEN       (request),",
      "scan", False, r"A_MEN high while scan_en is high"),
+    ("read_on_write", "ihp/dmsc_sram_1024x64.sv", ".A_REN       (~write),", ".A_REN       (1'b1),",
+     "frames1024", False, r"u_tile\d pins A_MEN 1 A_WEN 1 A_REN 1 with request 1 write 1"),
     ("capture_planned", "ihp/dmsc_sram_1024x64.sv", [(CAPTURE_TEXT, PLANNED_CAPTURE.replace("ENABLE", "read_done")),
                                                       (CAPTURE_GATE, CAPTURE_GATE)],
      "scan", True, None),

@@ -92,6 +92,8 @@ module tb_tile_mem;
   wire [63:0]       macro_din [MACROS];
   wire [MACROS-1:0] wrapper_request = {u_tile_mem.u_tile2.request, u_tile_mem.u_tile1.request,
                                        u_tile_mem.u_tile0.request};
+  wire [MACROS-1:0] wrapper_write = {u_tile_mem.u_tile2.write, u_tile_mem.u_tile1.write,
+                                     u_tile_mem.u_tile0.write};
 
   assign macro_address[0] = u_tile_mem.u_tile0.u_macro.A_ADDR;
   assign macro_address[1] = u_tile_mem.u_tile1.u_macro.A_ADDR;
@@ -105,6 +107,7 @@ module tb_tile_mem;
   logic [MACROS-1:0] pin_wen;
   logic [MACROS-1:0] pin_ren;
   logic [MACROS-1:0] pin_request;
+  logic [MACROS-1:0] pin_write;
   logic [9:0]        pin_address [MACROS];
   logic [63:0]       pin_din [MACROS];
   logic              pin_scan;
@@ -175,6 +178,9 @@ module tb_tile_mem;
   int               waited_same_word;
   int               solver_returns;
   int               sharpen_words;
+  int               encoding_clocks [MACROS];
+  int               encoding_first [MACROS];
+  int               encoding_last [MACROS];
 
   function automatic void error(string text);
     if (errors < 20) begin
@@ -424,6 +430,7 @@ module tb_tile_mem;
     pin_wen = macro_wen;
     pin_ren = macro_ren;
     pin_request = wrapper_request;
+    pin_write = wrapper_write;
     pin_scan = scan_en;
     for (int m = 0; m < MACROS; m++) begin
       pin_address[m] = macro_address[m];
@@ -439,10 +446,19 @@ module tb_tile_mem;
     for (int m = 0; m < MACROS; m++) begin
       seen = '{valid: pin_men[m] && clock_seen[m], write: pin_wen[m], optional: 1'b0,
                address: pin_address[m], data: pin_din[m]};
-      if (seen.valid) begin
-        if (pin_wen[m] == pin_ren[m]) begin
-          error($sformatf("u_tile%0d enabled with A_WEN %0d and A_REN %0d", m, pin_wen[m], pin_ren[m]));
+      // Pin encoding on every edge: A_MEN the request with scan_en low,
+      // A_WEN the write bit and A_REN its complement, so a write never reads
+      if (pin_men[m] !== (pin_request[m] & ~pin_scan) || pin_wen[m] !== pin_write[m]
+          || pin_ren[m] !== ~pin_write[m]) begin
+        if (encoding_clocks[m] == 0) begin
+          encoding_first[m] = cycle;
         end
+        encoding_clocks[m]++;
+        encoding_last[m] = cycle;
+        error($sformatf("u_tile%0d pins A_MEN %0d A_WEN %0d A_REN %0d with request %0d write %0d scan_en %0d",
+                        m, pin_men[m], pin_wen[m], pin_ren[m], pin_request[m], pin_write[m], pin_scan));
+      end
+      if (seen.valid) begin
         if (seen.write) begin
           writes[m]++;
         end else begin
@@ -558,6 +574,9 @@ module tb_tile_mem;
       required_reads[m] = 0;
       required_writes[m] = 0;
       suppressed[m] = 0;
+      encoding_clocks[m] = 0;
+      encoding_first[m] = 0;
+      encoding_last[m] = 0;
       for (int word = 0; word < WORDS; word++) begin
         known[m][word] = 1'b0;
         memory[m][word] = '0;
@@ -600,6 +619,12 @@ module tb_tile_mem;
         if (return_due[m][slot]) begin
           error($sformatf("solver read of u_tile%0d address %0d never returned", m, return_address[m][slot]));
         end
+      end
+    end
+    for (int m = 0; m < MACROS; m++) begin
+      if (encoding_clocks[m] != 0) begin
+        $display("ERROR u_tile%0d pins off the encoding on %0d clocks, from clock %0d to %0d",
+                 m, encoding_clocks[m], encoding_first[m], encoding_last[m]);
       end
     end
     for (int m = 0; m < MACROS; m++) begin
