@@ -22,7 +22,11 @@ layout scripts after a first trial placement (T1 to T8). The plan of
 release 2.4, the BLANK_QUIET register by a metal-only fix, was reviewed as a
 plan (M1 to M4), and its specification section was read once more, with the
 interface page, the fix's connections and the first routed fix, before the
-fix was signed off (U1 to U5). Each finding below
+fix was signed off (U1 to U5). The plan of the verification work that
+followed release 2.4 (release 1.1's reference netlist, release 2.4's open
+bench cases, the argued mutant survivors) was reviewed as a plan (V1 to
+V4), and its specification changes were read once more before any test of
+the new gate rules was written (W1 to W14). Each finding below
 names the failing case, its
 severity, the change made to the specification and the bench run, assertion
 or flow run that covers it. Bench runs are named by their ``+test=`` value.
@@ -819,3 +823,123 @@ or flow run that covers it. Bench runs are named by their ``+test=`` value.
      - The layer range is read before any wire is removed, and the stage
        stops if a net to be routed again reaches above Metal4.
      - the frozen check's ``layers`` (run 26)
+   * - V1
+     - A failing new bench case would stop ``make signoff`` and leave release 2.4
+       silently no longer signed off.
+     - high
+     - The cases ran on 2.4's RTL outside the patches first and were judged against
+       the interface page, with the model's pulses stated. A real miss would
+       get pending rows and an own-check row. None was found. The cases found
+       one error of the reference model, fixed in release 2.4's model patch.
+     - ``boundary``, ``blank_quiet`` on 2.4's RTL; ``make signoff`` over seven
+       releases (run 30)
+   * - V2
+     - An unproven reference for release 1.1 would give a false pass, and overwriting
+       ``build/eco1/synth/dmsc.v`` would break release 2.0.
+     - high
+     - The composed reference has its own path and the sign-off reads it only from a
+       copy written after the cone comparison and the proof have passed.
+     - ``make eco-reference-proved``; the proof refuted with ``packet_bad`` left out;
+       1.1's sign-off (run 28)
+   * - V3
+     - Activity checks copied from the RTL would pass by construction.
+     - medium
+     - The gate rules went into the specification first and were read (W1 to W14)
+       before any test of them. Seed 1 number 94 and seed 2 number 9 get a
+       proof, an edge assertion or their listed reason.
+     - each new check seen to fail on its mutant on every release's RTL where it
+       recurs (``tb/README.rst``)
+   * - V4
+     - Release 2.4's DEF was not in the release checksums.
+     - medium
+     - It went in first, with run 26's hash, and ``make release-checks`` rebuilds and
+       compares it.
+     - the release checks failing once on an edited DEF (run 28)
+   * - W1
+     - The specification did not say when a row's first column read comes, so a bench
+       could place the slots only from the solver's own read enable.
+     - medium
+     - A frame's first row reads in clock 12 of its line time, every later row at the
+       first phase-0 clock from its clock 12 on (12, or 12 and 16 in turn at an
+       odd line period). "Line schedule" and "Latency K" refer to it.
+     - the solver bench's gate checks at 1,024 and 1,031
+   * - W2
+     - The gates and the row register order were not named.
+     - medium
+     - A table of the solver's gate instances, the row order, and the infill sites'
+       gate names.
+     - the bench checks, which use those names
+   * - W3
+     - Seed 1 number 94 removes only free edges, so no bench check of the rules can
+       catch it.
+     - medium
+     - It is settled by a proof or stays argued with its reason (``tb/README.rst``).
+     - ``tb/README.rst``, "Mutant survivors"
+   * - W4
+     - The first shut edge after a reset was not defined for the solver.
+     - medium
+     - The edge that ends the clock of the reset starts the idle stretch, and a row
+       cut by the reset has no required edge left.
+     - the solver bench's reset case (``lanes6_period1031_reset``)
+   * - W5
+     - Rules and reasons were stated more than once, and the infill gave a wrong
+       reason for its shut edges.
+     - low
+     - Required, shut and free are defined once, the shut edges as a power rule. The
+       five-lane column left the table of empty phases.
+     - reading
+   * - W6
+     - The offset quotient holds a bias of 4,608 that the text left out.
+     - low
+     - Stated, with OF as its ninth less 512.
+     - reading
+   * - W7
+     - After a wait, the column products of clock 3 take the word from the port, not
+       from the row register.
+     - low
+     - Corrected.
+     - reading
+   * - W8
+     - The line period at which the solver first idles between rows was not given.
+     - low
+     - No gap up to 1,033, idle between rows from 1,034.
+     - reading
+   * - W9
+     - Step 1 of "Release 1.1 ECO" still said the lane 0 item stays open with ``make
+       eco-prove`` standing in.
+     - medium
+     - Step 1 points to the reference netlist, and ``make eco-prove`` stays as a
+       project check.
+     - reading
+   * - W10
+     - The make comment counted 59 shadow bits and four new sequencer flops, 138
+       registers against the table's 137.
+     - low
+     - The comment is corrected, and the section gives the total (132 changed, 5 new)
+       and the comparison's expected counts.
+     - ``cone_compare.txt`` of run 28 (u_seq 60 changed and 12 new pins, top 72 and 3)
+   * - W11
+     - The reference did not depend on its own make file, so a changed register list
+       would not rebuild it; a sign-off run by hand reads whatever proved copy
+       exists.
+     - low
+     - The reference rule depends on ``eco/eco.mk``, and a rebuilt reference removes
+       the proved copy. The by-hand case is a listed weakness.
+     - ``make eco-reference-proved``
+   * - W12
+     - "Proved equal" said more than the proof shows.
+     - low
+     - The section states the proof's scope: ``scan_en`` at 0, ``scan_out`` out, an
+       unknown of the RTL free, no pairing by name, no glitch check.
+     - reading
+   * - W13
+     - After a reset the site gates stay shut until clock 5 of the next line time in
+       which the site runs, not until its line start.
+     - low
+     - Corrected.
+     - the infill bench's gate checks
+   * - W14
+     - Style: a long subsection, colon chains in the register table.
+     - low
+     - The table's colons went, and the repeated rules were cut.
+     - reading

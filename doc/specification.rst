@@ -137,6 +137,183 @@ three offset products), so four lanes hold the throughput and any count from
 five: the specification sizes the block at about 31,000 logic cells, and the
 synthesis count (runs, record 1) comes nearest with five lanes.
 
+Schedule and clock gates
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The solver works in slots of 8 clocks. Each clock of a frame has a phase
+from 0 to 7, and a slot is the 8 clocks that start with a phase-0 clock.
+Clock k of a slot is the clock k clocks after its start, and k may pass 7
+(clock 8 of a slot is clock 0 of the next). The solver reads one statistics
+column (the words of its three rows at one tile column) in clock 0 of a slot,
+column 0 of a row first and then one column each slot up to column 511.
+Clocks are counted here from a row's line start (line time 4T+7) as clock 0
+of its line time. A frame's first row reads column 0 in clock 12 of its line
+time, and every later row at the first phase-0 clock from its clock 12 on,
+so all reads of a frame lie on one grid. At an even line period that is
+clock 12 for every row, and at an odd one (1,025, say) clock 12 and clock 16
+in turn. The phases before a frame's first read count back from it.
+
+A slot has *column work* if it reads a column, and *tile work* if the slot
+before it read one, because it then solves the tile of that column. A row's
+slots 0 to 511 have column work and its slots 1 to 512 have tile work. At
+the shortest line period a row's slot 0 is the previous row's slot 512, so
+that slot has both. The work of a slot takes its clocks 0 to 23. The 24
+products are issued to the lanes by a fixed table, the same for every slot.
+Op k runs on lane k mod SOLVER_LANES, and no lane has two ops in one phase
+for any count from 4 to 6. The three rows are clamp(T-1), T and clamp(T+1),
+in that order.
+
+==========  ==============================  =====  =============  ======
+op          product                         phase  issue clock    work
+==========  ==============================  =====  =============  ======
+0 to 2      B x P of the three rows         0      8              column
+3           M x S0                          1      9              tile
+4           SC x SP of R                    1      9              tile
+5           SC x SP of G                    2      10             tile
+6           SL x SP of R                    2      18             tile
+7 to 9      P x P of the three rows         3      3              column
+10          SL x SP of G                    3      19             tile
+11          SP x SP                         4      4              tile
+12          S0 x (ERR >> 10)                4      12             tile
+13          SC x SP of B                    4      12             tile
+14          SL x SP of B                    4      20             tile
+15 to 17    R x P of the three rows         5      5              column
+18 to 20    G x P of the three rows         6      6              column
+21 to 23    CN x S1 of R, G and B           7      15             tile
+==========  ==============================  =====  =============  ======
+
+With the block's five lanes each lane carries these ops in phases 0 to 7
+(a blank is a phase without an op on that lane):
+
+=====  ====  ====  ====  ====  ====  ====  ====  ====
+lane   0     1     2     3     4     5     6     7
+=====  ====  ====  ====  ====  ====  ====  ====  ====
+0      0           5     10          15    20
+1      1           6           11    16          21
+2      2                 7     12    17          22
+3            3           8     13          18    23
+4            4           9     14          19
+=====  ====  ====  ====  ====  ====  ====  ====  ====
+
+At four and six lanes the phases without an op are:
+
+=====  ============  ============
+lane   4 lanes       6 lanes
+=====  ============  ============
+0      2, 7          1, 3, 5, 7
+1      1, 6          1, 2, 5, 7
+2      1, 5          1, 2, 5, 7
+3      0, 2          0, 2, 4, 6
+4                    0, 2, 4, 6
+5                    0, 1, 3, 6
+=====  ============  ============
+
+Each lane has two register stages (see "Multipliers"). For an op issued in
+clock i of its slot, stage 1 takes the two partial products at the edge that
+ends clock i, stage 2 takes their sum at the edge that ends clock i + 1, and
+the product is read in clock i + 2 only.
+
+The other registers of the solver sit behind eight phase gates, or behind a
+gate of their own. A register of the phase-q gate takes its new value at the
+start of a phase-q clock, that is at the edge that ends a clock of phase
+q - 1 (mod 8). For example ``slope`` (SL of R, G and B) is loaded at the end
+of clock 17 of the slot, behind the phase-2 gate, and read as a multiplier
+operand in clocks 18 to 20 and into the coefficient word in clock 23. In a
+row with both kinds of work the column sums serve the column work and the
+window sums the tile work.
+
+=============================================  ========  ==========  ======
+registers                                      gate      end of      work
+                                               clock
+=============================================  ========  ==========  ======
+column sums of P, R, G and B, with SP and SC   phase 4   3           both
+column sums of P^2, with SPP                   phase 6   5           both
+DN                                             phase 7   6           tile
+e and M                                        phase 0   7           tile
+column sum of R x P, with SCP of R             phase 0   7           both
+S0                                             phase 1   8           tile
+column sum of G x P, with SCP of G             phase 1   8           both
+column sum of B x P, with SCP of B             phase 3   10          both
+ERR >> 10, CN of R, first copies of SP and SC  phase 4   11          tile
+CN of G                                        phase 5   12          tile
+S1, CN of B                                    phase 7   14          tile
+SL of R, G and B                               phase 2   17          tile
+second copies of SP and SC                     phase 4   19          tile
+offset quotient of R, G and B in turn          quotient  20, 21, 22  tile
+OF of R                                        phase 6   21          tile
+OF of G                                        phase 7   22          tile
+coefficient word, its address and macro        write     23          tile
+=============================================  ========  ==========  ======
+
+The offset quotient is the numerator of OF (step 7 above) over 2^12 plus a
+bias of 4,608 (512 x 9), which keeps it positive, and OF is its ninth less
+512, saturated. The
+three row registers, one for each of the three rows, have a gate each. The
+tile memory gives the solver a read word for one clock, in clock 2 of the
+slot or in clock 3 after a wait, and the row register takes it at the end of
+that clock. The column products of the following clocks read the row
+register, and those of clock 3 after a wait take the word from the port.
+
+The gates are these instances of the clock gate wrapper:
+
+===========================  ==========================================
+gate                         instance
+===========================  ==========================================
+lane l, stage 1 and stage 2  ``u_solver.g_lane[l].u_lane.u_gate_stage1``,
+                             ``u_gate_stage2``
+phase q                      ``u_solver.g_phase[q].u_gate``
+quotient                     ``u_solver.u_gate_quotient``
+write                        ``u_solver.u_gate_write``
+row register r               ``u_solver.g_row[r].u_gate`` (r = 0 for
+                             clamp(T-1), 1 for T, 2 for clamp(T+1))
+===========================  ==========================================
+
+A row is *busy* from the clock of its line start (line time 4T+7) to clock
+23 of the slot that solves its tile 511. The solver is *idle* in every clock
+in which no row is busy: before a frame's first row, between rows where the
+line period leaves a gap, after the last row, and from a reset to the next
+row's line start, since a reset drops the frame in progress (interface page,
+"Reset"). The edge that ends the clock in which the reset is asserted is
+the first of that idle stretch, and a row cut by the reset has no required
+edge left. Up to a line period of 1,033 the rows of a frame leave no gap, so
+the solver is busy from its first row's line start to the end of its last
+row, and from 1,034 on it is idle between rows.
+
+The gates follow these rules in functional mode (``scan_en`` low).
+
+* A gated clock is ``clk_pix`` with some of its pulses removed. It rises only
+  with a rising edge of ``clk_pix`` and is low while ``clk_pix`` is low,
+  because every path into a gated register is timed over a whole period from
+  the rising edge (see "Timing budgets").
+* Lane l, stage 1: for every op on lane l and every slot with that op's work,
+  the gate passes the edge that ends the op's issue clock of that slot. It is
+  shut at the end of every clock whose phase has no op on lane l.
+* Lane l, stage 2: for every op on lane l and every slot with that op's work,
+  the gate passes the edge that ends the clock after the op's issue clock. It
+  is shut at the end of every clock that follows a clock whose phase has no
+  op on lane l.
+* Phase, quotient and write gates: for every row of the table and every slot
+  with that row's work (either kind, for a row marked both), the row's
+  gate passes the edge that ends the given clock of that slot. The phase-q
+  gate is shut at the end of every clock whose phase is not q - 1, and the
+  quotient gate at the end of every clock whose phase is not 4, 5 or 6. The
+  write gate passes the edges above and no other.
+* A row register's gate passes the edge that ends each clock in which the
+  tile memory gives the solver a word from that row's macro, and no other.
+* While the solver is idle every gate is shut.
+
+The required edges are those whose loads a tile reads. The shut edges are a
+power rule: a load there would be read by nothing. Every other edge is free,
+and a bench must accept it open or shut. A free edge ends a busy clock in a
+phase in which the lane or gate could load, but the slot that the load would
+serve lacks the work. Free edges lie between a row's line start and its
+first column read, in a row's slots 0 to 2 and in its slots 512 to 514,
+except where a neighbouring row's work makes them required. The block passes
+most free edges, because its enables follow the phase alone while a row is
+busy. The write gate and the row registers have no free edge.
+
+Every release from 1.0 to 2.4 has this schedule and these gates.
+
 Coefficient word
 ----------------
 
@@ -229,16 +406,64 @@ explicit selects, never from buffer contents. Selects are needed only where a
 colour site can see such a row: at line time 3 (row -1 takes row 0) and line
 time H (row H takes row H-1), and at tiles 0 and 511. At line times 2 and H+1
 the rows produced are all pan, so stale buffer words may enter the window
-registers there but never reach an output. The solver starts tile row T a
-fixed number of clocks after line time 4T+7 begins, as stats(T+1) arrive, and
-replicates stats rows at the top and bottom of the frame.
+registers there but never reach an output. The solver starts tile row T in
+clock 12 or 16 of line time 4T+7 (see "Schedule and clock gates"), as
+stats(T+1) arrive, and replicates stats rows at the top and bottom of the
+frame.
+
+Infill sites
+~~~~~~~~~~~~
+
+The infill fills colour sites with two site units. The main site fills the
+colour sites of dense pan row n-2 in line times n = 4T+3 and 4T+4 (rows 4T+1
+and 4T+2) for n from 3 to H. The lower site fills the lower sites of tile row
+T again with the four-row estimate D' for the statistics, in line times
+n = 4T+3 from 3 to H-1. In the other line times row n-2 is all pan and
+neither site runs.
+
+We count the clocks of a line time from the clock of its line start as clock
+0. The infill gives beat j of row n-2 (j = 0 to 1,023) in clock 9 + j, and
+each beat of a colour row holds exactly one colour site: beat 2w the site in
+column 4w+1 and beat 2w+1 the site in column 4w+2. A site unit is a
+pipeline of three register stages, each behind its own gate, and in a line
+time in which it runs it takes the site of beat j as follows:
+
+=====  =================================================  ==========  =======
+stage  registers                                          end of      read in
+                                                          clock       clock
+=====  =================================================  ==========  =======
+1      gradients and estimate numerators of the four      5 + j       6 + j
+       directions
+2      the chosen numerator                               6 + j       7 + j
+3      the result, D or D' of the site                    7 + j       8 + j
+=====  =================================================  ==========  =======
+
+The main site's result is read by the dense pan beat register and, in line
+times 4T+3 for odd j, also directly by the statistics as the pan of G1. The
+lower site's result is read by the statistics, for odd j (B) directly and
+for even j (G2) through a register that takes it at the end of clock 8 + j.
+
+The gates are ``u_gradient_gate``, ``u_choice_gate`` and ``u_result_gate``
+of ``u_infill.u_main_site`` and ``u_infill.u_lower_site``. In a line time in
+which a site runs, each of its three gates passes the 1,024 consecutive
+edges that end the clocks of its row of the table, from j = 0 to 1,023, so
+the result gate passes the ends of clocks 7 to 1,030. At a line period of
+1,024 the last of them fall in the first clocks of the next line time. In
+functional mode every other edge is shut, as a power rule, and the
+registers hold. No edge is free. A reset shuts the gates from the edge that
+ends the clock in which it is asserted, and they stay shut until clock 5 of
+the next line time in which the site runs. The rule on gated clocks under
+"Schedule and clock gates" (they rise only with ``clk_pix``) holds here
+too, and release 2.2's line buffer measures leave these clocks as they
+are.
 
 Latency K
 ~~~~~~~~~
 
 Output row 4T+2 is the first to need coefficient row T+1. The solver works
-on that row from line time 4T+11, starting tile 0 a fixed O clocks after the
-line start, and writes tile 511 about O + 4,088 + p2 clocks after that start,
+on that row from line time 4T+11, starting tile 0 O clocks after the
+line start (12, or 16 on every other row at an odd line period, see
+"Schedule and clock gates"), and writes tile 511 about O + 4,088 + p2 clocks after that start,
 which at the shortest line period is about 1,016 + O + p2 clocks into line
 time 4T+14. The sharpener reads tile 511 for the row about 1,021 - p3 clocks
 after the output row starts, that is K + 1,021 - p3 clocks into the same line
@@ -667,11 +892,11 @@ The stage works as follows.
    from the patched netlist, and every gate of it that the layout already
    holds is taken from the layout. The logic of the other registers is left
    alone, even where synthesis drew it differently, because the patch does
-   not change it. The sign-off's equivalence check is to prove both. Where
-   it leaves such unchanged logic undecided, as for the partial products of
-   the solver's lane 0, a cone-by-cone proof of those registers against the
-   patched netlist stands in (``make eco-prove``), and the item stays open
-   until the sign-off decides it.
+   not change it. The sign-off's equivalence check proves both against the
+   reference netlist below ("Reference netlist of the sign-off"). Against a
+   flat synthesis of the patched RTL it had left the partial products of
+   the solver's lane 0 undecided. The cone-by-cone proof of those registers
+   against that synthesis (``make eco-prove``) stays as a project check.
 2. The new gates start at the centre of what they connect to. A connection
    to a released signal takes the nearest net of its buffer tree that has
    room under the fanout limit of 8. Where every net is full, the nearest
@@ -722,6 +947,46 @@ nets whose wires differ                    about  the sign-off's count on a tria
 
 The bounds are 400 added cells (361 counted), 190 removed (181), no moved or
 resized cell, and 1,100 nets whose wires differ.
+
+Reference netlist of the sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off's equivalence check compares the ECO's routed netlist with a
+reference netlist. A flat synthesis of the patched RTL draws the unchanged
+logic anew, lane 0's 17 x 8 multiplier among it, and the check could not
+decide 6 of lane 0's registers against it. The reference is therefore
+release 1.0's synthesized netlist, in which only the input cones of the
+registers that the patch adds or whose next state it changes come from the
+synthesis of the patched RTL. From the patch, they are:
+
+====================================================  =====  =========================================
+register                                              bits   why
+====================================================  =====  =========================================
+``u_seq.shadow_frame_lines``, ``_line_period``,       58     commit gated by the shared write legality
+``_black_level``, ``_var_epsilon``
+``u_seq.packet_bad``                                  1      legality of a write to 0x05
+``u_seq.beat_errors[2]`` (the reject pulse)           1      legality of a write to 0x05
+``u_seq.staged_written[5]``,                          2      new, the staged write of 0x05 (bits 15:1
+``u_seq.staged_value[5][0]``                                 of the staged value are never read)
+``u_seq.shadow_colour_off``, ``u_seq.colour_off``     2      new, shadow and active COLOUR_OFF
+``colour_off_out``                                    1      new, the flag beside the output register
+``m_axis_tdata[12..47]``, ``[60..95]``                72     the colour bits, gated by the flag
+====================================================  =====  =========================================
+
+That is 137 registers, 132 changed and 5 new. Every other cone must be
+release 1.0's gate for gate, which a cone comparison checks. It reports 60
+changed cones and the 12 pins of four new flops in the sequencer, and 72
+changed cones and the 3 pins of one new flop at the top. The whole
+reference is then proved equal to the patched RTL, with release 1.0's
+synthesis stages as guidance. The proof holds ``scan_en`` at 0, leaves
+``scan_out`` out, takes an unknown value of the RTL as free, pairs no
+registers by name and does not look for glitches on clocks or resets. The
+comparison cannot see a changed register left out of the list, because that
+register then keeps release 1.0's logic, and the proof refutes it. The sign-off reads the
+reference only from a copy that is written once both have passed, so a
+failed or undecided proof leaves release 1.1 on the flat synthesis. The
+reference has its own place in the build, and the flat synthesis, from which
+release 2.0 is laid out, stays as it is.
 
 Release 2.0: compact outline
 ----------------------------

@@ -62,9 +62,10 @@ eco-bench-sky130: $(ECO_SKY130_DIR)/dmsc.v
 # which only the input cones of the registers that the RTL patch adds or
 # whose next state it changes come from the synthesis of the patched RTL
 # (specification, "Release 1.1 ECO"). The patterns are globs on register
-# names, with [[] for a literal bracket: the 59 shadow bits, the packet's
-# error flag, the reject pulse, the four new sequencer flops, the flag's copy
-# at the top and the 72 colour bits of the output data register. The flat
+# names, with [[] for a literal bracket: the 58 shadow bits and the new
+# shadow COLOUR_OFF, the packet's error flag, the reject pulse, the other
+# three new sequencer flops, the flag's copy at the top and the 72 colour
+# bits of the output data register, 137 registers in all. The flat
 # resynthesis in $(ECO_SYNTH_DIR) stays as it is, because release 2.0 is laid
 # out from it.
 ECO_REFERENCE_DIR = $(ECO_DIR)/reference
@@ -83,7 +84,7 @@ ECO_PROVED = $(ECO_REFERENCE_DIR)/proved/dmsc.v
 
 eco-reference: $(ECO_REFERENCE_DIR)/dmsc.v
 
-$(ECO_REFERENCE_DIR)/dmsc.v: $(SYNTH_DIR)/dmsc.v $(ECO_SYNTH_DIR)/dmsc.v scripts/reference_netlist.py
+$(ECO_REFERENCE_DIR)/dmsc.v: $(SYNTH_DIR)/dmsc.v $(ECO_SYNTH_DIR)/dmsc.v scripts/reference_netlist.py eco/eco.mk
 	@mkdir -p $(@D)
 	rm -f $(ECO_PROVED)
 	python3 scripts/reference_netlist.py --base $(SYNTH_DIR)/dmsc.v --patched $(ECO_SYNTH_DIR)/dmsc.v \
