@@ -1,5 +1,5 @@
 Run 15: the equivalence item of release 1.1 tried again
-======================================================
+=======================================================
 
 Run 15 is one sign-off check, run again on run 14's clean checkout of
 commit 6c7d996 and its build, without rebuilding anything::

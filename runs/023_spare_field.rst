@@ -58,33 +58,33 @@ Each trial is a plan and the flow's settings, laid out through global route
 capacity; setup at slow after the repair at global route) and judged by the
 reach check on its global-routed DEF.
 
-=====  ==================================================  ==========  =========  =============================
-trial  change                                              overflow    setup (ns) reach check
-=====  ==================================================  ==========  =========  =============================
-1      first plan, 43 clusters, aim 120 um                 -- / 0      +0.756     23 failures
-2      aim 100 um to the cluster's own rows, 58 clusters   -- / 0      +0.732     passes, flag at 149.8 um
-3      large clusters by a tighter reach, gates hung on    -- / 1      +0.603     not read
+=====  ==================================================  ==========  ==========  =============================
+trial  change                                              overflow    setup (ns)  reach check
+=====  ==================================================  ==========  ==========  =============================
+1      first plan, 43 clusters, aim 120 um                 -- / 0      +0.756      23 failures
+2      aim 100 um to the cluster's own rows, 58 clusters   -- / 0      +0.732      passes, flag at 149.8 um
+3      large clusters by a tighter reach, gates hung on    -- / 1      +0.603      not read
        the tree's leaves after the tree, 59 clusters
-4      M-E channel mouths widened, 58 clusters             -- / 1      +0.661     not read
-5      hot gcells read layer by layer (3,903), 59          -- / 2      +0.412     not read
-8      registers out of reach planned at 140 um, 58        -- / 0      +0.691     4 failures (moved 300 um)
-11     registers of trial 8 counted too, footprints        -- / 2      +0.568     reset room at one cluster
+4      M-E channel mouths widened, 58 clusters             -- / 1      +0.661      not read
+5      hot gcells read layer by layer (3,903), 59          -- / 2      +0.412      not read
+8      registers out of reach planned at 140 um, 58        -- / 0      +0.691      4 failures (moved 300 um)
+11     registers of trial 8 counted too, footprints        -- / 2      +0.568      reset room at one cluster
        apart, 66
-12     below tile1 to 1,266 um, the solver's tightest      -- / 0      +0.492     1 failure at 151 um
+12     below tile1 to 1,266 um, the solver's tightest      -- / 0      +0.492      1 failure at 151 um
        area kept out, 66
-13     registers of trials 8 and 12 counted, 67            -- / 0      +0.503     1 failure (a data register)
-14     data registers taken off the listed set, 64         -- / 3      +0.698     passes
-15     trial 14's registers counted too, 66                -- / 0      +0.470     1 failure at 159 um
-16     trial 15's registers counted too, 68                -- / 4      +0.756     1 failure at 172 um
-17     hot gcells all layers together again (24), 69       3 / 4       +0.627     passes
-18     17 with the placer's routability target at 0.80     -- / 1      +0.598     passes
-19     the infill's tightest area widened, 70              -- / 1      +0.673     1 failure at 151 um
-20     19 with the routability target at 0.80              1 / 1       +0.711     passes
-21     19 at 0.75                                          -- / 1      +0.387     passes
-22     large clusters within 100 um, at 0.80, 68           -- / 1      +0.547     passes
-23     22 with Metal2 at 0.60                              0 / 0       +0.513     passes
-24     22 with Metal2 at 0.60 and 0.85                     -- / 1      +0.457     passes
-=====  ==================================================  ==========  =========  =============================
+13     registers of trials 8 and 12 counted, 67            -- / 0      +0.503      1 failure (a data register)
+14     data registers taken off the listed set, 64         -- / 3      +0.698      passes
+15     trial 14's registers counted too, 66                -- / 0      +0.470      1 failure at 159 um
+16     trial 15's registers counted too, 68                -- / 4      +0.756      1 failure at 172 um
+17     hot gcells all layers together again (24), 69       3 / 4       +0.627      passes
+18     17 with the placer's routability target at 0.80     -- / 1      +0.598      passes
+19     the infill's tightest area widened, 70              -- / 1      +0.673      1 failure at 151 um
+20     19 with the routability target at 0.80              1 / 1       +0.711      passes
+21     19 at 0.75                                          -- / 1      +0.387      passes
+22     large clusters within 100 um, at 0.80, 68           -- / 1      +0.547      passes
+23     22 with Metal2 at 0.60                              0 / 0       +0.513      passes
+24     22 with Metal2 at 0.60 and 0.85                     -- / 1      +0.457      passes
+=====  ==================================================  ==========  ==========  =============================
 
 Trials 6, 7, 9 and 10 stopped in the plan (registers out of reach) or in
 placement (two large clusters' footprints overlapped, DPL-0033), and are

@@ -1,5 +1,5 @@
 Run 27: the seven releases from a clean checkout of 600ffb0
-==========================================================
+===========================================================
 
 Run 27 took a clean checkout of commit 600ffb0, with ``build/`` a link to
 an empty folder, and ran ``make signoff`` (128 minutes, unattended), then
