@@ -2161,33 +2161,33 @@ from the large cluster c41 at (749, 359) um beside ``beat_errors[1]``. The
 nets named are release 2.3's own; a net that is not release 2.3's starts
 with ``bq_``. Release 2.3's netlist gives these signals:
 
-================================  ==========================================================
-release 2.3 net                   signal
-================================  ==========================================================
-``_01246_``                       ``~a3 & a2`` of ``write_address``
-``_18936_``                       ``~a0 & (a7..a4 == 0)``
-``u_seq.pin_data[17]``            ``a1``
-``_18947_``                       ``write_legal`` (two loads)
-``_01256_``                       ``~packet_beat``
-``net5245``                       ``~packet_open``, the written bits' hold term
-``_18948_``                       ``packet_commit``
-``net11809``                      ``frame_start``
+==================================  ==========================================================
+release 2.3 net                     signal
+==================================  ==========================================================
+``_01246_``                         ``~a3 & a2`` of ``write_address``
+``_18936_``                         ``~a0 & (a7..a4 == 0)``
+``u_seq.pin_data[17]``              ``a1``
+``_18947_``                         ``write_legal`` (two loads)
+``_01256_``                         ``~packet_beat``
+``net5245``                         ``~packet_open``, the written bits' hold term
+``_18948_``                         ``packet_commit``
+``net11809``                        ``frame_start``
 ``u_seq.pin_data[0]``, ``net2421``  ``write_value[0]``
-``_31630_``                       ``frame_error``, the D net of ``beat_errors[1]``
-================================  ==========================================================
+``_31630_``                         ``frame_error``, the D net of ``beat_errors[1]``
+==================================  ==========================================================
 
-===========================  ========================================================  ======================
-cell                         inputs                                                    output
-===========================  ========================================================  ======================
-c43 nand3_1_0                ``_01246_``, ``_18936_``, ``u_seq.pin_data[17]``          ``bq_address_n``
-c43 inv_2_0                  ``bq_address_n``                                          ``bq_address``
-c43 inv_2_1                  ``_18947_``                                               ``bq_legal_n``
-c43 nand2_1_0                ``bq_legal_n``, ``bq_address_n``                          ``bq_legal``
-c43 nor2_1_0                 ``_01256_``, ``bq_address_n``                             ``bq_load``
+===========================  =========================================================  ======================
+cell                         inputs                                                     output
+===========================  =========================================================  ======================
+c43 nand3_1_0                ``_01246_``, ``_18936_``, ``u_seq.pin_data[17]``           ``bq_address_n``
+c43 inv_2_0                  ``bq_address_n``                                           ``bq_address``
+c43 inv_2_1                  ``_18947_``                                                ``bq_legal_n``
+c43 nand2_1_0                ``bq_legal_n``, ``bq_address_n``                           ``bq_legal``
+c43 nor2_1_0                 ``_01256_``, ``bq_address_n``                              ``bq_load``
 c43 mux2_1_0                 A0 ``bq_staged``, A1 ``u_seq.pin_data[0]``, S ``bq_load``  ``bq_staged_next``
 c43 sdfrbpq_1_0 (staged)     D ``bq_staged_next``, RESET_B c43's tiehi                  ``bq_staged``
-c43 nand2_1_1                ``net5245``, ``bq_written``                               ``bq_written_hold_n``
-c43 o21ai_1_0                A1 ``_01256_``, A2 ``bq_address_n``, B1                   ``bq_written_next``
+c43 nand2_1_1                ``net5245``, ``bq_written``                                ``bq_written_hold_n``
+c43 o21ai_1_0                A1 ``_01256_``, A2 ``bq_address_n``, B1                    ``bq_written_next``
                              ``bq_written_hold_n``
 c43 sdfrbpq_1_1 (written)    D ``bq_written_next``, RESET_B ``net7058``                 ``bq_written``
 c43 mux2_1_1                 A0 ``bq_staged``, A1 ``net2421``, S ``bq_address``         ``bq_commit_value``
@@ -2197,11 +2197,11 @@ c43 mux2_1_2                 A0 ``bq_commit_value``, A1 ``bq_shadow``, S        
 c43 sdfrbpq_1_2 (shadow)     D ``bq_shadow_next``, RESET_B ``net7058``                  ``bq_shadow``
 c43 mux2_1_3                 A0 ``bq_active``, A1 ``bq_shadow``, S ``net11809``         ``bq_active_next``
 c43 sdfrbpq_1_3 (active)     D ``bq_active_next``, RESET_B ``net7061``                  ``bq_active``
-c43 nor2_1_1                 ``u_seq.follows_boundary``, ``u_seq.pin_user``            ``bq_inside_line``
-c43 nand2_1_2                ``bq_active``, ``bq_inside_line``                         ``bq_error_kept``
-c41 nand2_1_0                ``_31630_``, ``bq_error_kept``                            ``bq_frame_error_n``
-c41 inv_2_0                  ``bq_frame_error_n``                                      ``bq_frame_error``
-===========================  ========================================================  ======================
+c43 nor2_1_1                 ``u_seq.follows_boundary``, ``u_seq.pin_user``             ``bq_inside_line``
+c43 nand2_1_2                ``bq_active``, ``bq_inside_line``                          ``bq_error_kept``
+c41 nand2_1_0                ``_31630_``, ``bq_error_kept``                             ``bq_frame_error_n``
+c41 inv_2_0                  ``bq_frame_error_n``                                       ``bq_frame_error``
+===========================  =========================================================  ======================
 
 Three connections of release 2.3's cells are cut and driven again: the two
 loads of ``write_legal`` (``_51437_`` B_N, the commit, and ``_64120_`` B_N,
