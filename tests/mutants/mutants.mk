@@ -136,3 +136,87 @@ $(eval $(call beat_line_top,-metal,$$(METAL_SRC)/,$$(METAL_DESIGN),beat_line_bit
 .PHONY: mutant-units-releases mutant-tops-releases
 mutant-units-releases: mutant-unit-tile0_read_enable_stuck $(addprefix mutant-unit-tile0_read_enable_stuck-,eco fast lowpower metal)
 mutant-tops-releases: mutant-top-beat_line_bit11 $(addprefix mutant-top-beat_line_bit11-,eco fast lowpower metal)
+
+# Seed 1 number 15, seed 3 numbers 94 and 98 and seed 2 number 9 in the
+# solver's clock gates. The solver bench checks every gate edge against the
+# schedule of the specification's "Schedule and clock gates", and that no
+# gated clock rises or is high while clk_pix is low. Each case of
+# SOLVER_GATE_CASES is one lane count, and every one must fail with the
+# message. $(1) mutant, $(2) cases, $(3) message, $(4) suffix, $(5) RTL
+# folder, $(6) make target that writes it. The solver's sources are the same
+# in every release.
+SOLVER_GATE_CASES = lanes4_period1030 lanes5_period1024 lanes6_period1024
+
+define solver_gate_unit
+.PHONY: mutant-unit-$(1)$(4)
+mutant-unit-$(1)$(4): $(6)
+	python3 tests/unit/solver/run.py $(foreach case,$(2),--case $(case)) --no-bad --rtl $(5) \
+		--work $$(MUTANT_BUILD)/$$@/original
+	python3 tests/mutants/mutate.py $(1) --base $(5) --out $$(MUTANT_BUILD)/$$@
+	! python3 tests/unit/solver/run.py $(foreach case,$(2),--case $(case)) --no-bad --rtl $$(MUTANT_BUILD)/$$@/rtl \
+		--work $$(MUTANT_BUILD)/$$@/mutant > $$(MUTANT_BUILD)/$$@/mutant.log 2>&1
+	$(foreach case,$(2),grep -q "^gate check: $(3)" $$(MUTANT_BUILD)/$$@/mutant/$(case).log &&) true
+endef
+
+define solver_gate_releases
+$(eval $(call solver_gate_unit,$(1),$(2),$(3),,rtl,))
+$(eval $(call solver_gate_unit,$(1),$(2),$(3),-eco,$$(ECO_SRC)/rtl,eco-source))
+$(eval $(call solver_gate_unit,$(1),$(2),$(3),-fast,$$(FAST_SRC)/rtl,fast-source))
+$(eval $(call solver_gate_unit,$(1),$(2),$(3),-lowpower,$$(LOWPOWER_SRC)/rtl,lowpower-source))
+$(eval $(call solver_gate_unit,$(1),$(2),$(3),-metal,$$(METAL_SRC)/rtl,metal-source))
+endef
+
+$(eval $(call solver_gate_releases,lane_stage1_enable,$(SOLVER_GATE_CASES),lane 1 stage 1 passed a shut edge))
+$(eval $(call solver_gate_releases,lane1_issue_running,$(SOLVER_GATE_CASES),lane 1 stage 1 passed a shut edge))
+$(eval $(call solver_gate_releases,lane4_issue_running,lanes5_period1024 lanes6_period1024,lane 4 stage 1 passed a shut edge))
+$(eval $(call solver_gate_releases,phase_gate_clock,$(SOLVER_GATE_CASES),phase 2 gated clock rose with clk_pix low))
+
+# Seed 3 number 16: the main site's result gate held open by its test
+# enable. The infill bench checks every edge of the site gates against the
+# specification's "Infill sites". Release 2.2 moved the instance to line 340
+# and runs the bench at whole slots. $(1) suffix, $(2) RTL folder, $(3) make
+# target that writes it, $(4) mutant, $(5) case and options.
+define main_result_unit
+.PHONY: mutant-unit-main_result_test$(1)
+mutant-unit-main_result_test$(1): $(3)
+	python3 tests/unit/infill/run.py $(5) --rtl $(2) --work $$(MUTANT_BUILD)/$$@/original
+	python3 tests/mutants/mutate.py $(4) --base $(2) --out $$(MUTANT_BUILD)/$$@
+	! python3 tests/unit/infill/run.py $(5) --rtl $$(MUTANT_BUILD)/$$@/rtl --work $$(MUTANT_BUILD)/$$@/mutant \
+		> $$(MUTANT_BUILD)/$$@/mutant.log 2>&1
+	grep -q "^  site gate u_main_site.u_result_gate passed a shut edge: 1024 edges in frame 0 line time 0 " \
+		$$(MUTANT_BUILD)/$$@/mutant.log
+endef
+
+$(eval $(call main_result_unit,,rtl,,main_result_test,period1024))
+$(eval $(call main_result_unit,-eco,$$(ECO_SRC)/rtl,eco-source,main_result_test,period1024))
+$(eval $(call main_result_unit,-fast,$$(FAST_SRC)/rtl,fast-source,main_result_test,period1024))
+$(eval $(call main_result_unit,-lowpower,$$(LOWPOWER_SRC)/rtl,lowpower-source,main_result_test_line340,stripes1024 $$(INFILL_WHOLE_SLOTS)))
+$(eval $(call main_result_unit,-metal,$$(METAL_SRC)/rtl,metal-source,main_result_test_line340,stripes1024 $$(INFILL_WHOLE_SLOTS)))
+
+# Seed 2 number 99: line_write stuck at 1 at each line start, so releases
+# 1.0 to 2.1 also write the line buffer in line times H and H+1. The infill
+# bench's access schedule reports the extra writes. Release 2.2 writes the
+# buffer through its own write selects, and there the mutant (line 88)
+# changes no access.
+define line_write_unit
+.PHONY: mutant-unit-line_write_stuck$(1)
+mutant-unit-line_write_stuck$(1): $(3)
+	python3 tests/unit/infill/run.py period1024 --rtl $(2) --work $$(MUTANT_BUILD)/$$@/original
+	python3 tests/mutants/mutate.py line_write_stuck --base $(2) --out $$(MUTANT_BUILD)/$$@
+	! python3 tests/unit/infill/run.py period1024 --rtl $$(MUTANT_BUILD)/$$@/rtl --work $$(MUTANT_BUILD)/$$@/mutant \
+		> $$(MUTANT_BUILD)/$$@/mutant.log 2>&1
+	grep -q "^  extra access: u_line0 write, 512 clocks in frame 0 line time 16 " $$(MUTANT_BUILD)/$$@/mutant.log
+endef
+
+$(eval $(call line_write_unit,,rtl,))
+$(eval $(call line_write_unit,-eco,$$(ECO_SRC)/rtl,eco-source))
+$(eval $(call line_write_unit,-fast,$$(FAST_SRC)/rtl,fast-source))
+
+GATE_MUTANTS = lane_stage1_enable lane1_issue_running lane4_issue_running phase_gate_clock main_result_test
+RELEASE_SUFFIXES = eco fast lowpower metal
+
+.PHONY: mutant-gates mutant-gates-releases
+mutant-gates: $(addprefix mutant-unit-,$(GATE_MUTANTS) line_write_stuck)
+mutant-gates-releases: mutant-gates \
+	$(foreach mutant,$(GATE_MUTANTS),$(addprefix mutant-unit-$(mutant)-,$(RELEASE_SUFFIXES))) \
+	$(addprefix mutant-unit-line_write_stuck-,eco fast)

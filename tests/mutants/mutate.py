@@ -339,5 +339,35 @@ MUTANTS.update({
 })
 
 
+# Seed 2 number 99 and seed 3 number 16 where release 2.2 has moved their
+# lines (seed 2 number 100 of that release's draw)
+MUTANTS.update({
+    "line_write_stuck_line88": {
+        "release": "2.2 to 2.4",
+        "file": "dmsc_infill.sv",
+        "line": 88,
+        "before": "        line_write <= start_write;\n",
+        "after": "        line_write <= 1'b1;\n",
+    },
+    "main_result_test_line340": {
+        "release": "2.2 to 2.4",
+        "changes": [
+            {"file": "dmsc_infill_site.sv",
+             "line": 11,
+             "before": "module dmsc_infill_site (\n",
+             "after": "module dmsc_infill_site #(\n  parameter bit RESULT_TEST = 1'b0\n) (\n"},
+            {"file": "dmsc_infill_site.sv",
+             "line": 263,
+             "before": "    .enable      (valid_choice),\n    .test_enable (scan_en),\n",
+             "after": "    .enable      (valid_choice),\n    .test_enable (scan_en | RESULT_TEST),\n"},
+            {"file": "dmsc_infill.sv",
+             "line": 340,
+             "before": "  dmsc_infill_site u_main_site (\n",
+             "after": "  dmsc_infill_site #(.RESULT_TEST(1'b1)) u_main_site (\n"},
+        ],
+    },
+})
+
+
 if __name__ == "__main__":
     sys.exit(main())

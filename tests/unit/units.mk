@@ -44,3 +44,9 @@ SHARPEN_RTL ?= $(LOWPOWER_SRC)/rtl
 unit-sharpen-scan: lowpower-source
 	python3 tests/unit/sharpen/run.py scan --rtl $(SHARPEN_RTL) --work $(UNIT_BUILD)/sharpen_scan
 	python3 tests/unit/sharpen/run.py --self-test --rtl $(SHARPEN_RTL) --work $(UNIT_BUILD)/sharpen_self_test
+
+# The solver's bench at every lane count, with its clock gate checks and its
+# runs that must fail
+.PHONY: unit-solver
+unit-solver:
+	python3 tests/unit/solver/run.py --rtl $(UNIT_RTL) --work $(UNIT_BUILD)/solver

@@ -48,6 +48,10 @@ WORDS = 512
 READ_LEAD = 2
 WRITE_LEAD = 3
 
+# Site gates: the end of the first and last clock that each passes in a line
+# time in which its site runs, counted from the line start as clock 0
+SITE_STAGES = {"u_gradient_gate": (5, 1028), "u_choice_gate": (6, 1029), "u_result_gate": (7, 1030)}
+
 # Reads and writes of each macro over a 16-line frame: release 2.1 (a third
 # of the power workload's) and release 2.2
 FRAME16_TOTALS = {
@@ -343,6 +347,58 @@ def check_scan_side(gates, changes, held, scan_case):
     return misses
 
 
+def site_schedule(frames, starts, period):
+    """Site gate edges due, {(gate, clock): (frame, line time)}, as the log numbers the edge that ends a clock."""
+    due = {}
+    for number, ((height, _), first) in enumerate(zip(frames, starts)):
+        for n in range(3, height + 1):
+            sites = ["u_main_site"] if n % 4 in (3, 0) else []
+            if n % 4 == 3 and n <= height - 1:
+                sites.append("u_lower_site")
+            start = first + n * period
+            for site in sites:
+                for gate, (begin, end) in SITE_STAGES.items():
+                    for clock in range(begin, end + 1):
+                        due[("%s.%s" % (site, gate), start + clock + 1)] = (number, n)
+    return due
+
+
+def check_sites(pulses, due, spans, period, scan_edges):
+    """Site gate edges passed where the schedule shuts them, and shut where it passes them."""
+    begins = [span[0] for span in spans]
+
+    def place(cycle):
+        index = bisect_right(begins, cycle) - 1
+        if index >= 0 and cycle < begins[index] + period:
+            return spans[index][1:]
+        return None
+
+    # The first two edges come before the reset.
+    seen = {(gate, cycle) for gate, cycle, scan in pulses if not scan and cycle > 1}
+    due = {key: where for key, where in due.items() if key[1] not in scan_edges}
+    groups = {}
+    for key in seen - set(due):
+        groups.setdefault(("passed a shut edge", key[0], place(key[1])), []).append(key[1])
+    for key in set(due) - seen:
+        groups.setdefault(("shut a required edge", key[0], due[key]), []).append(key[1])
+    misses = []
+    for (verdict, gate, where), cycles in sorted(groups.items(), key=lambda item: min(item[1])):
+        text = "outside the line times" if where is None else "in frame %d line time %d" % where
+        misses.append("site gate %s %s: %d edges %s (clocks %d to %d)"
+                      % (gate, verdict, len(cycles), text, min(cycles), max(cycles)))
+    return misses
+
+
+def check_gate_edges(records):
+    """Gated clocks that rose with clk low or were high while it was low."""
+    groups = {}
+    for cycle, name, what in records:
+        groups.setdefault((name, what), []).append(cycle)
+    words = {"rose": "rose with clk_pix low", "high": "was high while clk_pix was low"}
+    return ["gated clock of %s %s: %d clocks from clock %d" % (name, words[what], len(cycles), min(cycles))
+            for (name, what), cycles in sorted(groups.items())]
+
+
 def check_pins(records):
     groups = {}
     for cycle, macro, *values in records:
@@ -365,6 +421,8 @@ def compare(log_path, pan, strobes, writes, corrupt):
     pins = []
     gates = []
     changes = []
+    site_pulses = set()
+    gate_edges = []
     last_write = None
     last_strobe = None
     ended = False
@@ -400,6 +458,10 @@ def compare(log_path, pan, strobes, writes, corrupt):
             changes.append((int(fields[1]), int(fields[2])))
         elif fields[0] == "M":
             pins.append(tuple(int(field) for field in fields[1:]))
+        elif fields[0] == "Q":
+            site_pulses.add((fields[2], int(fields[1]), int(fields[3])))
+        elif fields[0] == "E":
+            gate_edges.append((int(fields[1]), fields[2], fields[3]))
         else:
             misses.append("unparsed log line: %s" % line.strip())
     if not ended:
@@ -457,7 +519,8 @@ def compare(log_path, pan, strobes, writes, corrupt):
     for key in set(seen_writes) - matched:
         misses.append("statistics write macro %d address %d at clock %d not due" % key)
     return misses, len(seen_pan), len(seen_writes), dict(accesses=accesses, held=held, capture=capture, pins=pins,
-                                                         gates=gates, changes=changes)
+                                                         gates=gates, changes=changes, site_pulses=site_pulses,
+                                                         gate_edges=gate_edges)
 
 
 def run_case(program, name, arguments, work):
@@ -489,7 +552,10 @@ def run_case(program, name, arguments, work):
     scan_edges = {record + 1 for record, level in enumerate(levels) if level}
     due = {key: where for key, where in due.items() if key[2] not in scan_edges}
     access_misses, table = check_accesses(accesses, due, spans, period)
-    misses = (access_misses + check_pins(logged["pins"]) + check_capture(logged["capture"])
+    site_due = site_schedule(frames, starts, period)
+    site_misses = check_sites(logged["site_pulses"], site_due, spans, period, scan_edges)
+    misses = (access_misses + site_misses + check_gate_edges(logged["gate_edges"])
+              + check_pins(logged["pins"]) + check_capture(logged["capture"])
               + check_scan_side(logged["gates"], logged["changes"], logged["held"], name in SCAN_STRETCHES) + misses)
 
     # Counts per line time, seen then due
@@ -505,6 +571,8 @@ def run_case(program, name, arguments, work):
         scheduled = [sum(1 for key in due if key[:2] == (m, write)) for write in (0, 1)]
         summary.append("ACCESSES u_line%d reads %d writes %d due reads %d writes %d"
                        % (m, seen[0], seen[1], scheduled[0], scheduled[1]))
+    summary.append("SITES %d site gate edges passed in functional mode, %d due"
+                   % (sum(1 for pulse in logged["site_pulses"] if not pulse[2]), len(site_due)))
     if name in SCAN_STRETCHES:
         summary.append("SCAN %d edges with scan_en high, %d requests held off (%s), %d pan beats compared in their "
                        "clocks only" % (len(scan_edges), len(logged["held"]), ", ".join(
@@ -551,6 +619,10 @@ MUTANTS = [
     ("window_test_low", "dmsc_infill.sv", ".enable      (token[3]),\n    .test_enable (scan_en),",
      ".enable      (token[3]),\n    .test_enable (1'b0),",
      False, False, r"^gated clock of u_window_gate did not rise with scan_en high", SCAN_CASE),
+    ("result_open", "dmsc_infill_site.sv", ".enable      (valid_choice),", ".enable      (1'b1),",
+     False, False, r"^site gate u_(main|lower)_site.u_result_gate passed a shut edge"),
+    ("gate_clock_inverted", "ihp/dmsc_clock_gate.sv", ".CLK  (clk),", ".CLK  (~clk),",
+     True, False, r"^gated clock of \S+ rose with clk_pix low"),
 ]
 
 

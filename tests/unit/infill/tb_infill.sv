@@ -186,6 +186,22 @@ module tb_infill;
   for (genvar g = 0; g < GATES; g++) begin : g_gated
     always @(posedge gated_clk[g]) begin
       gated_seen[g] = 1'b1;
+      if (clk !== 1'b1) begin
+        $fdisplay(log_file, "E %0d %s rose", cycle, GATE_NAMES[g]);
+      end
+    end
+  end
+
+  // Site gates, the last three of each site unit before the statistics gate
+  localparam int SITE_GATES = 6;
+  localparam int FIRST_SITE_GATE = 9;
+
+  always @(negedge clk) begin
+    #1;
+    for (int g = 0; g < GATES; g++) begin
+      if (gated_clk[g] !== 1'b0) begin
+        $fdisplay(log_file, "E %0d %s high", cycle, GATE_NAMES[g]);
+      end
     end
   end
 
@@ -213,6 +229,12 @@ module tb_infill;
     end
     if (st_write) begin
       $fdisplay(log_file, "S %0d %0d %0d %016h", cycle, st_macro, st_address, st_data);
+    end
+
+    for (int g = FIRST_SITE_GATE; g < FIRST_SITE_GATE + SITE_GATES; g++) begin
+      if (gated_seen[g]) begin
+        $fdisplay(log_file, "Q %0d %s %0d", cycle, GATE_NAMES[g], edge_unit_scan);
+      end
     end
 
     // With scan_en high every gate must pass the edge.

@@ -61,6 +61,7 @@ BAD_RUNS = [
     ("early_read", "lanes4_period1024", ["+read_lead=30"],
      [r"Assertion failed in \S*\.coefficient_written", r"order check: macro", r"coefficient mismatch"]),
     ("wrong_word", "lanes4_period1024", ["+corrupt=1"], [r"coefficient mismatch"]),
+    ("gate_grid", "lanes4_period1024", ["+gate_grid=1"], [r"gate check: lane \d stage 1 passed a shut edge"]),
 ]
 
 

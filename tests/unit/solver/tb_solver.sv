@@ -398,6 +398,273 @@ module tb_solver;
     end
   end
 
+  // Clock gates of the solver
+  // The schedule is taken from the frame table alone: the first row of a
+  // frame reads column 0 in clock 12 of line time 7, which is a phase-0
+  // clock, and each later row at the first phase-0 clock from clock 12 of
+  // its own line time on. The edge that ends clock c is checked at the
+  // falling edge in clock c + 1, with the pulses counted since the falling
+  // edge in clock c. The reset is low from time 0, with no falling edge, so
+  // the registers first take it at the edge that ends clock 0, and that
+  // edge is left out.
+  localparam int OPS = 24;
+  localparam int OP_PHASE [OPS] = '{0, 0, 0, 1, 1, 2, 2, 3, 3, 3, 3, 4, 4, 4, 4, 5, 5, 5, 6, 6, 6, 7, 7, 7};
+  localparam int OP_ISSUE [OPS] = '{8, 8, 8, 9, 9, 10, 18, 3, 3, 3, 19, 4, 12, 12, 20, 5, 5, 5, 6, 6, 6,
+                                    15, 15, 15};
+  localparam bit OP_COLUMN [OPS] = '{1, 1, 1, 0, 0, 0, 0, 1, 1, 1, 0, 0, 0, 0, 0, 1, 1, 1, 1, 1, 1, 0, 0, 0};
+
+  // Phase-gated registers: gate, end of clock, work (1 column, 2 tile, 3 either)
+  localparam int LOADS = 15;
+  localparam int LOAD_GATE [LOADS] = '{4, 6, 7, 0, 0, 1, 1, 3, 4, 5, 7, 2, 4, 6, 7};
+  localparam int LOAD_END [LOADS] = '{3, 5, 6, 7, 7, 8, 8, 10, 11, 12, 14, 17, 19, 21, 22};
+  localparam int LOAD_WORK [LOADS] = '{3, 3, 2, 2, 3, 2, 3, 3, 2, 2, 2, 2, 2, 2, 2};
+  localparam int QUOTIENT_END [3] = '{20, 21, 22};
+  localparam int WRITE_END = 23;
+  localparam int LAST_SLOT = 512;
+  localparam int FIRST_READ = 12;
+
+  localparam int SHUT = 0;
+  localparam int REQUIRED = 1;
+  localparam int FREE = 2;
+
+  localparam int GATE_COUNT = 2 * SOLVER_LANES + 13;
+
+  function automatic int frame_of(int c);
+    int f;
+    f = 0;
+    while (f + 1 < frames && c >= frame_start(f + 1)) begin
+      f = f + 1;
+    end
+    return f;
+  endfunction
+
+  function automatic int line_clock(int f, int n);
+    return frame_start(f) + 2 + n * frame_period(f);
+  endfunction
+
+  function automatic int row_count(int f);
+    int rows;
+    rows = 0;
+    while (rows < frame_height(f) / 4
+           && (frame_reset(f) == 0 || line_clock(f, 4 * rows + 7) < frame_reset(f))) begin
+      rows = rows + 1;
+    end
+    return rows;
+  endfunction
+
+  function automatic int row_read(int f, int row);
+    int first;
+    int wait_clocks;
+    first = line_clock(f, 7) + FIRST_READ + gate_grid;
+    wait_clocks = line_clock(f, 4 * row + 7) + FIRST_READ - first;
+    return first + 8 * ((wait_clocks + 7) / 8);
+  endfunction
+
+  function automatic bit busy(int c);
+    int f;
+    int rows;
+    f = frame_of(c);
+    if (frame_reset(f) != 0 && c >= frame_reset(f)) begin
+      return 1'b0;
+    end
+    rows = row_count(f);
+    for (int row = 0; row < rows; row++) begin
+      if (c >= line_clock(f, 4 * row + 7) && c <= row_read(f, row) + 8 * LAST_SLOT + 23) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // Work of the slot that starts in clock start: bit 0 column, bit 1 tile
+  function automatic logic [1:0] slot_work(int start);
+    int f;
+    int slot;
+    int rows;
+    logic [1:0] work;
+    f = frame_of(start);
+    rows = row_count(f);
+    work = 2'b00;
+    for (int row = 0; row < rows; row++) begin
+      if (start >= row_read(f, row) && (start - row_read(f, row)) % 8 == 0) begin
+        slot = (start - row_read(f, row)) / 8;
+        work[0] = work[0] | (slot <= LAST_SLOT - 1);
+        work[1] = work[1] | (slot >= 1 && slot <= LAST_SLOT);
+      end
+    end
+    return work;
+  endfunction
+
+  function automatic int phase_of(int c);
+    int first;
+    first = line_clock(frame_of(c), 7) + FIRST_READ + gate_grid;
+    return ((c - first) % 8 + 8) % 8;
+  endfunction
+
+  function automatic int lane_op(int lane, int phase);
+    for (int op = 0; op < OPS; op++) begin
+      if (op % SOLVER_LANES == lane && OP_PHASE[op] == phase) begin
+        return op;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic bit has_work(int start, int work);
+    logic [1:0] found;
+    found = slot_work(start);
+    return (work & 1) != 0 && found[0] || (work & 2) != 0 && found[1];
+  endfunction
+
+  // Rule of the edge that ends clock c for gate g: lanes' stage 1, lanes'
+  // stage 2, phase gates 0 to 7, quotient, write, row registers 0 to 2. The
+  // row registers follow the tile memory's read valid, which this bench
+  // does not model, so only their edges are checked.
+  function automatic int gate_rule(int g, int c, bit busy_clock, int phase);
+    int op;
+    int rule;
+    if (g >= 2 * SOLVER_LANES + 10) begin
+      return FREE;
+    end
+    if (!busy_clock) begin
+      return SHUT;
+    end
+    if (g < 2 * SOLVER_LANES) begin
+      op = (g < SOLVER_LANES) ? lane_op(g, phase) : lane_op(g - SOLVER_LANES, (phase + 7) % 8);
+      if (op < 0) begin
+        return SHUT;
+      end
+      return has_work(c - OP_ISSUE[op] - (g < SOLVER_LANES ? 0 : 1), OP_COLUMN[op] ? 1 : 2) ? REQUIRED : FREE;
+    end
+    if (g < 2 * SOLVER_LANES + 8) begin
+      if (phase != (g - 2 * SOLVER_LANES + 7) % 8) begin
+        return SHUT;
+      end
+      rule = FREE;
+      for (int k = 0; k < LOADS; k++) begin
+        if (LOAD_GATE[k] == g - 2 * SOLVER_LANES && has_work(c - LOAD_END[k], LOAD_WORK[k])) begin
+          rule = REQUIRED;
+        end
+      end
+      return rule;
+    end
+    if (g == 2 * SOLVER_LANES + 8) begin
+      if (phase < 4 || phase > 6) begin
+        return SHUT;
+      end
+      return has_work(c - QUOTIENT_END[phase - 4], 2) ? REQUIRED : FREE;
+    end
+    return has_work(c - WRITE_END, 2) ? REQUIRED : SHUT;
+  endfunction
+
+  function automatic string gate_name(int g);
+    if (g < SOLVER_LANES) begin
+      return $sformatf("lane %0d stage 1", g);
+    end
+    if (g < 2 * SOLVER_LANES) begin
+      return $sformatf("lane %0d stage 2", g - SOLVER_LANES);
+    end
+    if (g < 2 * SOLVER_LANES + 8) begin
+      return $sformatf("phase %0d", g - 2 * SOLVER_LANES);
+    end
+    if (g == 2 * SOLVER_LANES + 8) begin
+      return "quotient";
+    end
+    if (g == 2 * SOLVER_LANES + 9) begin
+      return "write";
+    end
+    return $sformatf("row register %0d", g - 2 * SOLVER_LANES - 10);
+  endfunction
+
+  wire [GATE_COUNT-1:0] gated_clk;
+
+  for (genvar l = 0; l < SOLVER_LANES; l++) begin : g_lane_clock
+    assign gated_clk[l] = u_solver.g_lane[l].u_lane.stage1_clk;
+    assign gated_clk[SOLVER_LANES + l] = u_solver.g_lane[l].u_lane.stage2_clk;
+  end
+  assign gated_clk[2 * SOLVER_LANES +: 8] = u_solver.phase_clk;
+  assign gated_clk[2 * SOLVER_LANES + 8] = u_solver.quotient_clk;
+  assign gated_clk[2 * SOLVER_LANES + 9] = u_solver.write_clk;
+  assign gated_clk[2 * SOLVER_LANES + 10 +: 3] = u_solver.row_clk;
+
+  int  gate_pulses [GATE_COUNT];
+  string gate_label [GATE_COUNT];
+  int  gate_errors = 0;
+  int  edge_errors = 0;
+  int  edges_checked = 0;
+  int  required_passed = 0;
+  int  free_passed = 0;
+  int  free_shut = 0;
+  // Bad input: +gate_grid=N moves the expected grid N clocks late
+  int  gate_grid = 0;
+
+  initial begin
+    if (!$value$plusargs("gate_grid=%d", gate_grid)) begin
+      gate_grid = 0;
+    end
+    for (int g = 0; g < GATE_COUNT; g++) begin
+      gate_label[g] = gate_name(g);
+    end
+  end
+
+  for (genvar g = 0; g < GATE_COUNT; g++) begin : g_gate_edges
+    initial begin
+      gate_pulses[g] = 0;
+    end
+
+    always @(posedge gated_clk[g]) begin
+      gate_pulses[g] = gate_pulses[g] + 1;
+      if (clk !== 1'b1) begin
+        edge_errors = edge_errors + 1;
+        if (edge_errors <= 10) begin
+          $display("gate check: %s gated clock rose with clk_pix low in clock %0d", gate_label[g], clock);
+        end
+      end
+    end
+  end
+
+  always @(negedge clk) begin
+    int rule;
+    bit busy_clock;
+    int phase;
+    string verdict;
+    #1;
+    busy_clock = busy(clock - 1);
+    phase = phase_of(clock - 1);
+    for (int g = 0; g < GATE_COUNT; g++) begin
+      if (gated_clk[g] !== 1'b0) begin
+        edge_errors = edge_errors + 1;
+        if (edge_errors <= 10) begin
+          $display("gate check: %s gated clock high while clk_pix low in clock %0d", gate_label[g], clock);
+        end
+      end
+      if (clock >= 2 && clock <= end_clock) begin
+        rule = gate_rule(g, clock - 1, busy_clock, phase);
+        edges_checked = edges_checked + 1;
+        if (gate_pulses[g] > 1 || rule == SHUT && gate_pulses[g] != 0 || rule == REQUIRED && gate_pulses[g] == 0) begin
+          gate_errors = gate_errors + 1;
+          if (gate_pulses[g] > 1) begin
+            verdict = "pulsed twice";
+          end else if (rule == SHUT) begin
+            verdict = "passed a shut edge";
+          end else begin
+            verdict = "shut a required edge";
+          end
+          if (gate_errors <= 10) begin
+            $display("gate check: %s %s at the end of clock %0d (phase %0d, %0d pulses)", gate_label[g], verdict,
+                     clock - 1, phase, gate_pulses[g]);
+          end
+        end else if (rule == REQUIRED) begin
+          required_passed = required_passed + 1;
+        end else if (rule == FREE) begin
+          free_passed = free_passed + (gate_pulses[g] != 0);
+          free_shut = free_shut + (gate_pulses[g] == 0);
+        end
+      end
+      gate_pulses[g] = 0;
+    end
+  end
+
   // End
   always @(negedge clk) begin
     if (clock == end_clock) begin
@@ -410,6 +677,9 @@ module tb_solver;
                delay_low, delay_high, slack_low);
       $display("checked %0d words written and %0d sharpener samples", written_total, checked_reads);
       $display("waits: %0d solver reads and %0d solver writes waited a clock", read_waits, write_waits);
+      $display("gates: %0d edges checked, %0d required passed, free %0d passed and %0d shut, %0d rule and %0d edge misses",
+               edges_checked, required_passed, free_passed, free_shut, gate_errors, edge_errors);
+      errors = errors + gate_errors + edge_errors;
       if (errors == 0) begin
         $display("SOLVER PASS");
         $finish;
