@@ -504,6 +504,22 @@ Word w of the three macros together holds the four pixels of columns 4w to
 writes the incoming row's 48 bits, by bit mask, into the slot of the row that
 it replaces, so a single port serves.
 
+A row comes in only in line times 0 to H-1 (row n in line time n). The
+incoming word register behind ``u_infill.u_live_word_gate`` holds word w of
+that row (beats 2w and 2w+1) as the window's newest row. It must hold the
+word in clocks 2w+3 and 2w+4 of the line time (clocks counted as under
+"Infill sites"), because the window register takes it at the end of clock
+2w+4 and stage 1 of the sites of word w-1 reads its first pixel, so it loads
+at the edge that ends clock 2w+2. At a line period of 1,024 the edge of word
+511 ends clock 0 of the next line time, after the last row too. These edges
+are required in the line times n = 3 to H-1 with n mod 4 = 0 or 3, and free
+in the other line times 0 to H-1, where the newest row reaches no output. In
+functional mode every other edge is shut, as a power rule. A reset shuts the
+gate from the edge that ends the clock in which it is asserted, and a line
+cut by the reset has no edge left. The rule on gated clocks under "Schedule
+and clock gates" holds for it too, and the rule holds for every release from
+1.0 to 2.4.
+
 Pan delay
 ~~~~~~~~~
 
