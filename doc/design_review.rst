@@ -26,7 +26,9 @@ fix was signed off (U1 to U5). The plan of the verification work that
 followed release 2.4 (release 1.1's reference netlist, release 2.4's open
 bench cases, the argued mutant survivors) was reviewed as a plan (V1 to
 V4), and its specification changes were read once more before any test of
-the new gate rules was written (W1 to W14). Each finding below
+the new gate rules was written (W1 to W14). One rule came after that
+reading, for release 2.2's form of a survivor, and was read on its own
+before its test (X1 to X8). Each finding below
 names the failing case, its
 severity, the change made to the specification and the bench run, assertion
 or flow run that covers it. Bench runs are named by their ``+test=`` value.
@@ -942,4 +944,57 @@ or flow run that covers it. Bench runs are named by their ``+test=`` value.
      - Style: a long subsection, colon chains in the register table.
      - low
      - The table's colons went, and the repeated rules were cut.
+     - reading
+   * - X1
+     - Most edges that the first text called required are not needed: the
+       window does not read in line times 0 and 1, and in line times
+       that make all-pan rows no site runs and the pass-through reads
+       only row n-2. A design that passes only the needed edges passes
+       the bench.
+     - medium
+     - The edges are required in line times 3 to H-1 with n mod 4 = 0 or 3 and
+       free in the other line times 0 to H-1.
+     - the infill bench's incoming word check
+   * - X2
+     - The text said the buffer's write reads the register; the write data
+       comes from the two beat registers, on the same edge.
+     - medium
+     - Removed.
+     - reading
+   * - X3
+     - The edge of word 511 at a line period of 1,024 ends clock 0 of the next
+       line time, also after the last row, which the stated reason
+       seemed to shut.
+     - low
+     - Stated.
+     - the check at a line period of 1,024
+   * - X4
+     - In line time H+1 the window does load the register's stale word, into an
+       all-pan row.
+     - low
+     - The reason is now that the newest row reaches no output there.
+     - reading
+   * - X5
+     - The reset boundary was missing.
+     - low
+     - The gate shuts from the edge that ends the clock of the reset, and a cut
+       line has no edge left.
+     - reading
+   * - X6
+     - "In functional mode" was missing, while ``scan_en`` opens every gate.
+     - low
+     - Added.
+     - the ``scan1024`` case
+   * - X7
+     - "Between frames" is a term of the ports, three clocks ahead of the
+       infill.
+     - low
+     - The text names line times instead.
+     - reading
+   * - X8
+     - The clock of the load could not be derived, since the text did not say
+       when the word is read.
+     - low
+     - The hold interval (clocks 2w+3 and 2w+4) and its readers are stated, and
+       the load edge follows from it.
      - reading
