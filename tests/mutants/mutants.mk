@@ -220,3 +220,25 @@ mutant-gates: $(addprefix mutant-unit-,$(GATE_MUTANTS) line_write_stuck)
 mutant-gates-releases: mutant-gates \
 	$(foreach mutant,$(GATE_MUTANTS),$(addprefix mutant-unit-$(mutant)-,$(RELEASE_SUFFIXES))) \
 	$(addprefix mutant-unit-line_write_stuck-,eco fast)
+
+# Seed 2 number 99 on releases 2.2 to 2.4 (line 88). There the mutant changes
+# no access and only opens the incoming word gate in line times H and H+1,
+# which the infill bench's check of that gate against the specification's
+# "Raw line buffer" reports as shut edges passed.
+define line_write_word_unit
+.PHONY: mutant-unit-line_write_stuck$(1)
+mutant-unit-line_write_stuck$(1): $(3)
+	python3 tests/unit/infill/run.py stripes1024 --rtl $(2) --work $$(MUTANT_BUILD)/$$@/original $$(INFILL_WHOLE_SLOTS)
+	python3 tests/mutants/mutate.py line_write_stuck_line88 --base $(2) --out $$(MUTANT_BUILD)/$$@
+	! python3 tests/unit/infill/run.py stripes1024 --rtl $$(MUTANT_BUILD)/$$@/rtl --work $$(MUTANT_BUILD)/$$@/mutant \
+		$$(INFILL_WHOLE_SLOTS) > $$(MUTANT_BUILD)/$$@/mutant.log 2>&1
+	grep -q "^  incoming word gate passed a shut edge: 512 edges in frame 0 line time 17, clocks 0 to 1022 " \
+		$$(MUTANT_BUILD)/$$@/mutant.log
+endef
+
+$(eval $(call line_write_word_unit,-lowpower,$$(LOWPOWER_SRC)/rtl,lowpower-source))
+$(eval $(call line_write_word_unit,-metal,$$(METAL_SRC)/rtl,metal-source))
+
+.PHONY: mutant-word-gate-releases
+mutant-word-gate-releases: $(addprefix mutant-unit-line_write_stuck-,lowpower metal)
+mutant-gates-releases: mutant-word-gate-releases

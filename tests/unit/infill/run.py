@@ -52,6 +52,10 @@ WRITE_LEAD = 3
 # time in which its site runs, counted from the line start as clock 0
 SITE_STAGES = {"u_gradient_gate": (5, 1028), "u_choice_gate": (6, 1029), "u_result_gate": (7, 1030)}
 
+# Incoming word gate: word w of row n loads at the edge that ends clock 2w + 2
+# of line time n, for the rows of line times 0 to H-1
+WORD_LOAD_CLOCK = 2
+
 # Reads and writes of each macro over a 16-line frame: release 2.1 (a third
 # of the power workload's) and release 2.2
 FRAME16_TOTALS = {
@@ -389,6 +393,65 @@ def check_sites(pulses, due, spans, period, scan_edges):
     return misses
 
 
+def word_gate_schedule(frames, starts, period):
+    """Incoming word gate edges of the rows, {edge: (frame, line time, clock, required)}, and each line
+    time's first edge, as the log numbers the edge that ends a clock."""
+    edges = {}
+    lines = []
+    for number, ((height, _), first) in enumerate(zip(frames, starts)):
+        for n in range(height + FLUSH_LINES):
+            start = first + n * period
+            lines.append((start + 1, number, n))
+            if n >= height:
+                continue
+            required = n >= 3 and n % 4 in (0, 3)
+            for w in range(WORDS):
+                clock = WORD_LOAD_CLOCK + 2 * w
+                edges[start + 1 + clock] = (number, n, clock, required)
+    return edges, lines
+
+
+def check_word_gate(pulses, edges, lines, period, scan_edges):
+    """Incoming word gate edges passed where the rule shuts them and required edges shut, and the counts."""
+    begins = [line[0] for line in lines]
+
+    def place(edge):
+        index = bisect_right(begins, edge) - 1
+        if index >= 0 and edge < begins[index] + period:
+            return lines[index][1], lines[index][2], edge - begins[index]
+        return None
+
+    # The first two edges come before the reset.
+    passed = {edge for edge, scan in pulses if not scan and edge > 1}
+    edges = {edge: where for edge, where in edges.items() if edge not in scan_edges}
+    groups = {}
+    for edge in passed - set(edges):
+        where = place(edge)
+        key = ("passed a shut edge", None if where is None else where[:2])
+        groups.setdefault(key, []).append((edge, None if where is None else where[2]))
+    for edge, (number, n, clock, required) in edges.items():
+        if required and edge not in passed:
+            groups.setdefault(("shut a required edge", (number, n)), []).append((edge, clock))
+    misses = []
+    for (verdict, where), found in sorted(groups.items(), key=lambda item: min(item[1])):
+        found.sort()
+        count = "%d edge%s" % (len(found), "" if len(found) == 1 else "s")
+        if where is None:
+            text = "%s outside the line times" % count
+        else:
+            clocks = "clock %d" % found[0][1] if len(found) == 1 else "clocks %d to %d" % (found[0][1], found[-1][1])
+            text = "%s in frame %d line time %d, %s" % ((count,) + where + (clocks,))
+        edges_text = "edge %d" % found[0][0] if len(found) == 1 else "edges %d to %d" % (found[0][0], found[-1][0])
+        misses.append("incoming word gate %s: %s (%s)" % (verdict, text, edges_text))
+
+    counts = dict(passed=len(passed),
+                  required=sum(1 for where in edges.values() if where[3]),
+                  free=sum(1 for where in edges.values() if not where[3]),
+                  passed_required=sum(1 for edge in passed if edge in edges and edges[edge][3]),
+                  passed_free=sum(1 for edge in passed if edge in edges and not edges[edge][3]))
+    return misses, counts
+
+
 def check_gate_edges(records):
     """Gated clocks that rose with clk low or were high while it was low."""
     groups = {}
@@ -422,6 +485,7 @@ def compare(log_path, pan, strobes, writes, corrupt):
     gates = []
     changes = []
     site_pulses = set()
+    word_pulses = set()
     gate_edges = []
     last_write = None
     last_strobe = None
@@ -460,6 +524,8 @@ def compare(log_path, pan, strobes, writes, corrupt):
             pins.append(tuple(int(field) for field in fields[1:]))
         elif fields[0] == "Q":
             site_pulses.add((fields[2], int(fields[1]), int(fields[3])))
+        elif fields[0] == "W":
+            word_pulses.add((int(fields[1]), int(fields[2])))
         elif fields[0] == "E":
             gate_edges.append((int(fields[1]), fields[2], fields[3]))
         else:
@@ -520,7 +586,7 @@ def compare(log_path, pan, strobes, writes, corrupt):
         misses.append("statistics write macro %d address %d at clock %d not due" % key)
     return misses, len(seen_pan), len(seen_writes), dict(accesses=accesses, held=held, capture=capture, pins=pins,
                                                          gates=gates, changes=changes, site_pulses=site_pulses,
-                                                         gate_edges=gate_edges)
+                                                         word_pulses=word_pulses, gate_edges=gate_edges)
 
 
 def run_case(program, name, arguments, work):
@@ -554,7 +620,9 @@ def run_case(program, name, arguments, work):
     access_misses, table = check_accesses(accesses, due, spans, period)
     site_due = site_schedule(frames, starts, period)
     site_misses = check_sites(logged["site_pulses"], site_due, spans, period, scan_edges)
-    misses = (access_misses + site_misses + check_gate_edges(logged["gate_edges"])
+    word_edges, lines = word_gate_schedule(frames, starts, period)
+    word_misses, word_counts = check_word_gate(logged["word_pulses"], word_edges, lines, period, scan_edges)
+    misses = (access_misses + site_misses + word_misses + check_gate_edges(logged["gate_edges"])
               + check_pins(logged["pins"]) + check_capture(logged["capture"])
               + check_scan_side(logged["gates"], logged["changes"], logged["held"], name in SCAN_STRETCHES) + misses)
 
@@ -573,6 +641,8 @@ def run_case(program, name, arguments, work):
                        % (m, seen[0], seen[1], scheduled[0], scheduled[1]))
     summary.append("SITES %d site gate edges passed in functional mode, %d due"
                    % (sum(1 for pulse in logged["site_pulses"] if not pulse[2]), len(site_due)))
+    summary.append("WORD %(passed)d incoming word gate edges passed in functional mode, %(passed_required)d of "
+                   "%(required)d required and %(passed_free)d of %(free)d free" % word_counts)
     if name in SCAN_STRETCHES:
         summary.append("SCAN %d edges with scan_en high, %d requests held off (%s), %d pan beats compared in their "
                        "clocks only" % (len(scan_edges), len(logged["held"]), ", ".join(
@@ -583,7 +653,7 @@ def run_case(program, name, arguments, work):
 
 # Self-test faults on release 2.2's sources: (name, file, text, replacement,
 # build with the kit's memories, check the capture clock, expected message,
-# case). The unchanged runs must pass.
+# case). A run with no message must pass.
 SELF_TEST_CASE = "stripes1024"
 SCAN_CASE = "scan1024"
 
@@ -623,6 +693,13 @@ MUTANTS = [
      False, False, r"^site gate u_(main|lower)_site.u_result_gate passed a shut edge"),
     ("gate_clock_inverted", "ihp/dmsc_clock_gate.sv", ".CLK  (clk),", ".CLK  (~clk),",
      True, False, r"^gated clock of \S+ rose with clk_pix low"),
+    ("word_open_at_start", "dmsc_infill.sv", ".enable      (word_phase),", ".enable      (word_phase | line_start),",
+     False, False, r"^incoming word gate passed a shut edge"),
+    ("word_shut_at_top", "dmsc_infill.sv", ".enable      (word_phase),", ".enable      (word_phase & ~line_top),",
+     False, False, r"^incoming word gate shut a required edge"),
+    ("word_required_only", "dmsc_infill.sv", "assign word_phase = buffer_run & buffer_count[0] & line_write;",
+     "assign word_phase = buffer_run & buffer_count[0] & line_write & (line_phase[0] == line_phase[1])"
+     " & (line_number >= 14'd3);", False, False, None),
 ]
 
 

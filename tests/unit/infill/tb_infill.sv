@@ -196,6 +196,9 @@ module tb_infill;
   localparam int SITE_GATES = 6;
   localparam int FIRST_SITE_GATE = 9;
 
+  // Incoming word gate
+  localparam int WORD_GATE = 2;
+
   always @(negedge clk) begin
     #1;
     for (int g = 0; g < GATES; g++) begin
@@ -235,6 +238,10 @@ module tb_infill;
       if (gated_seen[g]) begin
         $fdisplay(log_file, "Q %0d %s %0d", cycle, GATE_NAMES[g], edge_unit_scan);
       end
+    end
+
+    if (gated_seen[WORD_GATE]) begin
+      $fdisplay(log_file, "W %0d %0d", cycle, edge_unit_scan);
     end
 
     // With scan_en high every gate must pass the edge.
