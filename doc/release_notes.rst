@@ -216,14 +216,15 @@ outline, pins and clock tree (*DMSC specification*, "Release 1.1 ECO"). The
 README gives the commit and the run, and the figures, which equal release
 1.0's within a few picoseconds.
 
-Release 1.1 is not signed off. One sign-off item is open: the sign-off's
-equivalence check between the ECO's netlist and the resynthesized RTL
-leaves some partial-product registers of the solver's lane 0 undecided (6
-to 18 of 5,037 registers in runs 12 to 14). The RTL there is unchanged, the
-ECO keeps release 1.0's cells (their fan-in is checked cell for cell), and
-the project's own cone proof shows those registers equal to the
-resynthesized netlist. The item is listed as a limit of the sign-off's proof
-and stays open until the sign-off decides it.
+Release 1.1 is signed off on its unchanged layout (run 28). Up to run 27
+one sign-off item was open: the sign-off's equivalence check between the
+ECO's netlist and a flat resynthesis of the patched RTL left some
+partial-product registers of the solver's lane 0 undecided (6 to 18 of
+5,037 registers in runs 12 to 14). The check now compares the ECO with a
+reference netlist that keeps release 1.0's gates in every cone that the
+patch leaves alone and is proved equal to the patched RTL (*DMSC
+specification*, "Release 1.1 ECO"), and passes. Nothing of the layout,
+netlist or hand-off views changed.
 
 Hand-off changes in release 1.1:
 

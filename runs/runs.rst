@@ -25,30 +25,30 @@ run  commit   stage reached         WNS (ns)           TNS (ns)  hold (ns)  over
      to                             (at global route)
      ae6a63d
 10   cdcacc4  whole sign-off, PASS  +1.301             0         +0.116     0                   0    688,097 um2 of cells, 54.4%
-11   9a66fa7  release 1.0: whole     +1.301             0         +0.116     0                   0    688,097 um2 of cells, 54.4%
+11   9a66fa7  release 1.0: whole     +1.301             0         +0.116     0                   0   688,097 um2 of cells, 54.4%
               sign-off and release
               bars, PASS; views
-12   f0aced7  release 1.1 ECO,       +1.298             0         +0.119     0 (incremental)     0    689,922 um2 of cells, 54.5%;
+12   f0aced7  release 1.1 ECO,       +1.298             0         +0.119     0 (incremental)     0   689,922 um2 of cells, 54.5%;
      to       every check but                                                                        361 cells added, 181
      9539cd7  equivalence, PASS                                                                      removed
-13   9539cd7  release 1.1: whole     +1.298             0         +0.119     as run 12           0    689,922 um2 of cells, 54.5%
+13   9539cd7  release 1.1: whole     +1.298             0         +0.119     as run 12           0   689,922 um2 of cells, 54.5%
               sign-off of both
               releases; 1.1 OPEN
               (equivalence), views
-14   6c7d996  release 1.1: whole     +1.298             0         +0.119     as run 12           0    689,922 um2 of cells, 54.5%;
+14   6c7d996  release 1.1: whole     +1.298             0         +0.119     as run 12           0   689,922 um2 of cells, 54.5%;
               sign-off of both                                                                       ECO DEF as run 13
               releases; 1.1 OPEN
               (tool row), views,
               release bars
-15   6c7d996  release 1.1:           --                 --        --         --                  --   run 14's build; 6 registers
+15   6c7d996  release 1.1:           --                 --        --         --                  --  run 14's build; 6 registers
               equivalence check                                                                      undecided, as run 14
               alone, tried again
-16   6cf838d  release 2.0: two      +0.921 and +0.764   0         +0.100     0                   0    680,231 um2 of cells, 64.0%
+16   6cf838d  release 2.0: two      +0.921 and +0.764   0         +0.100     0                   0   680,231 um2 of cells, 64.0%
      to       lead aims judged at   (at global route)                                                of a 4,747,060 um2 die
      34c680c  global route; whole
               sign-off, PASS but
               record
-17   154449e  release 2.0: whole     +1.429             0         +0.114     0                   0    680,231 um2 of cells, 64.0%;
+17   154449e  release 2.0: whole     +1.429             0         +0.114     0                   0   680,231 um2 of cells, 64.0%;
               sign-off of three                                                                      1.0 and 1.1 as run 14
               releases, release
               bars, views
@@ -83,6 +83,23 @@ run  commit   stage reached         WNS (ns)           TNS (ns)  hold (ns)  over
               releases by memory,                                                                    row); release bars PASS
               release bars, views,
               CI
+26   73bce57  release 2.4: metal    +0.474             0         +0.126     0 (changed nets)    0    21 spare cells used, 49 nets
+     to       fix, whole sign-off,                                                                   changed, 51.46 mW
+     c80b210  PASS; own checks,
+              views
+27   600ffb0  release 2.4: make     +0.474             0         +0.126     0 (changed nets)    0    as run 26; 1.0 to 2.3 as
+              signoff of seven                                                                       signed off; 1.1 OPEN (tool
+              releases, release                                                                      row); release bars PASS
+              bars, views, CI
+28   d862a6c  release 1.1 on its    +1.298             0         +0.119     as run 12           0    the layout of run 14; equiv
+     to       proved reference                                                                       6 of 6 on the reference,
+     cb4c36a  netlist: whole                                                                         50.75 mW
+              sign-off, PASS
+29   b36637f  release 1.1: release  +1.298             0         +0.119     as run 12           0    as run 28, nothing open
+              bars, PASS
+30   131cad1  make signoff of       as signed off      0         as signed  as signed off       0    every layout as signed off;
+              seven releases, all                                off                                 all seven SIGNOFF PASS
+              PASS
 ===  =======  ====================  =================  ========  =========  ==================  ===  ============================
 
 Records: ``001_synthesis.rst`` (cell count and the solver's lane count),
@@ -128,7 +145,11 @@ views), ``026_release_2_4.rst`` (release 2.4's sources, bench and reference
 netlist, the metal fix's trials, its early checks, its whole sign-off and
 the comparison of releases 2.3 and 2.4), ``027_release_2_4_clean.rst``
 (the seven releases from a clean checkout of 600ffb0, release 2.4's
-release bars and views).
+release bars and views), ``028_verification_debts.rst`` (runs 28 to 30:
+release 2.4's DEF in the checksums, release 1.1's reference netlist and its
+sign-off, its release bars, release 2.4's new bench cases, the reach check
+that reads the plan, the survivors' tests and the seven releases from a
+clean checkout of 131cad1).
 ``signoff.csv`` holds run 10's main figures for release 1.0, run 12's for
 release 1.1, run 16's for release 2.0, run 18's for release 2.1, run 20's
 for release 2.2, run 24's for release 2.3 and run 26's for release 2.4,
