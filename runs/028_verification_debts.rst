@@ -55,16 +55,14 @@ The cone comparison found every other cone release 1.0's gate for gate
 (u_infill 4,299, u_pan_delay 3,340, u_solver 4,698 and the rest the same;
 u_seq 60 changed and 12 new pins, the top 72 changed and 3 new pins). The
 proof against release 1.1's RTL, with release 1.0's synthesis stages as
-guidance, took 43 s::
-
-    [eqcheck] Verdict: EQUIVALENT (exit 0): ... with registers free (not paired one to one), assuming inputs held at constants: scan_en=0 ...
+guidance, took 43 s and ended with the equivalence checker's verdict
+"equivalent", registers free (not paired by name) and ``scan_en`` held at 0
+(the log lines are in ``tools/logs/run28_reference_proof.txt``).
 
 With ``u_seq.packet_bad`` left out of the list, the reference was written
 and the cone comparison still passed, as the specification says it must,
-and the proof failed::
-
-    [eqcheck] Found difference for PO: stat_err[2] (index 0)
-    [eqcheck] Verdict: NOT-EQUIVALENT (exit 1)
+and the proof failed: the checker found a difference at ``stat_err[2]`` and
+gave "not equivalent" (exit 1).
 
 On the proved copy, release 1.1's whole sign-off of its unchanged layout
 (the DEF of run 14, checksum OK) passed in 30 minutes::
@@ -230,8 +228,8 @@ Every layout rebuilt as signed off, release 2.4's now among the checksums::
 
 The own checks passed on all seven layouts, release 2.4's reach check with
 the plan's 21 cells. ``make eco-reference-choice`` built release 1.1's
-reference, compared its cones and proved it (``Verdict: EQUIVALENT (exit
-0)``), so the queue gave release 1.1 no fallback. The sign-offs::
+reference, compared its cones and proved it (verdict "equivalent"), so the
+queue gave release 1.1 no fallback. The sign-offs::
 
     Sign-offs at -j 4 within 40 GB, 1:31:46 in all: at most 38.4 GB in use at once, 9.7 GB of the machine left at least.
     release  configuration  verdict       exit  peak GB  booked GB
