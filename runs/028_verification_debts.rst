@@ -251,7 +251,9 @@ After run 30, in the working tree of c745c0e, the survivors' targets ran
 once more: ``make mutant-gates-releases`` (30 targets, 23 min 34 s),
 ``mutant-units-releases`` (14 s, built before), ``unit-sharpen-scan`` (2 min
 16 s), ``metal-quiet-faults`` (1 min 54 s) and ``metal-unit-seq`` (33 s),
-all passing.
+all passing. CI (``.ci/run`` with an empty ``HOME``) passed on a clean
+checkout of b97a130, which holds all of this job's work, in 9 minutes 45
+seconds.
 
 Not done or unchecked
 ---------------------
