@@ -1,11 +1,14 @@
 # DMSC block on IHP SG13G2: the specification's limits.
 kind = "block"
 kit = "ihp-sg13g2"
-# The plan is about 31,000 cells. This ceiling is twice that.
-cells = 62000
+# The requirements plan about 31,000 cells.
+cells = 31000
 
 [limits]
-ir_drop_pct = 3
+# The requirement's 3% per rail covers the chip and this block together, since
+# their drops add. The block's share is 1%, from the TopMetal2 crossings to its
+# cells; the other 2% are the chip's, from its pads to the crossings.
+ir_drop_pct = 1
 
 [routing]
 top_layer = "Metal5"
