@@ -89,10 +89,11 @@ feed points stand in ``signoff/dmsc_power.toml``, written by
 ``scripts/power_sources.py`` from the floorplan's straps, and ``make
 signoff`` fails if they no longer match the layout.
 
-The block keeps its static drop within 3% on each rail (36 mV at 1.2 V),
-counted from the TopMetal2 crossings to its cells. This is the block's share
-only. The chip's own drop from its pads to the crossings adds to it, and the
-chip's budget must cover both (*DMSC specification*, section "Power grid").
+The block keeps its static drop within 1% on each rail (12 mV at 1.2 V),
+counted from the TopMetal2 crossings to its cells. The requirements allow
+3% on each rail from the pads to the cells, so the chip's share is 2%
+(24 mV at 1.2 V), from its pads to the crossings (*DMSC specification*,
+section "Power grid").
 
 The block has no shapes on TopMetal2, so the chip is free to route its rails
 and signals over the block on that layer. The memories' array supply is tied
@@ -363,7 +364,7 @@ their ports and shift through every new gate in shift mode.
 The block's power budget falls: 50.8 mW at the 125 MHz workload against
 release 2.1's 62.6 mW, so the image processor's four blocks draw about 203
 mW instead of 251 (the sign-off's power check, typical corner; run 20). The
-static drop stays far inside the 3% per rail at the same feed points.
+static drop stays far inside the block's share at the same feed points.
 
 The block's netlist, parasitics, timing models and stand-alone SDCs are
 2.2's own, and the tree's arrivals differ from 2.1's. The late arrivals at

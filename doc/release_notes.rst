@@ -127,8 +127,9 @@ Release 2.1 is the 125 MHz grade of release 2.0, for sensors that are read
 out faster. Its function is release 2.0's, COLOUR_OFF included, at a
 ``clk_pix`` of 8.0 ns at the slow corner, with two pixels a clock and K = 58.
 Every other limit stays: the uncertainty, the derates, hold at both corners,
-the port budgets of 3.9 ns in and 4.9 ns out, ``clk_scan`` at 40 ns, 3% of
-IR drop and signals up to Metal5. Release 2.0 stays the 102 MHz grade.
+the port budgets of 3.9 ns in and 4.9 ns out, ``clk_scan`` at 40 ns, the
+block's share of IR drop and signals up to Metal5. Release 2.0 stays the
+102 MHz grade.
 
 The chip takes release 2.1 in place of release 2.0 without touching its
 floorplan: the die, the pins with their layers and positions, the supply

@@ -683,9 +683,10 @@ The block's supply pins are its TopMetal1 straps. The chip's TopMetal2 rails
 run west to east over the block and feed it where they cross the straps, which
 we take as at least every 200 um along each strap.
 
-Static IR drop may be 3% on each rail, 36 mV at 1.2 V typical, from the
-TopMetal2 crossing to the cell. This is the block's share only. The chip's
-drop down to the crossings comes on top and is budgeted by the chip.
+The requirements allow a static IR drop of 3% on each rail, and the chip's
+drop and the block's add. The block's share is 1% on each rail, 12 mV at
+1.2 V typical, from the TopMetal2 crossings to its cells. The other 2%
+(24 mV) are the chip's, from its pads to the crossings.
 
 A rail or strap fed at both ends and loaded evenly drops I R / 8 at its
 middle. A Metal1 rail carries the current of one row 100 um long (378 um2),
@@ -699,13 +700,13 @@ Metal1 rail, strap to strap  100     0.44    0.135      30.7 ohm    1.5 mV
 TopMetal1, feed to feed      200     4.0     0.021      1.05 ohm    2.6 mV
 ===========================  ======  ======  =========  ==========  ============
 
-The wires would use the whole 36 mV only at about 9 A/mm2. The densest load is
-a line macro, which is read and written on alternate clocks. At the kit's
-typical figures (69 pJ a read, 80 pJ a write) it draws 7.6 mW, or 0.04 A/mm2
-over its area, and all ten memories draw about 55 mW (our estimate from the
-accesses a clock that each memory makes). So the drop is set by the via stacks
-and by the currents that the sign-off analysis finds with the workload's
-activity, and the strap sizes have a wide margin.
+The wires would use the block's whole 12 mV only at about 3 A/mm2. The
+densest load is a line macro, which is read and written on alternate clocks.
+At the kit's typical figures (69 pJ a read, 80 pJ a write) it draws 7.6 mW,
+or 0.04 A/mm2 over its area, and all ten memories draw about 55 mW (our
+estimate from the accesses a clock that each memory makes). So the drop is
+set by the via stacks and by the currents that the sign-off analysis finds
+with the workload's activity, and the strap sizes have a wide margin.
 
 Timing budgets
 --------------
@@ -1282,8 +1283,9 @@ layers and feed points, so that the chip can take it in place of 2.0 without
 touching its floorplan. Everything else is as in the sections above: 0.30 ns
 setup and 0.05 ns hold uncertainty, 5% OCV, hold at both corners, the port
 budgets of 3.9 ns in and 4.9 ns out (the logic outside does not get faster),
-``clk_scan`` at 40 ns in shift mode, two pixels a clock, K = 58, 3% of IR
-drop and signals up to Metal5. Release 2.0 stays the 102 MHz grade.
+``clk_scan`` at 40 ns in shift mode, two pixels a clock, K = 58, the
+block's share of IR drop and signals up to Metal5. Release 2.0 stays the
+102 MHz grade.
 
 Budgets at 8.0 ns
 ~~~~~~~~~~~~~~~~~
