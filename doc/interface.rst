@@ -66,8 +66,11 @@ A valid beat inside the frame but outside every window is dropped and
 flagged. So a short, long, gapped or late line is cut, filled and flagged,
 and never moves a later line.
 
-Each pixel is corrected for black level as it is taken:
-``max(raw - BLACK_LEVEL, 0)``. Filled pixels are 0 after correction.
+Each pixel is corrected for black level as it is taken, with its own
+frame's BLACK_LEVEL: ``max(raw - BLACK_LEVEL, 0)``. That includes the two
+pixels of the start-of-frame beat (row 0, columns 0 and 1), which take the
+value that their start of frame loads into the active set, not the previous
+frame's. Filled pixels are 0 after correction.
 
 The frame spans the clocks from its start of frame S through the last clock
 of its last window, S + (FRAME_LINES - 1) x LINE_PERIOD + 1023. Outside that
