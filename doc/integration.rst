@@ -12,8 +12,9 @@ Releases 1.0 and 1.1 share one outline, pins and supply, which the sections
 from "Outline" to "Clocks" give. Release 2.0 has the same function as release
 1.1 on a smaller die, with the same ports on the same edges but at new
 positions; its outline, pins, feed points and clock arrivals are in the
-section "Release 2.0". Port timing, reset, programming and scan are the same
-for all three.
+section "Release 2.0". Port timing, reset, programming and the scan
+procedure are the same for all three. The scan chains' lengths are each
+release's own, and the section "Scan" gives them.
 
 Outline
 -------
@@ -229,20 +230,47 @@ Scan
 ----
 
 The block has full scan in eight chains, ``scan_in[i]`` to ``scan_out[i]``,
-of 628 or 629 flops each, shifted on ``clk_scan`` at 25 MHz. The first
-register of the reset synchronizer is the only register outside the chains.
-A test runs as follows:
+shifted on ``clk_scan`` at 25 MHz. The first register of the reset
+synchronizer is the only register outside the chains. The chains' lengths
+differ between releases: each new layout (releases 1.0, 2.0, 2.1, 2.2 and
+2.3) is stitched anew from its own flops, and the ECOs of releases 1.1 and
+2.4 add flops to the chains of the layout they change. Each release's lengths,
+read from its routed netlist by the scan shift check (``make scan-shift``
+and each release's own checks, run 31), are:
+
+=======  ========================================  ==========  ============
+release  flops on chains 0 to 7                    scan flops  shift clocks
+                                                               a load
+=======  ========================================  ==========  ============
+1.0      628, 629, 629, 629, 629, 629, 629, 629    5,031       629
+1.1      630, 630, 630, 630, 629, 629, 629, 629    5,036       630
+2.0      629, 630, 629, 630, 629, 630, 629, 630    5,036       630
+2.1      629, 630, 629, 630, 629, 630, 629, 630    5,036       630
+2.2      631, 632, 631, 632, 631, 632, 631, 632    5,052       632
+2.3      631, 632, 631, 632, 631, 632, 631, 632    5,052       632
+2.4      635, 632, 631, 632, 631, 632, 631, 632    5,056       635
+=======  ========================================  ==========  ============
+
+The chains are within one flop of each other, except chain 0 of release
+2.4, which carries the fix's four flops. The scan order of each chain is in
+the release's netlist (``dmsc.v`` under "Views"). A load shifts as many
+clocks as the release's longest chain has flops, the last column. A shorter
+chain takes its pattern's bits on the last clocks of the load, so the bits
+shifted in ahead of them are padding, and it gives its captured bits out on
+the first clocks of the unload. A test runs as follows:
 
 #. With ``rst_n`` low, the tester sets ``scan_mode`` high. The clock
    multiplexer then passes ``clk_scan``, and ``rst_n`` drives the control
    registers' resets directly.
 #. The tester releases ``rst_n`` and keeps it high while patterns are shifted
    and captured.
-#. With ``scan_en`` high, it shifts 629 clocks of ``clk_scan`` to load the
-   chains. The memories are disabled while ``scan_en`` is high, so shifting
-   writes nothing into them, and every clock gate is open.
+#. With ``scan_en`` high, it gives the release's shift clocks a load (the
+   table above) on ``clk_scan`` to load the chains. The memories are
+   disabled while ``scan_en`` is high, so shifting writes nothing into
+   them, and every clock gate is open.
 #. With ``scan_en`` low, it gives the capture clocks on ``clk_scan``, then
-   shifts the result out while loading the next pattern.
+   shifts the result out, the same number of clocks, while loading the next
+   pattern.
 #. To leave test mode, the tester drives ``rst_n`` low, sets ``scan_mode``
    low and then runs the normal reset above.
 
@@ -416,9 +444,10 @@ spare cells of clusters c43 (beside the decoder) and c41 (beside the error
 register); ``doc/spare_table_metal.rst`` marks them, and the field keeps 66
 whole clusters and the unused cells of the two.
 
-Scan chain 0 has four more flops (635, the others 631 and 632), so a
-pattern takes three more shift clocks; the test program must take the new
-chain lengths and the scan order from release 2.4's netlist. The chip must
+Scan chain 0 has four more flops (635, the others 631 and 632), so a load
+takes 635 shift clocks, three more than release 2.3's 632 (section "Scan");
+the test program must take the new chain lengths and the scan order from
+release 2.4's netlist. The chip must
 take 2.4's netlist, parasitics, timing models and stand-alone SDCs.
 
 Release 2.3

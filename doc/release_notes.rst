@@ -33,7 +33,7 @@ Hand-off changes in release 2.4:
   release 2.3's. The abstract (``dmsc.lef``) is release 2.3's, byte for
   byte.
 * Scan chain 0 carries the fix's four flops: it has 635 flops, the others
-  631 and 632.
+  631 and 632, so a load takes 635 shift clocks instead of 632.
 * The block's netlist names the fix's new nets ``bq_...``; the used spare
   cells keep their ``spare_c43_...`` and ``spare_c41_...`` names.
 
@@ -103,10 +103,12 @@ specification*, section "Release 2.2: the low-power grade"):
 * the sharpener's column pipeline is clocked in groups, each only on the
   edges whose values a later stage uses.
 
-Every new clock gate takes ``scan_en`` as its test enable, so the eight scan
-chains are as long as before (631 and 632 flops) and shift as before. No
-port, mode, register or timing budget changes. The memory wrappers keep
-release 2.1's drive of ``A_WEN`` and ``A_REN``.
+Every new clock gate takes ``scan_en`` as its test enable, so it is open
+while the chains shift. The netlist has 5,052 scan flops, 16 more than
+release 2.1's, so the eight chains are 631 and 632 flops long against 2.1's
+629 and 630, and a load takes 632 shift clocks (*DMSC integration notes*,
+section "Scan"). No port, mode, register or timing budget changes. The
+memory wrappers keep release 2.1's drive of ``A_WEN`` and ``A_REN``.
 
 The chip takes release 2.2 in place of 2.1 without touching its floorplan.
 It must take 2.2's netlist, parasitics, timing models and stand-alone SDCs,

@@ -853,17 +853,22 @@ Scan
 ----
 
 Every register is a scan flop, so the scan is full. The flops form eight
-chains of equal length, ``scan_in[i]`` to ``scan_out[i]``, stitched in
-placement order after the first global placement, so that each chain covers
-one region of the block and its links are short. In shift all flops take the
+chains, ``scan_in[i]`` to ``scan_out[i]``, whose lengths are within one flop
+of each other, stitched in placement order after the first global placement,
+so that each chain covers one region of the block and its links are short.
+An ECO that adds flops puts them on the chains of the layout it changes
+(section "Release 1.1 ECO"), and a metal-only fix may leave one chain
+longer (chain 0 of release 2.4, with the fix's four flops; section "Release
+2.4: the metal fix"). *DMSC integration notes*, section "Scan", gives every
+release's lengths. In shift all flops take the
 same clock root on the same edge, so the chains need no lockup latch.
 
 In shift (``scan_mode`` and ``scan_en`` high) the clock multiplexer passes
 ``clk_scan`` at 25 MHz (40 ns). The clock gates' test enable is ``scan_en``,
 so every gated clock runs while shifting. The memories are disabled
 (``A_MEN`` low) while ``scan_en`` is high, so shifting writes nothing into
-them. A load of the chains takes one period per flop of a chain, 40 us for
-each thousand flops.
+them. A load of the chains takes one period per flop of the longest chain, 40 us
+for each thousand flops.
 
 ``scan_en`` reaches every flop, clock gate and memory disable, so it gets a
 buffer tree of its own. The shift mode times it as an input, with its 4.9 ns
