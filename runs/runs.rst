@@ -100,6 +100,14 @@ run  commit   stage reached         WNS (ns)           TNS (ns)  hold (ns)  over
 30   131cad1  make signoff of       as signed off      0         as signed  as signed off       0    every layout as signed off;
               seven releases, all                                off                                 all seven SIGNOFF PASS
               PASS
+31   95fee75  make signoff of       as signed off      0         as signed  as signed off       0    every layout as signed off;
+              seven releases on                                  off                                 all seven SIGNOFF PASS;
+              the new limits, all                                                                    chain lengths of each
+              PASS                                                                                   release
+32   8d72236  lock, size and ir     --                 --        --         --                  --   largest 36,951 of 46,500
+     and      of seven releases,                                                                     cells; worst drop 0.094%
+     95fee75  limits before and                                                                      of 1%; lock FAIL before,
+              after                                                                                  PASS after
 ===  =======  ====================  =================  ========  =========  ==================  ===  ============================
 
 Records: ``001_synthesis.rst`` (cell count and the solver's lane count),
@@ -149,7 +157,10 @@ release bars and views), ``028_verification_debts.rst`` (runs 28 to 30:
 release 2.4's DEF in the checksums, release 1.1's reference netlist and its
 sign-off, its release bars, release 2.4's new bench cases, the reach check
 that reads the plan, the survivors' tests and the seven releases from a
-clean checkout of 131cad1).
+clean checkout of 131cad1), ``031_limits_and_scan.rst`` (runs 31 and 32:
+the seven releases from a clean checkout of 95fee75 on the restored size
+and IR-drop limits, each release's scan chain lengths, and the lock, size
+and ir lines before and after).
 ``signoff.csv`` holds run 10's main figures for release 1.0, run 12's for
 release 1.1, run 16's for release 2.0, run 18's for release 2.1, run 20's
 for release 2.2, run 24's for release 2.3 and run 26's for release 2.4,
