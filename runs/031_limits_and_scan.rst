@@ -99,3 +99,6 @@ fails against the new limits, so no miss is listed.
 
 The limits are the same in run 31's whole sign-offs: lock, size and ir
 passed in each of the seven with the same figures.
+
+CI (``.ci/run`` with an empty HOME) passed on a clean checkout of 32f601d,
+the commit that added this record, in 9 minutes 4 seconds.
